@@ -1,0 +1,440 @@
+=====================================
+Skiff-BAQ range compressor and coder
+=====================================
+
+1. Design
+=========
+
+Skiff-BAQ range-compresses the echo of one SAR receive channel and codes it
+for the downlink. Complex 12-bit samples arrive from the ADC at up to
+12 Msample/s. They are cut into 1,024-sample overlap-save blocks, and each
+block is transformed, multiplied by a replica spectrum and transformed back.
+The 768 valid outputs of each block are coded to 3-bit I and 3-bit Q by a
+block-adaptive quantizer (BAQ) and leave over an 8-bit forwarded-clock link.
+
+The chip is one flat level, ``skiff_baq``, in IHP SG13G2 with a 68-pad ring.
+It holds about 31,000 standard cells and 11 SRAM macros. The core clock is
+115 MHz (period 8.695 ns).
+
+The units below are listed in the order of the data flow.
+
+============== ===================== ==================================================
+Unit           Module                Function
+============== ===================== ==================================================
+ADC receiver   ``adc_rx``            DDR capture on ``adc_clk``, 8-entry FIFO into ``clk``
+Input ring     ``input_ring``        1,024-sample ring, line and block framing, load
+FFT sequencer  ``fft_ctrl``          pass and stage sequence, addresses, bank mapping
+Working banks  ``bank_array``        four 256x32 macros with read and write crossbars
+Butterfly      ``butterfly``         radix-2 butterfly around the multiplier ``cmul``
+Twiddle table  ``twiddle_table``     256x64 macro, two twiddles a word
+Replica store  ``replica_store``     two 512x64 macros, two bins a word
+BAQ statistics ``baq_stats``         magnitude sums per BAQ block, two lines
+BAQ coder      ``baq_coder``         thresholds, 3-bit codes, packing, frame header
+Output buffer  ``out_buffer``        256x32 macro between coder and link
+Link           ``link_tx``           byte serializer and forwarded clock
+Host interface ``spi_slave``,        SPI slave oversampled on ``clk``, registers,
+               ``cfg_regs``          table and replica loading
+Test access    ``jtag_tap``,         IEEE 1149.1 TAP, March C- engine for all macros
+               ``mbist_ctrl``
+============== ===================== ==================================================
+
+The sizing parameter ``BUTTERFLIES`` of ``skiff_core`` is 1 or 2. With 2,
+two butterflies run each cycle over four 256x32 working banks. With 1, one
+butterfly runs over two 512x32 banks, the block takes about twice as long
+and the ADC sample rate must be halved. The default is set in section 9.
+
+2. Sample path
+==============
+
+2.1 ADC capture
+---------------
+
+The ADC sends I and Q in two's complement on ``adc_data[11:0]`` with a
+forwarded clock. I is captured on the falling edge of ``adc_clk`` together
+with ``adc_valid``, and Q on the next rising edge. The pair forms one
+sample when ``adc_valid`` was high at the falling edge. Samples cross into
+``clk`` through an 8-entry FIFO with Gray-coded pointers. The core reads
+every entry within four ``clk`` cycles, so the FIFO never fills at the
+rated sample rate.
+
+2.2 Lines
+---------
+
+A line is the run of samples taken while ``adc_valid`` stays high. The
+first sample of a run is marked in the FIFO, so the line start crosses into
+``clk`` with the sample itself. After ``rst_n``, after a soft reset and
+after ENABLE is set, samples are discarded until ``adc_valid`` has been
+seen low and then high. A line is therefore never entered in its middle.
+
+The line length is LINE_BLOCKS blocks (1 to 10), latched at the first
+sample of the line together with REPLICA_SELECT. Samples of the run beyond
+LINE_BLOCKS x 768 are discarded. If the run ends or a new run starts before
+a block is complete, the incomplete block is discarded. Lines are numbered
+from 0 after ``rst_n``, and the line parity is bit 0 of that number.
+
+2.3 Blocks and the ring
+-----------------------
+
+Block ``k`` of a line (``k`` from 0) covers the line samples
+``768k - 256`` to ``768k + 767``. Samples before the line start are zero,
+so each line begins with 256 zero samples in place of the overlap. Block
+``k`` is ready when line sample ``768k + 767`` has been written to the ring.
+
+The ring holds 1,024 samples in two 512x32 macros (``ring0`` holds even ring
+positions, ``ring1`` odd). A ring word holds one sample as
+``{8'h00, I[11:0], Q[11:0]}``. A ready block is loaded into the working
+banks at two samples a cycle, oldest first, while new samples keep arriving.
+The load must start within a few cycles of the block becoming ready,
+because the next sample overwrites the block's oldest one.
+
+A block that becomes ready while the previous block is still being processed
+(loaded, transformed or coded) is dropped. OVERRUN is set, OVERRUN_COUNT is
+incremented, and the line goes on with its next block. A dropped block sends
+no frame.
+
+2.4 Working format
+------------------
+
+Bank words hold one complex value as ``{re[15:0], im[15:0]}`` in two's
+complement. A loaded sample becomes ``re = I * 4`` and ``im = Q * 4``
+(sign-extended), which leaves two bits of headroom above the 12-bit sample.
+
+Word ``n`` (10 bits) lies in bank ``{parity(n), n[9]}`` at row ``n[8:1]``,
+where ``parity(n)`` is the exclusive OR of the ten bits of ``n``. With one
+butterfly, word ``n`` lies in bank ``parity(n)`` at row ``n[9:1]``.
+
+3. Block processing
+===================
+
+3.1 Sequence
+------------
+
+A block is loaded, run through the forward transform, multiplied in place by
+the selected replica spectrum, run through the inverse transform and coded.
+FFT_SCALE and THRESHOLD are latched when the load starts, so a
+configuration write during a block takes effect at the next block.
+
+The forward transform is a decimation-in-frequency FFT with natural order in
+and bit-reversed order out. Its stages are taken in the order of the stage
+bit ``s`` = 9, 8, ..., 0. The inverse transform is a decimation-in-time FFT
+with bit-reversed order in and natural order out, with stage bits
+``s`` = 0, 1, ..., 9. A stage pairs word ``n`` (bit ``s`` clear) with word
+``n + 2^s`` and uses the twiddle exponent
+
+    e(n, s) = (n mod 2^s) * 2^(9-s)
+
+With two butterflies, the two butterflies of a cycle differ in bit ``t``,
+where ``t = 9`` for ``s < 9`` and ``t = 0`` for ``s = 9``. The four words
+then lie in four different banks.
+
+3.2 Arithmetic
+--------------
+
+Twiddles and replica coefficients are 16-bit two's complement numbers with
+14 fraction bits (1.0 is 16,384). Twiddle ``e`` is
+``W(e) = round(16384 * exp(-j * 2 * pi * e / 1024))`` as loaded by the host,
+and the inverse transform uses its conjugate. Every result is rounded and
+saturated in the same way. For a wide integer ``x`` and a shift ``h``:
+
+    r(x, h) = saturate16(floor((x + 2^(h-1)) / 2^h))   for h > 0
+    r(x, 0) = saturate16(x)
+
+where ``saturate16`` limits to -32,768 and 32,767. Complex products are
+exact (``(ar*br - ai*bi) + j(ar*bi + ai*br)``), and rounding applies to the
+real and imaginary parts separately. With ``f`` the FFT_SCALE bit of the
+stage (FORWARD for the forward transform, INVERSE for the inverse), a
+butterfly on words ``a`` (lower index) and ``b`` computes:
+
+============ =================================== ======================================
+Pass         Lower word result                   Upper word result
+============ =================================== ======================================
+Forward      ``r(a + b, f)``                     ``r((a - b) * W(e), 14 + f)``
+Multiply     ``r(a * H, 14)``                    (one word per multiply)
+Inverse      ``r(a * 2^14 + b * conj(W(e)), 14 + f)`` ``r(a * 2^14 - b * conj(W(e)), 14 + f)``
+============ =================================== ======================================
+
+In the multiply pass, position ``n`` is multiplied by the replica
+coefficient ``H`` stored for it. Replica word ``w`` holds the coefficient for
+position ``2w`` in bits 31:0 and for position ``2w + 1`` in bits 63:32.
+Because the forward transform leaves position ``n`` holding frequency bin
+``bitreverse10(n)``, the host stores the coefficient of bin
+``bitreverse10(n)`` for position ``n``. Twiddle word ``w`` holds ``W(2w)`` in
+bits 31:0 and ``W(2w + 1)`` in bits 63:32, each as ``{re[15:0], im[15:0]}``.
+
+3.3 Schedule
+------------
+
+The schedule below holds the 7,200-cycle block budget with two butterflies.
+A stage starts only after the previous stage's last write (the turnaround).
+The butterfly pipeline has 12 cycles from read address to write in every
+pass.
+
+================================================ ==========
+Phase                                            Cycles
+================================================ ==========
+Load, 1,024 words at 2 a cycle                   512
+Forward transform, 10 stages of 256 cycles       2,560
+Replica multiply, 1,024 bins at 2 a cycle        512
+Inverse transform, 10 stages of 256 cycles       2,560
+Turnarounds, 22 of about 12 cycles               264
+Coding, 768 words at 4 a cycle, with flush       about 250
+Total                                            about 6,660
+================================================ ==========
+
+A block brings 768 new samples, which take 7,360 core cycles at
+12 Msample/s, so the engine is idle for about 700 cycles of each block
+period. BLOCK_CYCLES reports the cycles from the start of the load to the
+last coded word of the last block.
+
+4. Block-adaptive quantizer
+===========================
+
+4.1 Statistics
+--------------
+
+Outputs 256 to 1023 of a block are valid. They form twelve BAQ blocks of 64
+samples, and BAQ block ``j`` of block ``k`` has the line index
+``b = 12k + j`` (0 to 119). The magnitude of an output sample is
+``|re| + |im|``. Magnitudes are summed per BAQ block into the ``stats``
+macro at entry ``{line parity, b[6:0]}`` while the last inverse stage writes
+its results. Each sum is an unsigned 24-bit number.
+
+For each line parity a count of BAQ blocks written is kept. It is cleared
+when a line of that parity starts, by ``rst_n`` and by the soft reset. It
+grows by 12 when a block of the line has been summed, as long as no earlier
+block of the line was dropped, so it always counts a run of valid entries
+from the line start.
+
+The statistics loop is one cycle long: a registered read of the entry, a
+24-bit add into the write-data register, and a forwarding path from that
+register back into the adder. Because the macro reads at one edge, the read
+register loads at the next, the sum loads the write-data register at the
+third and the macro writes at the fourth, an update must not read an entry
+that is written at the same edge or later. Updates of one entry therefore
+come in runs of four on consecutive cycles, where each update after the
+first takes the running sum from the write-data register, and two runs of
+one entry are at least four cycles apart. Updates two or three cycles
+apart never occur.
+
+4.2 Thresholds and codes
+------------------------
+
+When the last inverse stage is complete, each BAQ block is coded from its
+sum ``S_cur`` and, where it exists, the previous line's sum ``S_prev`` of
+the same index ``b``. The previous sum exists when ``b`` is below the count
+of the other parity. Then
+
+    S = S_cur + S_prev, otherwise S = 2 * S_cur
+
+    T_i = floor(S * F_i / 2^14)   for i = 1, 2, 3
+
+where ``F_i`` are the THRESHOLD fields. ``S / 256`` is the mean magnitude of
+one component, so ``F_i / 64`` is the fraction of that mean. Each component
+``x`` of a sample gets a 3-bit code ``{sign, m}``, where the sign is 1 for
+``x < 0`` and, with ``|x|`` taken as a 17-bit number,
+
+    m = 3 if |x| >= T_3, else 2 if |x| >= T_2, else 1 if |x| >= T_1, else 0
+
+A sample's code is ``{code(re), code(im)}``, six bits.
+
+4.3 Frames
+----------
+
+Each processed block sends one frame of 580 bytes: a 4-byte header and the
+codes of its 768 valid samples in sample order. Four samples make three
+bytes: their codes, first sample first, are concatenated into 24 bits and
+sent most significant byte first.
+
+The header is as follows.
+
+====== =========================================================
+Byte   Content
+====== =========================================================
+0      ``8'hA5``
+1      line number, bits 7:0
+2      ``{block index[3:0], 3'b000, replica select}``
+3      number of the block's BAQ blocks coded with a previous sum (0 to 12)
+====== =========================================================
+
+The coder writes each frame into the output buffer as 145 32-bit words, each
+holding four bytes with the first byte in bits 31:24. If the buffer is full
+the coder stalls, which can make the next block overrun the ring.
+
+5. Output link
+==============
+
+The link sends bytes on ``link_data[7:0]`` with ``link_valid`` and the
+forwarded clock ``link_clk``, which runs at a quarter of ``clk`` whenever the
+chip is out of reset. ``link_clk`` is high for two core cycles and low for
+two. Data and ``link_valid`` change only at the core edge one cycle after
+``link_clk`` rises, so the receiver samples them on the rising edge of
+``link_clk`` with 26.1 ns of setup and 8.7 ns of hold before pad and board
+effects. Bytes of the buffer are sent back to back. While ``link_valid`` is
+low, ``link_data`` is zero. A frame takes 2,320 core cycles.
+
+6. Host interface
+=================
+
+6.1 SPI
+-------
+
+The SPI slave samples ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` through
+two-stage synchronizers on ``clk``. It uses mode 0 (SCLK low at rest, MOSI
+sampled on the rising edge), most significant bit first. The SCLK high and
+low times must each be at least four ``clk`` periods (SCLK up to
+14.3 MHz), and ``spi_cs_n`` must be high for at least four ``clk`` periods
+between frames.
+
+A frame starts when ``spi_cs_n`` falls. The first byte is the command
+``{write, address[6:0]}``, where write is 1 for a write. Each following
+32-bit word is a write of that register, or a read of it, so a frame can
+carry a burst to one address. A partial word at the end of a frame is
+discarded. ``spi_miso`` is zero outside the data words of a read. It changes
+four to six ``clk`` cycles after each rising SCLK edge and holds until the
+next, so the host samples it on the rising edge. The first data bit is
+presented after the eighth rising edge.
+
+6.2 Registers and refusals
+--------------------------
+
+The register map is given in the interface description. A write that the
+chip refuses leaves its target unchanged and sets REFUSED. Requests that can
+meet on one resource have these outcomes.
+
+======================================================= ==============================================
+Case                                                    Outcome
+======================================================= ==============================================
+Twiddle write while busy                                refused
+Replica write to the replica of the running line, or    refused
+to the one REPLICA_SELECT names, while busy
+Replica write to the other replica while busy           accepted, used from the next line
+MBIST start while busy                                  refused; REFUSED in STATUS and in MBIST_STATUS
+Table or replica write, or ENABLE set, while BIST runs  refused; a BIST run leaves every macro's
+                                                        contents undefined, so tables are loaded again
+Ring overrun                                            block dropped, OVERRUN set, count incremented
+Output buffer full                                      the coder stalls
+Statistics update to an entry in flight                 runs of four, forwarded from the write-data
+                                                        register; no repeat at distance 2 or 3
+Configuration write during a block                      FFT_SCALE and THRESHOLD at the next block,
+                                                        LINE_BLOCKS and REPLICA_SELECT at the next line
+======================================================= ==============================================
+
+The chip is busy while ENABLE is set, while a block is in flight (from the
+load to its last coded word) and while the link has bytes to send.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+Four clocks are defined, each named after its port.
+
+============ ============= ============================= ==================================
+Clock        Period (ns)   Source                        Domain
+============ ============= ============================= ==================================
+``clk``      8.695         pad ``clk``                   every register but those below
+``adc_clk``  83.33 or more pad ``adc_clk``               ADC capture and FIFO write side
+``jtag_tck`` 100 or more   pad ``jtag_tck``              TAP and its data registers
+``link_clk`` 34.78         ``clk`` divided by 4          forwarded on the port ``link_clk``
+============ ============= ============================= ==================================
+
+``adc_clk`` and ``jtag_tck`` are asynchronous to ``clk``. In scan shift, the
+registers of the ``adc_clk`` domain take ``clk`` through test multiplexers,
+and the falling-edge capture registers take it after their inversion, so
+that every scanned register shifts on the rising edge of ``clk``.
+
+7.2 Resets
+----------
+
+Three resets are defined. ``rst_n`` and ``jtag_trst_n`` are asynchronous in
+assertion and synchronous in release in their own domain. The soft reset is
+a synchronous clear in ``clk``, timed as ordinary logic, so it can never
+disturb a macro access in flight.
+
+=============== ===================================================== ==============================
+Reset           Clears                                                Release
+=============== ===================================================== ==============================
+``rst_n``       core and ADC domains, all configuration, the TAP and  ``clk`` domain after 2 ``clk``
+                its data registers, the MBIST engine                  edges; ADC domain on its second
+                                                                      ``adc_clk`` edge; TAP at once
+``jtag_trst_n`` the TAP and its data registers only                   TAP at once
+soft reset      datapath, sequencer, line state, statistics counts,   4 ``clk`` cycles after the
+                output buffer and link; not the configuration, the    write of SOFT_RESET
+                tables, the ADC FIFO pointers, the TAP or the MBIST
+                engine
+=============== ===================================================== ==============================
+
+The minimum lengths are these. ``rst_n`` must be low for at least four
+``clk`` periods while ``clk`` runs. Because assertion is asynchronous,
+neither ``adc_clk`` nor ``jtag_tck`` needs to run, and ``adc_clk`` may be
+stopped through the reset and start after it. ``jtag_trst_n`` must be low
+for at least 50 ns. The soft reset lasts exactly four ``clk`` cycles.
+
+No port accepts a transfer while the logic behind it is in reset. SPI
+frames that start before the ``clk`` domain leaves reset are ignored up to
+the next falling edge of ``spi_cs_n``. ADC samples are discarded until the
+ADC domain has left reset and a line start has been seen. The TAP stays in
+Test-Logic-Reset while either reset is low.
+
+During the soft reset the core keeps reading the ADC FIFO and discards the
+samples, so both FIFO pointers stay consistent. Table contents are undefined
+after power-up and after a BIST run. They are kept through ``rst_n`` and the
+soft reset only in the sense that no reset writes them.
+
+7.3 Modes
+---------
+
+Three modes are defined.
+
+======== =============== ========== ============================================
+Mode     ``test_mode``   ``clk``    Use
+======== =============== ========== ============================================
+func     0               115 MHz    normal operation
+shift    1 (scan_en 1)   25 MHz     scan shift on 8 chains, ``adc_data[7:0]`` in,
+                                    ``link_data[7:0]`` out
+bist     0               115 MHz    March C- on the macros, started from the TAP
+======== =============== ========== ============================================
+
+8. Test
+=======
+
+8.1 Test access port
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It samples
+TDI and TMS on the rising edge of TCK and changes TDO on the falling edge.
+The probe must launch TDI and TMS on the falling edge and sample TDO on the
+next falling edge. The TAP has no boundary-scan register, so EXTEST and
+SAMPLE/PRELOAD are not offered. The instructions and data registers are
+listed in the interface description.
+
+8.2 Memory BIST
+---------------
+
+``mbist_ctrl`` runs March C- on every selected macro in parallel through the
+macros' BIST ports. Each run has two passes of
+``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}`` over
+512 addresses. The first pass uses a solid background through port A, and
+the second a checkerboard background (bit ``i`` of the word at address ``a``
+is ``i[0] ^ a[0]`` for the value 0) through port B of each two-port macro
+and the single port of the others. A macro with 256 words takes part only at
+addresses below 256. A run takes about 10,300 ``clk`` cycles.
+
+The engine starts on a rising edge of the MBIST start bit seen after its own
+reset, and only when the chip is not busy. Done, running, refused and one
+fail bit for each macro are read through the TAP.
+
+8.3 Scan
+--------
+
+Every register of the ``clk`` and ``adc_clk`` domains is scanned, except
+the first stage of every synchronizer and the spare cells. The TAP is not
+scanned, so that test control never depends on the chains. The eight chains
+are inserted by the flow and balanced by length.
+
+9. Size
+=======
+
+The default of ``BUTTERFLIES`` is set from the cell counts of the first
+synthesis, which are recorded in the run records.
