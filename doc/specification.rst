@@ -69,8 +69,10 @@ seen low and then high. A line is therefore never entered in its middle.
 The line length is LINE_BLOCKS blocks (1 to 10), latched at the first
 sample of the line together with REPLICA_SELECT. Samples of the run beyond
 LINE_BLOCKS x 768 are discarded. If the run ends or a new run starts before
-a block is complete, the incomplete block is discarded. Lines are numbered
-from 0 after ``rst_n``, and the line parity is bit 0 of that number.
+a block is complete, the incomplete block is discarded. A run shorter than
+one block is still a line. Line starts taken while ENABLE is set are
+numbered from 0 after ``rst_n`` (LINE_COUNT), the soft reset keeps the
+number, and the line parity is bit 0 of it.
 
 2.3 Blocks and the ring
 -----------------------
@@ -203,7 +205,9 @@ For each line parity a count of BAQ blocks written is kept. It is cleared
 when a line of that parity starts, by ``rst_n`` and by the soft reset. It
 grows by 12 when a block of the line has been summed, as long as no earlier
 block of the line was dropped, so it always counts a run of valid entries
-from the line start.
+from the line start. Each block uses the count of the other parity as it
+stood when its load started, so a line that starts while the previous
+line's last block is still in flight does not change that block's coding.
 
 The statistics loop is one cycle long: a registered read of the entry, a
 24-bit add into the write-data register, and a forwarding path from that

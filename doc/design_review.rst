@@ -1,0 +1,168 @@
+====================
+Design review record
+====================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each finding below was worked as a concrete case, and the plan was fixed
+for it before design work. A second reading of the plan added DR-13 to
+DR-16. The last column names the test or run that covers the finding, and
+its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-1
+     - Forward stage ``s = 9`` with ``a = 1``, ``b = 0``: multiplying before
+       the add gives ``(1, 1)`` where decimation in frequency needs
+       ``(1, W)``, so every forward spectrum is wrong.
+     - serious
+     - A pre-adder ahead of the multiplier for the forward pass and a
+       post-adder after it for the inverse, each a plain register in the
+       other pass. Latency stays 12 cycles in every pass.
+     - Bench run ``passes``: impulse blocks for each pass against the model,
+       PASS_LATENCY read back. Open until the bench passes.
+   * - DR-2
+     - Updates alternating ``b``, ``b+8`` revisit an entry two cycles later,
+       on the edge of the first write, and the forwarded sum belongs to the
+       other entry.
+     - serious
+     - Superseded by DR-13: updates of one entry come in runs of four, so a
+       repeat is at distance 1 (forwarded) or at least 4.
+     - RTL assertion in ``baq_stats`` against distance 2 and 3; bench run
+       ``stats`` at distances 1 and 4 and beyond; sums checked through the
+       coded output of every block. Open until the bench passes.
+   * - DR-3
+     - Enable cleared at cycle 1,000 of a block: a twiddle write is taken
+       while the butterflies read the single-port table, and an MBIST start
+       overwrites banks and buffer while the link still sends.
+     - serious
+     - Refusals key on busy (ENABLE, a block in flight or the link
+       draining) and on BIST running, in both directions, with REFUSED set.
+       A BIST run leaves the tables to be loaded again.
+     - Bench run ``refusals``: table, replica and MBIST requests in a
+       block's tail and in the link drain, SPI writes during BIST. Open.
+   * - DR-4
+     - In shift, a falling-edge register at a chain head captures at 20 ns
+       against a 20 ns input delay, with -1.2 ns before pad and clock delay.
+     - serious
+     - Every scanned register shifts on the rising edge of ``clk``. The
+       falling-edge ADC capture registers take ``clk`` through a test mux
+       after the inversion.
+     - Sign-off timing in shift mode and the scan shift simulation on the
+       final netlist. Open: both belong to the first full pass.
+   * - DR-5
+     - On the first line after a reset the other parity's statistics were
+       never written, and a 3-block line followed by a 10-block line takes
+       BAQ blocks 36 to 119 from stale entries.
+     - serious
+     - A count of BAQ blocks written per line parity, cleared by both
+       resets and at each line start; a block beyond the other parity's
+       count is coded from its own sum.
+     - Bench run ``lines``: the first line after each reset, a 3-block line
+       then a 10-block line, against the model. Open until the bench passes.
+   * - DR-6
+     - JTAG unused, TCK low, TRST high: an MBIST start bit that powers up
+       set starts BIST at the release of ``rst_n``.
+     - serious
+     - ``rst_n`` also resets the TAP and its data registers, and
+       ``mbist_ctrl`` starts only on a start edge seen after its own reset.
+     - Bench run ``resets``: ``rst_n`` alone from a random start with TCK
+       stopped. The four-state reset simulation belongs to the first full
+       pass. Open.
+   * - DR-7
+     - A 1,800 um core with a 540 um notch leaves 1.270 mm2 of rows after
+       the halos, so 0.70 mm2 of cells is 55.1%.
+     - serious
+     - Bounding box 1,820 um with a 546 um notch, halos inside the core
+       counted, ring and statistics pair stacked above or below the bank H;
+       recomputed from the first synthesis.
+     - Utilization script on the placed database, in CI. Open.
+   * - DR-8
+     - With one read port a bank, coding needs 384 cycles in sample order,
+       not 192.
+     - minor
+     - The banks take no writes while coding, so both ports read; four
+       words a cycle in sample order.
+     - Bench run ``workload``: FIGURE block_cycles and the phase registers.
+       Open until the bench passes.
+   * - DR-9
+     - A 4 mA pad takes 8.6 ns into 10 pF at slow, over the one-period bound
+       of the status outputs and ``spi_miso``, and every output pad's
+       Liberty load limit is below 10 pF.
+     - minor
+     - 16 mA pads on every output, status registers beside their pads, the
+       bound with ``-ignore_clock_latency``, pad pins listed as macro pins
+       in the sign-off configuration.
+     - Sign-off timing and electrical checks in func mode. Open: first full
+       pass.
+   * - DR-10
+     - Macro address and data hold of up to 0.95 ns at slow against 0.12 to
+       0.39 ns of register clock-to-output needs about 1,800 hold buffers.
+     - minor
+     - Macro clock pins lead their registers by about 0.5 ns.
+     - Hold at fast and setup at slow on macro pins after the clock tree,
+       with the hold-buffer count in the run record. Open: first full pass.
+   * - DR-11
+     - The minimum ``rst_n`` length was set by ``adc_clk`` edges at an
+       unstated rate, and a forwarded clock can stop.
+     - minor
+     - The minimum length is four ``clk`` periods; assertion is
+       asynchronous; the ADC domain leaves reset on its second edge and
+       earlier samples are dropped.
+     - Bench run ``resets``: ``rst_n`` at its minimum length with
+       ``adc_clk`` stopped through the reset. Open until the bench passes.
+   * - DR-12
+     - The locked cell ceiling of 62,000 lets the size check pass at
+       93,000 synthesized cells.
+     - none
+     - No change. The ceiling bounds gross growth; the planned 31,000 cells
+       are tracked against the measured count in the run records.
+     - Cell counts of the first synthesis for both values of BUTTERFLIES.
+   * - DR-13
+     - Statistics updates three cycles apart: the later read and the earlier
+       write fall on the same macro edge, because the write happens four
+       edges after an update enters. The order ``b, b, b+8, b+8`` hits this
+       every four cycles.
+     - serious
+     - Runs of four updates of one entry, each after the first forwarded
+       from the write-data register; runs of one entry at least four cycles
+       apart.
+     - As DR-2. Open until the bench passes.
+   * - DR-14
+     - An asynchronous soft reset clears the twiddle table's address and
+       enable registers nanoseconds after an edge, inside the macro's setup
+       window, and can damage stored words without any timing check seeing
+       it.
+     - serious
+     - The soft reset is a synchronous clear in ``clk``, timed as ordinary
+       logic.
+     - Sign-off timing covers the soft reset as data; bench run ``resets``
+       checks that a block after a soft reset in a butterfly pass matches
+       the model with the tables loaded once. Open.
+   * - DR-15
+     - A soft reset that clears the FIFO read pointer but not the write
+       pointer makes the core see old entries and shifts the next line.
+     - serious
+     - Both FIFO pointers and their synchronizers are kept through the soft
+       reset, and the core reads and discards samples while it lasts.
+     - Bench run ``resets``: soft reset with the pointers away from zero,
+       then a line against the model. Open.
+   * - DR-16
+     - ENABLE set at sample 1,000 of a 7,680-sample run: one reading starts
+       a line there, another waits for the next run, and the line is
+       displaced by 1,000 samples.
+     - serious
+     - After ENABLE and after every reset, samples are discarded until
+       ``adc_valid`` has been seen low and then high; the line start is
+       carried through the ADC FIFO with its sample.
+     - Bench run ``lines``: ENABLE and each reset in the middle of a run.
+       Open.

@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py    Test case generator for the Skiff-BAQ testbench
+# ==============================================================================
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import skiff_model as model
+from skiff_model import POINTS, VALID, BAQ_SIZE, Config
+
+CHIRP_LENGTH    = 256
+CHIRP_BANDWIDTH = 0.7
+REPLICA_PEAK    = 1.9
+
+
+# ------------------------------------------------------------------------------
+# Replica
+# ------------------------------------------------------------------------------
+
+def chirp():
+    middle = CHIRP_LENGTH / 2
+    return [cmath.exp(1j * math.pi * CHIRP_BANDWIDTH * (m - middle) ** 2 / CHIRP_LENGTH)
+            for m in range(CHIRP_LENGTH)]
+
+
+def chirp_replica():
+    # The chirp sits at the end of the block, so the matched filter has lags
+    # 1 to 256 and the 256 overlap samples make the convolution linear.
+    start = POINTS - CHIRP_LENGTH
+    rotation = [cmath.exp(-2j * math.pi * k / POINTS) for k in range(POINTS)]
+    pulse = chirp()
+    spectrum = []
+    for bin_ in range(POINTS):
+        total = sum(value * rotation[bin_ * (start + m) % POINTS] for m, value in enumerate(pulse))
+        spectrum.append(total.conjugate())
+
+    peak = max(max(abs(value.real), abs(value.imag)) for value in spectrum)
+    gain = model.ONE * REPLICA_PEAK / peak
+    by_bin = [(math.floor(value.real * gain + 0.5), math.floor(value.imag * gain + 0.5))
+              for value in spectrum]
+    return [by_bin[model.bitreverse10(n)] for n in range(POINTS)]
+
+
+# ------------------------------------------------------------------------------
+# Signals
+# ------------------------------------------------------------------------------
+
+def quantize(values):
+    limit = lambda x: max(-2048, min(2047, math.floor(x + 0.5)))
+    return [(limit(value.real), limit(value.imag)) for value in values]
+
+
+def echo_line(length, targets, noise, seed):
+    generator = random.Random(seed)
+    pulse = chirp()
+    line = [complex(generator.gauss(0, noise), generator.gauss(0, noise)) for _ in range(length)]
+    for start, amplitude in targets:
+        for m, value in enumerate(pulse):
+            if 0 <= start + m < length:
+                line[start + m] += amplitude * value
+    return quantize(line)
+
+
+def random_targets(length, count, low, high, seed):
+    generator = random.Random(seed)
+    targets = []
+    for _ in range(count):
+        amplitude = generator.uniform(low, high)
+        angle = generator.uniform(0, 2 * math.pi)
+        start = generator.randrange(-CHIRP_LENGTH, length)
+        targets.append((start, cmath.rect(amplitude, angle)))
+    return targets
+
+
+def tone(length, start, bin_, amplitude):
+    return [amplitude * cmath.exp(2j * math.pi * bin_ * t / POINTS) if t >= start else 0j
+            for t in range(length)]
+
+
+def impulses(length, positions):
+    line = [0j] * length
+    for position, value in positions:
+        line[position] += value
+    return line
+
+
+def level_line(length, line, seed):
+    # Entries b, b + 1 and b + 8 get levels at least a factor of 1.6 apart,
+    # and odd lines are 1.45 times louder than even ones. The line step stays
+    # small so that thresholds from two lines' sums still fall inside the
+    # magnitudes of either line. Inside a BAQ block the component magnitudes
+    # form an even grid up to the level, and each update (four samples) takes
+    # one magnitude from every eighth of the grid, so a sum that misses one
+    # update moves a threshold across grid points.
+    levels = [40 * 1.6 ** k * (1.45 if line & 1 else 1.0) for k in range(7)]
+    generator = random.Random(seed)
+    values = []
+    for start in range(0, length, BAQ_SIZE):
+        level = levels[5 * (start // BAQ_SIZE) % len(levels)]
+        grid = [level * (2 * k + 1) / (4 * BAQ_SIZE) for k in range(2 * BAQ_SIZE)]
+        strata = [grid[16 * s:16 * s + 16] for s in range(8)]
+        for stratum in strata:
+            generator.shuffle(stratum)
+        magnitudes = []
+        for update in range(16):
+            picks = [stratum[update] for stratum in strata]
+            generator.shuffle(picks)
+            magnitudes += picks
+        signed = [size if generator.random() < 0.5 else -size for size in magnitudes]
+        values += [complex(signed[2 * k], signed[2 * k + 1]) for k in range(BAQ_SIZE)]
+    return quantize(values[:length])
+
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+THRESHOLD_RESET = 0x008C5428
+CHIRP_SELECT    = 0
+IDENTITY_SELECT = 1
+
+
+def case_workload():
+    lengths = [5 * VALID + 200, 2 * VALID + 100]
+    samples = []
+    for line, length in enumerate(lengths):
+        targets = random_targets(length, 14, 80, 500, 10 + line)
+        samples += echo_line(length, targets, 50, 20 + line)
+    return Config(5, 0x000703FC, THRESHOLD_RESET, CHIRP_SELECT), lengths, samples
+
+
+def case_impulse():
+    length = 5 * VALID
+    line = impulses(length, [(700, 1800 - 900j), (VALID + 300, -1200 + 1600j)])
+    for t, value in enumerate(tone(length, 2 * VALID, 301, 200)):
+        line[t] += value
+    return Config(5, 0x02AA0155, THRESHOLD_RESET, IDENTITY_SELECT), [length], quantize(line)
+
+
+def case_stats():
+    lengths = [2 * VALID, 2 * VALID]
+    samples = []
+    for line, length in enumerate(lengths):
+        samples += level_line(length, line, 30 + line)
+    return Config(2, 0x015502AA, THRESHOLD_RESET, IDENTITY_SELECT), lengths, samples
+
+
+def case_lines():
+    lengths = [3 * VALID, 10 * VALID + 150, VALID + 500, 600, 2 * VALID]
+    samples = []
+    for line, length in enumerate(lengths):
+        samples += level_line(length, line, 40 + line)
+    return Config(10, 0x000101FE, 0x00783C20, IDENTITY_SELECT), lengths, samples
+
+
+def case_stall():
+    length = 6 * VALID
+    samples = echo_line(length, random_targets(length, 16, 80, 500, 50), 50, 51)
+    return Config(6, 0x000703FC, THRESHOLD_RESET, CHIRP_SELECT), [length], samples
+
+
+def case_saturation():
+    length = 2 * VALID
+    samples = echo_line(length, random_targets(length, 10, 1500, 3000, 60), 300, 61)
+    return Config(2, 0x000300F0, 0x00783C50, CHIRP_SELECT), [length], samples
+
+
+CASES = {
+    "workload":   (case_workload,
+                   "a 5-block chirp echo line cut by LINE_BLOCKS, then 2 blocks of a second "
+                   "line cut inside its third block"),
+    "impulse":    (case_impulse,
+                   "impulses in the valid and the overlap part, then a tone at bin 301 that "
+                   "gives a single nonzero bin"),
+    "stats":      (case_stats,
+                   "two 2-block lines whose BAQ block levels differ from entries b + 1 and "
+                   "b + 8 and from the other line"),
+    "lines":      (case_lines,
+                   "lines of 3, 10, 1 (cut), 0 and 2 blocks, so that stale and unwritten "
+                   "statistics entries lie beyond the count"),
+    "stall":      (case_stall,
+                   "one 6-block line of chirp echoes for runs with a slowed link or a fast "
+                   "ADC"),
+    "saturation": (case_saturation,
+                   "clipped echoes with little scaling, so that every pass saturates, and "
+                   "thresholds with F1 above F2"),
+}
+
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+README_HEAD = """\
+# Skiff-BAQ test cases
+
+Generated by `model/gen_cases.py` (run by `make cases`) from the bit-exact model
+in `model/skiff_model.py`. Do not edit these files by hand.
+
+## 1. Files
+
+Every case directory holds the files below, all read with `$readmemh`.
+
+| File         | Lines              | Content                                                  |
+|--------------|--------------------|----------------------------------------------------------|
+| twiddle.hex  | 256                | twiddle word w as 16 hex digits, {W(2w+1), W(2w)}        |
+| replica0.hex | 512                | chirp matched filter, two positions a word               |
+| replica1.hex | 512                | identity replica (every coefficient 1.0)                 |
+| adc.hex      | one a sample       | {I[11:0], Q[11:0]} as 6 hex digits, all runs in order    |
+| runs.hex     | one a run          | samples in the run, 8 hex digits                         |
+| config.hex   | 4                  | LINE_BLOCKS, FFT_SCALE, THRESHOLD, REPLICA_SELECT        |
+| expect.hex   | one a byte         | link bytes of all frames in order, 2 hex digits          |
+| counts.hex   | 1                  | number of expected bytes, 8 hex digits                   |
+
+The twiddle table and both replicas are the same in every case, so a testbench
+can load them once and separate the cases with `rst_n`, which keeps them.
+
+The chirp is a linear FM pulse of 256 samples with a bandwidth of 0.7 of the
+sample rate. Its matched filter is placed so that the compressed peak of an echo
+starting at line sample t appears at output sample t + 256.
+
+## 2. Cases
+
+The cases are listed below with their sizes. Each run of `adc.hex` is one line,
+numbered from 0, so every case starts with the first line after reset.
+
+| Case       | Samples | Runs | Frames | Bytes  | Content |
+|------------|--------:|-----:|-------:|-------:|---------|
+"""
+
+README_TAIL = """
+## 3. Running a case
+
+Every run must start with `adc_valid` low after ENABLE is set, and the gap
+between two runs must be at least 15,000 core clock cycles (1,570 `adc_clk`
+cycles at 12 MHz), which covers a block with one butterfly. A shorter gap lets
+a line start while the previous line's last block is still being coded, and the
+expected frames assume that this never happens.
+
+In `stall` all frames belong to one line, so a frame does not depend on any
+earlier block being dropped. With overrun, every frame received must equal the
+frame of `expect.hex` that has the same block index in its header, and the
+frames that are missing must match the OVERRUN_COUNT. For any other case, the
+stream for an observed set of dropped blocks is written by the model:
+
+    python3 model/skiff_model.py tests/cases/workload --drop 0:2 --output FILE
+"""
+
+
+def write_case(directory, name, build, text, tables):
+    config, runs, samples = build()
+    twiddle_words, replica_words = tables
+    twiddles = model.unpack_pairs(twiddle_words)
+    replicas = [model.unpack_pairs(words) for words in replica_words]
+    chip = model.Chip(twiddles, replicas, config)
+    link = chip.run(samples, runs)
+
+    path = os.path.join(directory, name)
+    os.makedirs(path, exist_ok=True)
+    model.write_hex(os.path.join(path, "twiddle.hex"), twiddle_words, 16)
+    for r, words in enumerate(replica_words):
+        model.write_hex(os.path.join(path, f"replica{r}.hex"), words, 16)
+    model.write_hex(os.path.join(path, "adc.hex"), [model.pack_sample(*s) for s in samples], 6)
+    model.write_hex(os.path.join(path, "runs.hex"), runs, 8)
+    model.write_hex(os.path.join(path, "config.hex"), config.words(), 8)
+    model.write_hex(os.path.join(path, "expect.hex"), link, 2)
+    model.write_hex(os.path.join(path, "counts.hex"), [len(link)], 8)
+
+    print(f"{name:<11} {len(samples):6} samples {len(runs):2} runs {len(chip.frames):3} frames "
+          f"{len(link):6} bytes {chip.engine.saturations:6} saturated")
+    return (f"| {name:<10} | {len(samples):7,} | {len(runs):4} | {len(chip.frames):6} "
+            f"| {len(link):6,} | {text} |\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the Skiff-BAQ test cases")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("directory", nargs="?", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--case", action="append", choices=sorted(CASES),
+                        help="generate only this case (the README lists all)")
+    arguments = parser.parse_args()
+
+    tables = (model.pack_pairs(model.twiddle_table()),
+              [model.pack_pairs(chirp_replica()), model.pack_pairs(model.identity_replica())])
+    rows = []
+    for name, (build, text) in CASES.items():
+        if arguments.case and name not in arguments.case:
+            continue
+        rows.append(write_case(arguments.directory, name, build, text, tables))
+    if not arguments.case:
+        with open(os.path.join(arguments.directory, "README.md"), "w") as handle:
+            handle.write(README_HEAD + "".join(rows) + README_TAIL)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# test_cases.py    Checks of the committed test cases against the model
+# ==============================================================================
+
+import os
+import sys
+
+from checks import ROOT, check, main
+from mutants import DATAPATH_MUTANTS, WrappingRound
+import skiff_model as model
+from skiff_model import BAQ_PER_BLOCK, BAQ_SIZE, Chip, Engine, OVERLAP
+
+CASES = os.path.join(ROOT, "tests", "cases")
+NAMES = ["workload", "impulse", "stats", "lines", "stall", "saturation"]
+
+
+def run_case(name, engine_class=Engine, chip_class=Chip, tables=None, trace=None, zero=False):
+    twiddles, replicas, samples, runs, config = model.read_case(os.path.join(CASES, name))
+    if zero:
+        samples = [(0, 0)] * len(samples)
+    if tables:
+        twiddles, replicas = tables(twiddles, replicas)
+    chip = chip_class(twiddles, replicas, config, engine_class)
+    return chip.run(samples, runs, trace=trace), chip
+
+
+def datapath_mutants(name):
+    """The replica word order cannot show with the identity replica, whose halves are equal."""
+    config = model.read_hex(os.path.join(CASES, name, "config.hex"), 8, 4)
+    if config[3] == 1:
+        return {k: v for k, v in DATAPATH_MUTANTS.items() if k != "replica word halves swapped"}
+    return DATAPATH_MUTANTS
+
+
+def undetected(name, mutants, zero=False):
+    link, _ = run_case(name, zero=zero)
+    return [mutant for mutant, options in mutants.items()
+            if run_case(name, zero=zero, **options)[0] == link]
+
+
+# ------------------------------------------------------------------------------
+# Case files
+# ------------------------------------------------------------------------------
+
+@check
+def case_files(bad):
+    tables = (model.pack_pairs(model.twiddle_table()),
+              model.pack_pairs(model.identity_replica()))
+    chirp = None
+    for name in NAMES:
+        path = os.path.join(CASES, name)
+        twiddles = model.read_hex(os.path.join(path, "twiddle.hex"), 16, 256)
+        replica0 = model.read_hex(os.path.join(path, "replica0.hex"), 16, 512)
+        replica1 = model.read_hex(os.path.join(path, "replica1.hex"), 16, 512)
+        assert (twiddles, replica1) == tables, f"{name}: twiddle or identity replica differs"
+        chirp = chirp or replica0
+        assert replica0 == chirp, f"{name}: chirp replica differs from the other cases"
+
+        link, chip = run_case(name)
+        expected = model.read_hex(os.path.join(path, "expect.hex"), 2)
+        if bad and name == "lines":
+            expected[4 + 9 * 580] ^= 0x04
+        count = model.read_hex(os.path.join(path, "counts.hex"), 8, 1)[0]
+        assert count == len(expected) == len(chip.frames) * model.FRAME_BYTES, f"{name}: byte count"
+        assert link == expected, f"{name}: expect.hex differs from the model"
+
+
+@check
+def workload_content(bad):
+    _, chip = run_case("stall" if bad else "workload")
+    frames = [(line, block, frame[3]) for line, block, frame in chip.frames]
+    first = [block for line, block, _ in frames if line == 0]
+    assert first == list(range(len(first))) and len(first) >= 4, f"line 0 has blocks {first}"
+    assert any(line == 1 and used == 12 for line, _, used in frames), "no previous-line sums used"
+
+
+# ------------------------------------------------------------------------------
+# Sensitivity of the directed cases
+# ------------------------------------------------------------------------------
+
+PASS_MUTANTS = ["forward in DIT order", "pre-adder missing", "post-adder missing",
+                "inverse in DIF order", "forward stages reversed", "inverse stages reversed"]
+
+
+@check
+def impulse_detects_pass_mutants(bad):
+    _, chip = run_case("impulse", zero=bad)
+    for mutant in PASS_MUTANTS:
+        _, changed = run_case("impulse", zero=bad, **DATAPATH_MUTANTS[mutant])
+        same = [block for (_, block, frame), (_, _, other) in zip(chip.frames, changed.frames)
+                if frame == other]
+        assert not same, f"{mutant} leaves the frames of blocks {same} unchanged"
+
+
+@check
+def every_case_detects_datapath_mutants(bad):
+    for name in NAMES:
+        silent = undetected(name, datapath_mutants(name), zero=bad)
+        assert not silent, f"{name} output unchanged by: {', '.join(silent)}"
+
+
+def block_records(name, flat=False):
+    outputs = {}
+
+    def trace(line, block, phase, values):
+        if phase == f"inverse{model.STAGES - 1}":
+            outputs[line, block] = ([(700, -700)] * len(values)) if flat else values
+
+    _, chip = run_case(name, trace=trace)
+    records = []
+    for line, block, frame in chip.frames:
+        values = outputs[line, block]
+        current = model.baq_sums(values)
+        parity = line & 1
+        previous = [chip.stats[1 - parity, BAQ_PER_BLOCK * block + j] if j < frame[3] else None
+                    for j in range(BAQ_PER_BLOCK)]
+        records.append((values, current, previous))
+    return records
+
+
+@check
+def stats_detects_wrong_updates(bad):
+    factors = model.Config.from_words(
+        model.read_hex(os.path.join(CASES, "stats", "config.hex"), 8, 4)).factors
+    missed = []
+    for number, (values, current, previous) in enumerate(block_records("stats", flat=bad)):
+        frame = model.code_block(values, current, previous, factors)
+        for j in range(BAQ_PER_BLOCK):
+            start = OVERLAP + BAQ_SIZE * j
+            partner = j + 8 if j < 4 else j - 8 if j >= 8 else j ^ 1
+            updates = [sum(model.magnitude(value) for value in values[first:first + 4])
+                       for first in range(start, start + BAQ_SIZE, 4)]
+            wrong = [current[j] - update for update in updates] + [current[partner]]
+            for total in wrong:
+                changed = list(current)
+                changed[j] = total
+                if model.code_block(values, changed, previous, factors) == frame:
+                    missed.append((number, j, total))
+    assert not missed, f"{len(missed)} wrong sums leave the frame unchanged, first {missed[:3]}"
+
+
+class StaleEntries(Chip):
+
+    def has_previous(self, parity, b):
+        return (1 - parity, b) in self.stats
+
+
+class ClearAtFirstBlock(Chip):
+
+    def start_line(self, line):
+        self.ring.start_line()
+        self.pending = True
+
+    def block_summed(self, line, line_dropped):
+        if self.pending:
+            self.counts[line & 1] = 0
+            self.pending = False
+        super().block_summed(line, line_dropped)
+
+
+class CountNeverCleared(Chip):
+
+    def start_line(self, line):
+        self.ring.start_line()
+
+
+COUNT_MUTANTS = {
+    "stale entries used":             dict(chip_class=StaleEntries),
+    "count cleared at first block":   dict(chip_class=ClearAtFirstBlock),
+    "count never cleared":            dict(chip_class=CountNeverCleared),
+}
+
+
+@check
+def lines_detect_count_mutants(bad):
+    silent = undetected("stall" if bad else "lines", COUNT_MUTANTS)
+    assert not silent, f"output unchanged by: {', '.join(silent)}"
+
+
+@check
+def saturation_in_every_pass(bad):
+    counts = {}
+
+    class Counting(Engine):
+
+        def round(self, x, shift):
+            before = self.saturations
+            result = super().round(x, shift)
+            counts[self.phase] = counts.get(self.phase, 0) + self.saturations - before
+            return result
+
+        def forward(self, values, scale, trace=None):
+            self.phase = "forward"
+            return super().forward(values, scale, trace)
+
+        def multiply(self, values, coefficients, trace=None):
+            self.phase = "multiply"
+            return super().multiply(values, coefficients, trace)
+
+        def inverse(self, values, scale, trace=None):
+            self.phase = "inverse"
+            return super().inverse(values, scale, trace)
+
+    name = "workload" if bad else "saturation"
+    run_case(name, engine_class=Counting)
+    assert all(counts.get(phase) for phase in ("forward", "multiply", "inverse")), \
+        f"{name}: saturated results per pass {counts}"
+    assert not undetected(name, {"wrapping": dict(engine_class=WrappingRound)}), \
+        "saturation not visible in the link bytes"
+
+
+if __name__ == "__main__":
+    sys.exit(main())
