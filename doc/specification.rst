@@ -185,7 +185,9 @@ Total                                            about 6,660
 
 A block brings 768 new samples, which take 7,360 core cycles at
 12 Msample/s, so the engine is idle for about 700 cycles of each block
-period. BLOCK_CYCLES reports the cycles from the start of the load to the
+period. With one butterfly each stage takes 512 cycles and the multiply
+1,024, so a block takes about 12,300 cycles, and the sample rate is halved
+(section 9). BLOCK_CYCLES reports the cycles from the start of the load to the
 last coded word of the last block.
 
 4. Block-adaptive quantizer
@@ -216,9 +218,10 @@ register loads at the next, the sum loads the write-data register at the
 third and the macro writes at the fourth, an update must not read an entry
 that is written at the same edge or later. Updates of one entry therefore
 come in runs of four on consecutive cycles, where each update after the
-first takes the running sum from the write-data register, and two runs of
-one entry are at least four cycles apart. Updates two or three cycles
-apart never occur.
+first takes the running sum from the write-data register. An update that
+does not forward comes at least four cycles after the previous update of
+its entry, so no entry is updated again two or three cycles after an
+update.
 
 4.2 Thresholds and codes
 ------------------------
@@ -440,5 +443,17 @@ are inserted by the flow and balanced by length.
 9. Size
 =======
 
-The default of ``BUTTERFLIES`` is set from the cell counts of the first
-synthesis, which are recorded in the run records.
+``skiff_baq`` builds the core with one butterfly. The first synthesis of the
+full RTL in the flow gave the standard-cell counts below (run 004), and one
+butterfly lies nearer the planned 31,000 cells.
+
+============= =============== ======== ====================
+BUTTERFLIES   Standard cells  Macros   Block cycles (about)
+============= =============== ======== ====================
+1             30,068          9        12,300
+2             42,728          11       6,660
+============= =============== ======== ====================
+
+With one butterfly the rated ADC sample rate is 6 Msample/s (``adc_clk`` up
+to 6 MHz), because a block brings 768 samples in 14,720 core cycles at that
+rate.

@@ -41,3 +41,38 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The pads' Liberty comes from the kit's I/O library at each corner.
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.analog_port]]
+name   = ["mon_dose", "mon_temp", "mon_ref", "mon_bias"]
+reason = "analog pads of the monitor group; their pad pins lead only into the reserved corner"
+
+# The board load of 10 pF lies above the output pads' Liberty limits (0.66 to
+# 2.63 pF), though their delay tables reach it.
+[[timing.macro_pin]]
+name   = ["u_pad_link_clk/pad", "u_pad_link_data_*/pad", "u_pad_link_valid/pad",
+          "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad", "u_pad_status_*/pad"]
+reason = "output pad pins drive the specification's 10 pF board load, beyond the pads' Liberty capacitance limit"
