@@ -60,3 +60,46 @@ path-report: $(PLACE_ODB)
 layout-picture: $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) PICTURE=$(FLOW_WORK)/skiff_baq_placed.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Model, cases and testbench
+# ----------------------------------------------------------------------------
+
+.PHONY: test model-test cases cases-check bench mutants
+
+SIGNOFF_CI := build/signoff-ci
+
+model-test:
+	python3 tests/model/test_model.py
+	python3 tests/model/test_cases.py
+	python3 tests/model/test_model.py --bad
+	python3 tests/model/test_cases.py --bad
+
+cases:
+	python3 model/gen_cases.py tests/cases
+
+# The committed cases must equal what the generator writes from the model.
+cases-check:
+	rm -rf build/cases-check
+	python3 model/gen_cases.py build/cases-check
+	diff -r tests/cases build/cases-check
+
+bench:
+	signoff run signoff/skiff_baq.toml --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run signoff/skiff_baq.toml --only lock,design,bench,mutants --out build/signoff-mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test: model-test cases-check
+	signoff run signoff/skiff_baq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-placed
+	$(MAKE) early
+
+check-placed: $(PLACE_ODB)
+	CHECK_ODB=$(PLACE_ODB) openroad -no_splash -exit scripts/check_placed.tcl

@@ -207,25 +207,34 @@ forward pass and closes before the inverse pass ends.
 The runs below were made on the RTL with one butterfly, with Verilator 5.046
 and local stand-ins for the kit cells and pads. The bench was built once and
 every run was started with ``+period_ns=8.695``. The wall time is that of
-four runs in parallel on one machine, so a run alone is faster.
+four runs in parallel on one machine.
 
 ======================== ========= =========== ========== =====================
 Run                      Result    Core cycles Wall (s)   Failed checks
 ======================== ========= =========== ========== =====================
-``+test=workload``       pass          540,930       2.5
-``+test=passes``         pass          490,894       1.7
-``+test=stats``          pass          490,934       1.9
-``+test=lines``          pass        1,169,257       4.7
-``+test=refusals``       pass          911,584       3.3
-``+test=overrun``        pass          602,932       2.7
-``+test=resets +seed=1`` fail        1,147,922       5.2    2, SPI frame at once
-``+test=resets +seed=2`` fail        1,163,657       4.8    2, SPI frame at once
-``+test=tap``            pass           43,138       0.1
+``+test=workload``       pass          540,930       1.4
+``+test=passes``         pass          490,894       1.3
+``+test=stats``          pass          490,934       1.1
+``+test=lines``          pass        1,169,257       2.7
+``+test=refusals``       pass          911,584       2.1
+``+test=overrun``        pass          602,932       1.3
+``+test=resets +seed=1`` fail        1,147,922       2.6    2, SPI frame at once
+``+test=resets +seed=2`` fail        1,163,657       2.9    2, SPI frame at once
+``+test=tap``            pass           45,151       0.2
 ======================== ========= =========== ========== =====================
 
-The nine runs take 27 s together in this setting. A third resets run with
-a higher seed (random offsets) gave the same result in 4.9 s and is left out
-of the list to keep the total short.
+The nine runs take 15.6 s together. A third resets run with a higher seed
+(random offsets) gave the same result and is left out of the list to keep
+the total short.
+
+The coverage check of the sign-off tool was run on the seven passing runs,
+because it stops at a failing run. It gave 99.4% of the RTL lines (1,378 of
+1,387) and 98.8% of the branches (596 of 603). The branches not reached are
+the scan multiplexers of ``adc_rx`` and ``skiff_core``, the default arms of
+two state machines in ``fft_ctrl`` and ``mbist_ctrl``, one more arm of
+``mbist_ctrl``, a BIST read mismatch in ``sram_port`` and the arm of
+``baq_coder`` for a partial count of previous sums, which counts in steps of
+12 never reach.
 
 4.1 Figures
 -----------

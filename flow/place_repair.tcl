@@ -10,6 +10,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 check_placement
+
+# Repair buffers come without supply connections
+global_connect
 estimate_parasitics -placement
 
 set reports $::env(REPORTS_DIR)
