@@ -36,16 +36,16 @@ Port                 Drive
 ``rst_n``            changed at a falling ``clk`` edge, low for 4 periods unless
                      stated
 ``adc_*``            166.68 ns period, the rated 6 Msample/s of one
-                     butterfly (111.12 ns in the overrun run); I and
-                     ``adc_valid`` set a quarter period before the falling edge,
-                     Q a quarter period before the rising edge; random data
-                     outside runs
+                     butterfly (111.12 ns in the overrun run). I and
+                     ``adc_valid`` are set a quarter period before the falling
+                     edge and Q a quarter period before the rising edge. Data
+                     outside runs are random.
 ``spi_*``            mode 0, SCLK four ``clk`` periods high and four low from
-                     the falling ``clk`` edge, chip select high for six periods
-                     between frames
-``jtag_*``           TCK at 100 ns, stopped between accesses; TDI and TMS set
-                     at the falling edge, TDO taken 2 ns before the next
-                     falling edge; TRST low for 50 ns
+                     the falling ``clk`` edge, chip select high for six
+                     periods between frames
+``jtag_*``           TCK at 100 ns, stopped between accesses. TDI and TMS are
+                     set at the falling edge and TDO is taken 2 ns before the
+                     next falling edge. TRST is low for 50 ns.
 ``test_mode``,       low
 ``scan_en``
 ==================== ==========================================================
@@ -109,32 +109,33 @@ each run answers (Design review record, section 1).
 Run                      Content                                               Findings
 ======================== ===================================================== ==================
 ``+test=workload``       Case ``workload``: a 5-block line and a line cut in   DR-8
-                         its third block at 6 Msample/s. Every link byte;
-                         the block registers after every frame; LINE_COUNT,
-                         LINE_DONE, ``status_irq``, ``status_busy`` after
-                         ENABLE is cleared.
+                         its third block at 6 Msample/s. Every link byte,
+                         the block registers after every frame, and
+                         LINE_COUNT, LINE_DONE, ``status_irq`` and
+                         ``status_busy`` after ENABLE is cleared.
 ``+test=passes``         Case ``impulse``: impulses in the valid and the       DR-1
                          overlap part and a single-bin tone, with mixed
-                         scaling bits; every byte; PASS_LATENCY of every
-                         block.
+                         scaling bits. Every byte and the PASS_LATENCY of
+                         every block.
 ``+test=stats``          Case ``stats``: two 2-block lines whose BAQ block     DR-2, DR-13
                          levels differ from entries b + 1 and b + 8 and from
-                         the other line; every byte.
+                         the other line. Every byte.
 ``+test=lines``          Case ``lines`` (lines of 3, 10, 1 cut, 0 and 2        DR-5, DR-16
-                         blocks); then case ``stats`` after a soft reset with
-                         stale entries of both parities; ENABLE set in a
-                         run; a soft reset and ``rst_n`` in a run, each
+                         blocks), then case ``stats`` after a soft reset
+                         with stale entries of both parities. ENABLE set in
+                         a run, and a soft reset and ``rst_n`` in a run, each
                          followed by a line.
 ``+test=refusals``       Case ``stall`` with requests in block 0 (twiddle,     DR-3
                          running and selected replica refused, other replica
                          accepted), LINE_BLOCKS and REPLICA_SELECT written in
-                         a line, FFT_SCALE and THRESHOLD in the last block;
-                         case ``lines`` line 0 with the new settings; table
-                         writes and MBIST start in the tail of its last block
-                         and in the link drain; case ``stats`` afterwards.
-``+test=overrun``        Case ``stall`` with samples at 9 Msample/s: frames    2.3 of the
-                         matched by block index, OVERRUN, OVERRUN_COUNT, the   specification
-                         statistics count of the next line; case
+                         a line, FFT_SCALE and THRESHOLD in the last block.
+                         Case ``lines`` line 0 with the new settings, with
+                         table writes and an MBIST start in the tail of its
+                         last block and in the link drain. Case ``stats``
+                         afterwards.
+``+test=overrun``        Case ``stall`` with samples at 9 Msample/s, frames    section 2.3 of
+                         matched by block index, OVERRUN, OVERRUN_COUNT and    the
+                         the statistics count of the next line. Case           specification
                          ``saturation``.
 ``+test=resets +seed=1`` ``rst_n`` alone from the start with TCK and           DR-6, DR-11,
 ``+test=resets +seed=2`` ``adc_clk`` stopped; soft reset in a butterfly pass;  DR-14, DR-15
