@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/sram_port.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_512x64.sv",
@@ -30,19 +31,55 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "adc_clk", "period_ns": 83.33, "target_ns": 83.33},
-    {"port": "jtag_tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 166.67,
+      "target_ns": 166.67
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "skiff_baq_tb",
-    "files": ["tb/skiff_baq_tb.sv"],
+    "files": [
+      "tb/skiff_baq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=passes",
+      "+test=stats",
+      "+test=lines",
+      "+test=refusals",
+      "+test=overrun",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=tap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/skiff_model.py",
@@ -53,7 +90,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -105,7 +105,10 @@ STATUS
     write or MBIST start, OVERRUN by every dropped block, and LINE_DONE
     when the last block of a line has been coded. ``status_error`` is
     REFUSED or OVERRUN. Writing 1 to a sticky bit clears it, and an event
-    in the same cycle as the clearing write leaves the bit set.
+    in the same cycle as the clearing write leaves the bit set. A line that
+    ends early, or whose last block is dropped, does not set LINE_DONE.
+    BUSY, and so ``status_busy``, stays low during a BIST run, which
+    BIST_RUNNING reports.
 
 TABLE_ADDR and TABLE_DATA
     TARGET selects the twiddle table (0), replica 0 (1) or replica 1 (2).
@@ -113,8 +116,9 @@ TABLE_ADDR and TABLE_DATA
     half. The first TABLE_DATA write gives bits 31:0 of the 64-bit word,
     and the second gives bits 63:32 and writes the word to WORD of TARGET.
     WORD then increments, modulo 256 for the twiddle table and 512 for a
-    replica. A refused word (specification, section 6.2), or any word for
-    TARGET 3, is not written and WORD stays. Words can be streamed as a
+    replica. A refused word (specification, section 6.2) is not written,
+    WORD stays and REFUSED is set. A word for TARGET 3 is ignored without
+    setting REFUSED. Words can be streamed as a
     burst of TABLE_DATA writes in one SPI frame.
 
 IRQ_ENABLE

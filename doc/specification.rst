@@ -169,7 +169,7 @@ bits 31:0 and ``W(2w + 1)`` in bits 63:32, each as ``{re[15:0], im[15:0]}``.
 The schedule below holds the 7,200-cycle block budget with two butterflies.
 A stage starts only after the previous stage's last write (the turnaround).
 The butterfly pipeline has 12 cycles from read address to write in every
-pass.
+pass, which is the bound that PASS_LATENCY reports against.
 
 ================================================ ==========
 Phase                                            Cycles
@@ -297,8 +297,9 @@ A frame starts when ``spi_cs_n`` falls. The first byte is the command
 32-bit word is a write of that register, or a read of it, so a frame can
 carry a burst to one address. A partial word at the end of a frame is
 discarded. ``spi_miso`` is zero outside the data words of a read. It changes
-four to six ``clk`` cycles after each rising SCLK edge and holds until the
-next, so the host samples it on the rising edge. The first data bit is
+at the fourth to sixth rising ``clk`` edge after each rising edge at the
+``spi_sclk`` pin (pad delays not counted) and holds until the next, so the
+host samples it on the rising edge. The first data bit is
 presented after the eighth rising edge.
 
 6.2 Registers and refusals
@@ -380,7 +381,9 @@ for at least 50 ns. The soft reset lasts exactly four ``clk`` cycles.
 
 No port accepts a transfer while the logic behind it is in reset. SPI
 frames that start before the ``clk`` domain leaves reset are ignored up to
-the next falling edge of ``spi_cs_n``. ADC samples are discarded until the
+the next falling edge of ``spi_cs_n``, and a frame that starts in the first
+cycle after it is taken. The ADC domain leaves reset on its second rising
+``adc_clk`` edge after ``rst_n`` rises. ADC samples are discarded until the
 ADC domain has left reset and a line start has been seen. The TAP stays in
 Test-Logic-Reset while either reset is low.
 

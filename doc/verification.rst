@@ -7,7 +7,7 @@ Skiff-BAQ verification
 
 The chip is verified at its top level by one self-checking testbench,
 ``skiff_baq_tb``. It holds ``skiff_baq`` once, as ``dut``, and reaches it
-only through its ports, so the same bench runs on the RTL and on the
+only through its ports, so the same bench can run on the RTL and on the
 netlists. It is built by Verilator with ``--binary --timing`` and runs from
 the repository root once for each run of section 2, with ``+period_ns`` set
 to the core clock period.
@@ -138,22 +138,23 @@ Run                      Content                                               F
                          the statistics count of the next line. Case           specification
                          ``saturation``.
 ``+test=resets +seed=1`` ``rst_n`` alone from the start with TCK and           DR-6, DR-11,
-``+test=resets +seed=2`` ``adc_clk`` stopped; soft reset in a butterfly pass;  DR-14, DR-15
-                         ``rst_n`` in a frame; ``jtag_trst_n`` in traffic and
-                         in a TAP shift; both together; each followed at once
-                         by an SPI frame, a TAP access and an ADC line. Sweeps
-                         of ``rst_n`` and ``jtag_trst_n`` over the end of an
-                         SPI word and the Update-DR crossing, ``rst_n`` over
-                         an ADC FIFO write (offsets 0 to 4 with seed 1, 5 to
-                         9 with seed 2, random with a higher seed), soft
-                         resets at random points of a run.
+``+test=resets +seed=2`` ``adc_clk`` stopped. A soft reset in a butterfly      DR-14, DR-15
+                         pass, ``rst_n`` in a frame, ``jtag_trst_n`` in
+                         traffic and in a TAP shift, and both together, each
+                         followed at once by an SPI frame, a TAP access and
+                         an ADC line. Sweeps of ``rst_n`` and ``jtag_trst_n``
+                         over the end of an SPI word and the Update-DR
+                         crossing, of ``rst_n`` over an ADC FIFO write
+                         (offsets 0 to 4 with seed 1, 5 to 9 with seed 2,
+                         random with a higher seed), and soft resets at
+                         random points of a run.
 ``+test=tap``            IDCODE, IR capture, BYPASS and every unlisted         DR-3, DR-6
                          instruction, scans through Pause and empty scans,
-                         Test-Logic-Reset under either reset;
-                         register reset values, reserved bits, undefined
-                         addresses, LINE_BLOCKS range, interrupts; MBIST on
-                         all 11 macros with refused SPI writes while it runs;
-                         START held high; start while busy.
+                         Test-Logic-Reset under either reset. Register reset
+                         values, reserved bits, undefined addresses, the
+                         LINE_BLOCKS range and interrupts. MBIST with every
+                         select bit set and refused SPI writes while it
+                         runs, START held high, and a start while busy.
 ======================== ===================================================== ==================
 
 3. Checked limits
@@ -168,8 +169,8 @@ saturation cases.
 ==================== ================= =========================================
 Quantity             Limit             Source
 ==================== ================= =========================================
-BLOCK_CYCLES         11,968 to 14,720  768 samples at 6 Msample/s; the lower
-                                       bound is the sum of the phase minimums
+BLOCK_CYCLES         11,968 to 14,720  768 samples at 6 Msample/s, above the
+                                       sum of the phase minimums
 LOAD_CYCLES          512 to 528        1,024 words at two a cycle, plus one
                                        turnaround
 FORWARD_CYCLES       5,120 to 5,280    10 stages of 512 cycles, plus ten
@@ -213,18 +214,18 @@ four runs in parallel on one machine.
 ======================== ========= =========== ========== =====================
 Run                      Result    Core cycles Wall (s)   Failed checks
 ======================== ========= =========== ========== =====================
-``+test=workload``       pass          540,930       1.4
-``+test=passes``         pass          490,894       1.3
+``+test=workload``       pass          540,930       1.2
+``+test=passes``         pass          490,894       1.1
 ``+test=stats``          pass          490,934       1.1
-``+test=lines``          pass        1,169,257       2.7
-``+test=refusals``       pass          911,584       2.1
-``+test=overrun``        pass          602,932       1.3
+``+test=lines``          pass        1,169,257       3.2
+``+test=refusals``       pass          911,584       2.4
+``+test=overrun``        pass          602,932       1.4
 ``+test=resets +seed=1`` fail        1,147,922       2.6    2, SPI frame at once
-``+test=resets +seed=2`` fail        1,163,657       2.9    2, SPI frame at once
-``+test=tap``            pass           45,151       0.2
+``+test=resets +seed=2`` fail        1,163,657       2.7    2, SPI frame at once
+``+test=tap``            pass           52,411       0.1
 ======================== ========= =========== ========== =====================
 
-The nine runs take 15.6 s together. A third resets run with a higher seed
+The nine runs take 15.8 s together. A third resets run with a higher seed
 (random offsets) gave the same result and is left out of the list to keep
 the total short.
 
@@ -236,6 +237,28 @@ two state machines in ``fft_ctrl`` and ``mbist_ctrl``, one more arm of
 ``mbist_ctrl``, a BIST read mismatch in ``sram_port`` and the arm of
 ``baq_coder`` for a partial count of previous sums, which counts in steps of
 12 never reach.
+
+The mutation check of the sign-off tool, run on the same seven runs, caught
+27 of 30 mutants over all modules and 15 of 20 in control logic, against
+bars of 26 and 14. The survivors are listed below. Where a reason is
+given it comes from reading the RTL, and the others have not been analysed.
+Each stands as a miss of these runs.
+
+============================================ =================================
+Survivor                                     Note
+============================================ =================================
+``adc_rx`` read-pointer synchronizer clock   the FIFO never fills at the rated
+stuck                                        rate
+``mbist_ctrl`` clock gate clock inverted     not analysed
+``outbuf`` BIST fail flag stuck at 0         no macro fails in simulation
+``fft_ctrl`` coding flag set by the soft     cleared by the next coding phase
+reset                                        before it is used
+``baq_coder`` total step condition stuck     not analysed
+``sram_port`` BIST read enable of bank 1     not analysed
+``mbist_ctrl`` wait count in the run state   not analysed
+``baq_coder`` valid flag without reset       seen only from a random start,
+                                             in gate-level runs
+============================================ =================================
 
 4.1 Figures
 -----------

@@ -20,13 +20,15 @@ module spi_slave (
 );
 
   // Input synchronizers
+  // They run through reset, so that the pin levels are known when reset
+  // ends and a frame can start in the first cycle after it.
   logic sclk_sync;
   logic cs_n_sync;
   logic mosi_sync;
 
-  sync_2ff u_sync_sclk (.clk, .rst_n, .d(spi_sclk), .q(sclk_sync));
-  sync_2ff u_sync_cs_n (.clk, .rst_n, .d(spi_cs_n), .q(cs_n_sync));
-  sync_2ff u_sync_mosi (.clk, .rst_n, .d(spi_mosi), .q(mosi_sync));
+  sync_2ff u_sync_sclk (.clk, .rst_n(1'b1), .d(spi_sclk), .q(sclk_sync));
+  sync_2ff u_sync_cs_n (.clk, .rst_n(1'b1), .d(spi_cs_n), .q(cs_n_sync));
+  sync_2ff u_sync_mosi (.clk, .rst_n(1'b1), .d(spi_mosi), .q(mosi_sync));
 
   // Edge detection
   // The chip select history resets low, so a frame that was already open

@@ -76,3 +76,14 @@ reason = "analog pads of the monitor group; their pad pins lead only into the re
 name   = ["u_pad_link_clk/pad", "u_pad_link_data_*/pad", "u_pad_link_valid/pad",
           "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad", "u_pad_status_*/pad"]
 reason = "output pad pins drive the specification's 10 pF board load, beyond the pads' Liberty capacitance limit"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload run prints the window of the butterfly passes of a
+# steady-state block while the ring fills.
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
