@@ -94,7 +94,7 @@ mutants:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check
+test: model-test cases-check formal
 	signoff run signoff/skiff_baq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -103,3 +103,12 @@ test: model-test cases-check
 
 check-placed: $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) openroad -no_splash -exit scripts/check_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+.PHONY: formal
+
+formal:
+	sby -f -d build/formal/stats_schedule tests/formal/stats_schedule.sby
