@@ -147,13 +147,13 @@ real and imaginary parts separately. With ``f`` the FFT_SCALE bit of the
 stage (FORWARD for the forward transform, INVERSE for the inverse), a
 butterfly on words ``a`` (lower index) and ``b`` computes:
 
-============ =================================== ======================================
-Pass         Lower word result                   Upper word result
-============ =================================== ======================================
-Forward      ``r(a + b, f)``                     ``r((a - b) * W(e), 14 + f)``
-Multiply     ``r(a * H, 14)``                    (one word per multiply)
-Inverse      ``r(a * 2^14 + b * conj(W(e)), 14 + f)`` ``r(a * 2^14 - b * conj(W(e)), 14 + f)``
-============ =================================== ======================================
+============ ============================================ ============================================
+Pass         Lower word result                            Upper word result
+============ ============================================ ============================================
+Forward      ``r(a + b, f)``                              ``r((a - b) * W(e), 14 + f)``
+Multiply     ``r(a * H, 14)``                             (one word per multiply)
+Inverse      ``r(a * 2^14 + b * conj(W(e)), 14 + f)``     ``r(a * 2^14 - b * conj(W(e)), 14 + f)``
+============ ============================================ ============================================
 
 In the multiply pass, position ``n`` is multiplied by the replica
 coefficient ``H`` stored for it. Replica word ``w`` holds the coefficient for
@@ -238,7 +238,10 @@ of the other parity. Then
 where ``F_i`` are the THRESHOLD fields. ``S / 256`` is the mean magnitude of
 one component, so ``F_i / 64`` is the fraction of that mean. Each component
 ``x`` of a sample gets a 3-bit code ``{sign, m}``, where the sign is 1 for
-``x < 0`` and, with ``|x|`` taken as a 17-bit number,
+``x < 0`` and, with ``|x|`` taken as a 17-bit number, the magnitude
+index is as follows.
+
+::
 
     m = 3 if |x| >= T_3, else 2 if |x| >= T_2, else 1 if |x| >= T_1, else 0
 
@@ -313,8 +316,9 @@ meet on one resource have these outcomes.
 Case                                                    Outcome
 ======================================================= ==============================================
 Twiddle write while busy                                refused
-Replica write to the replica of the running line, or    refused
-to the one REPLICA_SELECT names, while busy
+Replica write to the replica of the running line or of  refused
+the block in flight, or to the one REPLICA_SELECT
+names, while busy
 Replica write to the other replica while busy           accepted, used from the next line
 MBIST start while busy                                  refused; REFUSED in STATUS and in MBIST_STATUS
 Table or replica write, or ENABLE set, while BIST runs  refused; a BIST run leaves every macro's
