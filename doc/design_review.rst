@@ -28,8 +28,8 @@ its state.
      - A pre-adder ahead of the multiplier for the forward pass and a
        post-adder after it for the inverse, each a plain register in the
        other pass. Latency stays 12 cycles in every pass.
-     - Bench run ``passes``: impulse blocks for each pass against the model,
-       PASS_LATENCY read back. Open until the bench passes.
+     - Bench run ``passes``: impulse blocks for each pass against the
+       model, PASS_LATENCY 12 in every pass (run 008). Closed.
    * - DR-2
      - Updates alternating ``b``, ``b+8`` revisit an entry two cycles later,
        on the edge of the first write, and the forwarded sum belongs to the
@@ -37,9 +37,10 @@ its state.
      - serious
      - Superseded by DR-13: updates of one entry come in runs of four, so a
        repeat is at distance 1 (forwarded) or at least 4.
-     - RTL assertion in ``baq_stats`` against distance 2 and 3; bench run
-       ``stats`` at distances 1 and 4 and beyond; sums checked through the
-       coded output of every block. Open until the bench passes.
+     - RTL assertion in ``baq_stats`` against distance 2 and 3, proved by
+       k-induction (``make formal``); bench run ``stats`` at distances 1
+       and 4 and beyond; sums checked through the coded output of every
+       block (run 008). Closed.
    * - DR-3
      - Enable cleared at cycle 1,000 of a block: a twiddle write is taken
        while the butterflies read the single-port table, and an MBIST start
@@ -49,7 +50,8 @@ its state.
        draining) and on BIST running, in both directions, with REFUSED set.
        A BIST run leaves the tables to be loaded again.
      - Bench run ``refusals``: table, replica and MBIST requests in a
-       block's tail and in the link drain, SPI writes during BIST. Open.
+       block's tail and in the link drain; bench run ``tap``: SPI writes
+       during BIST (run 008). Closed.
    * - DR-4
      - In shift, a falling-edge register at a chain head captures at 20 ns
        against a 20 ns input delay, with -1.2 ns before pad and clock delay.
@@ -68,7 +70,7 @@ its state.
        resets and at each line start; a block beyond the other parity's
        count is coded from its own sum.
      - Bench run ``lines``: the first line after each reset, a 3-block line
-       then a 10-block line, against the model. Open until the bench passes.
+       then a 10-block line, against the model (run 008). Closed.
    * - DR-6
      - JTAG unused, TCK low, TRST high: an MBIST start bit that powers up
        set starts BIST at the release of ``rst_n``.
@@ -76,8 +78,8 @@ its state.
      - ``rst_n`` also resets the TAP and its data registers, and
        ``mbist_ctrl`` starts only on a start edge seen after its own reset.
      - Bench run ``resets``: ``rst_n`` alone from a random start with TCK
-       stopped. The four-state reset simulation belongs to the first full
-       pass. Open.
+       stopped (run 008). The four-state reset simulation belongs to the
+       first full pass. Open.
    * - DR-7
      - A 1,800 um core with a 540 um notch leaves 1.270 mm2 of rows after
        the halos, so 0.70 mm2 of cells is 55.1%.
@@ -85,15 +87,16 @@ its state.
      - Bounding box 1,820 um with a 546 um notch, halos inside the core
        counted, ring and statistics pair stacked above or below the bank H;
        recomputed from the first synthesis.
-     - Utilization script on the placed database, in CI. Open.
+     - Floorplan check on the placed database, in CI: 53.3% (run 007).
+       The routed database is checked in the first full pass. Open.
    * - DR-8
      - With one read port a bank, coding needs 384 cycles in sample order,
        not 192.
      - minor
      - The banks take no writes while coding, so both ports read; four
        words a cycle in sample order.
-     - Bench run ``workload``: FIGURE block_cycles and the phase registers.
-       Open until the bench passes.
+     - Bench run ``workload``: block_cycles 12,260 with coding 197 cycles
+       (run 008). Closed.
    * - DR-9
      - A 4 mA pad takes 8.6 ns into 10 pF at slow, over the one-period bound
        of the status outputs and ``spi_miso``, and every output pad's
@@ -119,14 +122,15 @@ its state.
        asynchronous; the ADC domain leaves reset on its second edge and
        earlier samples are dropped.
      - Bench run ``resets``: ``rst_n`` at its minimum length with
-       ``adc_clk`` stopped through the reset. Open until the bench passes.
+       ``adc_clk`` stopped through the reset (run 008). Closed.
    * - DR-12
      - The locked cell ceiling of 62,000 lets the size check pass at
        93,000 synthesized cells.
      - none
      - No change. The ceiling bounds gross growth; the planned 31,000 cells
        are tracked against the measured count in the run records.
-     - Cell counts of the first synthesis for both values of BUTTERFLIES.
+     - Cell counts of the first synthesis for both values of BUTTERFLIES
+       (run 004). Closed.
    * - DR-13
      - Statistics updates three cycles apart: the later read and the earlier
        write fall on the same macro edge, because the write happens four
@@ -136,7 +140,7 @@ its state.
      - Runs of four updates of one entry, each after the first forwarded
        from the write-data register; runs of one entry at least four cycles
        apart.
-     - As DR-2. Open until the bench passes.
+     - As DR-2 (run 008). Closed.
    * - DR-14
      - An asynchronous soft reset clears the twiddle table's address and
        enable registers nanoseconds after an edge, inside the macro's setup
@@ -145,17 +149,18 @@ its state.
      - serious
      - The soft reset is a synchronous clear in ``clk``, timed as ordinary
        logic.
-     - Sign-off timing covers the soft reset as data; bench run ``resets``
-       checks that a block after a soft reset in a butterfly pass matches
-       the model with the tables loaded once. Open.
+     - Bench run ``resets``: a soft reset in a butterfly pass, then blocks
+       that match the model with the tables loaded once (run 008).
+       Sign-off timing of the clear as data comes with the first full
+       pass. Closed for function.
    * - DR-15
      - A soft reset that clears the FIFO read pointer but not the write
        pointer makes the core see old entries and shifts the next line.
      - serious
      - Both FIFO pointers and their synchronizers are kept through the soft
        reset, and the core reads and discards samples while it lasts.
-     - Bench run ``resets``: soft reset with the pointers away from zero,
-       then a line against the model. Open.
+     - Bench runs ``resets`` and ``lines``: soft resets at random points
+       of a run, then lines against the model (run 008). Closed.
    * - DR-16
      - ENABLE set at sample 1,000 of a 7,680-sample run: one reading starts
        a line there, another waits for the next run, and the line is
@@ -164,5 +169,5 @@ its state.
      - After ENABLE and after every reset, samples are discarded until
        ``adc_valid`` has been seen low and then high; the line start is
        carried through the ADC FIFO with its sample.
-     - Bench run ``lines``: ENABLE and each reset in the middle of a run.
-       Open.
+     - Bench run ``lines``: ENABLE, a soft reset and ``rst_n`` in the
+       middle of a run, each followed by a line (run 008). Closed.
