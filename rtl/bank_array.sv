@@ -278,15 +278,13 @@ module bank_array #(
     );
   end
 
-  logic [3:0][3:0] read_pair_clash;
-  logic [3:0][3:0] write_pair_clash;
+  logic [15:0] read_pair_clash;
+  logic [15:0] write_pair_clash;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        read_pair_clash[i][j]  = i < j && read_enable[i] && read_enable[j] && read_bank[i] == read_bank[j];
-        write_pair_clash[i][j] = i < j && write_enable[i] && write_enable[j] && write_bank[i] == write_bank[j];
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_clash_row
+    for (genvar j = 0; j < 4; j++) begin : g_clash_column
+      assign read_pair_clash[4*i+j]  = i < j && read_enable[i] && read_enable[j] && read_bank[i] == read_bank[j];
+      assign write_pair_clash[4*i+j] = i < j && write_enable[i] && write_enable[j] && write_bank[i] == write_bank[j];
     end
   end
 

@@ -408,10 +408,9 @@ module fft_ctrl #(
   // because a load write leaves at tap 4 and must not reappear at tap 11.
   logic [RESULT_TAP:1]  tap_valid;
   logic [LOAD_TAP:1]    load_valid;
-  logic [9:0]           tap_op  [RESULT_TAP+1];
+  logic [9:0]           tap_op  [1:RESULT_TAP];
   logic [RESULT_TAP:1]  tap_tag;
 
-  assign tap_op[0] = op;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,7 +427,8 @@ module fft_ctrl #(
 
   always_ff @(posedge clk) begin
     tap_tag <= {tap_tag[RESULT_TAP-1:1], step_tag};
-    for (int t = 1; t <= RESULT_TAP; t++) begin
+    tap_op[1] <= op;
+    for (int t = 2; t <= RESULT_TAP; t++) begin
       tap_op[t] <= tap_op[t-1];
     end
   end

@@ -35,12 +35,17 @@ module skiff_core #(
   // ==========================================================================
 
   logic core_rst_n;
+  logic core_rst_sync;
 
   reset_sync u_reset_sync_core (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_sync)
   );
+
+  // The synchronizer's registers are scanned, so in test mode the core reset
+  // comes from the pin, or shifting through them would reset the chains.
+  assign core_rst_n = test_mode ? rst_n : core_rst_sync;
 
   // ==========================================================================
   // Host interface
