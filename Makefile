@@ -17,6 +17,8 @@ FLOOR_ODB   := $(RESULTS)/2_floorplan.odb
 PLACE_ODB   := $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
+.PHONY: cts grt route eco final gds check-utilization check-decap check-spares
+.PHONY: check-pads check-tm2 layout-checks signoff layout-png
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -41,6 +43,51 @@ $(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/place_repair.tcl
 	$(ORFS) do-place
 
 # ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+CTS_ODB    := $(RESULTS)/4_cts.odb
+GRT_ODB    := $(RESULTS)/5_1_grt.odb
+ROUTE_ODB  := $(RESULTS)/5_2_route.odb
+ECO_ODB    := $(RESULTS)/5_3_eco.odb
+FINAL_ODB  := $(RESULTS)/6_final.odb
+MERGED_GDS := $(RESULTS)/6_1_merged.gds
+FINAL_GDS  := $(RESULTS)/6_final.gds
+KLAYOUT    := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+$(CTS_ODB): $(PLACE_ODB) constraints/func.sdc constraints/flow.sdc flow/cts_pre.tcl flow/spares.tcl \
+            flow/cts_post.tcl
+	$(ORFS) do-cts
+
+$(GRT_ODB): $(CTS_ODB) flow/grt_pre.tcl flow/grt_post.tcl
+	$(ORFS) do-5_1_grt
+
+$(ROUTE_ODB): $(GRT_ODB) flow/decap.tcl
+	$(ORFS) do-5_2_route
+
+$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+# The ECO stage stands in for the flow's fill cell step, so its database
+# becomes the flow's routed result.
+$(FINAL_ODB): $(ECO_ODB)
+	cp $(ECO_ODB) $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_3_eco.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-finish
+
+# Seal ring and density fill go into the top cell of the streamed GDS.
+$(FINAL_GDS): $(FINAL_ODB) flow/fill_seal.py
+	$(ORFS) do-gds
+	$(KLAYOUT) -r flow/fill_seal.py -rd input=$(MERGED_GDS) -rd output=$(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -52,6 +99,40 @@ early: $(PLACE_ODB)
 
 path-report: $(PLACE_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl
+
+check-utilization: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_utilization.tcl
+
+check-decap: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_decap.tcl
+
+check-spares: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_spares.tcl
+
+check-pads: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_pads.tcl
+
+check-tm2: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_tm2.py $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The simulations on the final netlist are targets of their own, named here.
+# A missing one fails the run like a failing one.
+LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2
+NETLIST_CHECKS := sim-scan sim-mbist sim-reset
+
+layout-checks: $(FINAL_GDS)
+	status=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff: $(FINAL_GDS)
+	status=0; \
+	signoff run signoff/skiff_baq.toml --out build/signoff-full || status=1; \
+	for check in $(LAYOUT_CHECKS) $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Views
@@ -111,4 +192,26 @@ check-placed: $(PLACE_ODB)
 .PHONY: formal
 
 formal:
-	sby -f -d build/formal/stats_schedule tests/formal/stats_schedule.sby
+	mkdir -p build/formal
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/stats_schedule stats_schedule.sby
+
+layout-png: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) PICTURE=$(CURDIR)/runs/layout.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: sim-scan sim-mbist sim-reset
+
+NETSIM ?= $(RESULTS)/6_final.odb
+
+sim-scan:
+	tclsh scripts/sim/scan_shift.tcl $(NETSIM)
+
+sim-mbist:
+	tclsh scripts/sim/mbist_tap.tcl $(NETSIM)
+
+sim-reset:
+	tclsh scripts/sim/four_state_reset.tcl $(NETSIM)
