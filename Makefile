@@ -176,7 +176,7 @@ mutants:
 # ----------------------------------------------------------------------------
 
 test: model-test cases-check formal
-	signoff run signoff/skiff_baq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
+	signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed

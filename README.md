@@ -65,6 +65,6 @@ make test
 
 It runs the model's own tests, checks the committed cases against the
 generator, runs `signoff run signoff/skiff_baq.toml --only
-lock,design,bench,mutants`, places the chip, holds the placed database to
+lock,design,bench,coverage,mutants`, places the chip, holds the placed database to
 the floorplan, macro and supply checks, and runs the early sign-off on it.
 `make signoff` rebuilds everything to GDS and runs the whole sign-off.
