@@ -39,10 +39,13 @@ Port                 Drive
                      butterfly (111.12 ns in the overrun run). I and
                      ``adc_valid`` are set a quarter period before the falling
                      edge and Q a quarter period before the rising edge. Data
-                     outside runs are random.
+                     outside runs are random. The stats run adds four bursts
+                     of five samples at a quarter of the core period.
 ``spi_*``            mode 0, SCLK four ``clk`` periods high and four low from
                      the falling ``clk`` edge, chip select high for six
-                     periods between frames
+                     periods between frames. SCLK can be held low before the
+                     last bit of a frame, so that a write acts at a chosen
+                     byte of a link frame.
 ``jtag_*``           TCK at 100 ns, stopped between accesses. TDI and TMS are
                      set at the falling edge and TDO is taken 2 ns before the
                      next falling edge. TRST is low for 50 ns.
@@ -79,6 +82,11 @@ SPI            ``spi_miso`` changes four to six ``clk`` edges after a rising
                chip select rises.
 TAP            ``jtag_tdo`` changes only at a falling TCK edge or when a reset
                changes.
+Reset outputs  A quarter core period after ``rst_n`` falls, before the next
+               rising ``clk`` edge, ``status_busy``, ``status_error``,
+               ``status_irq``, ``link_valid``, ``link_data`` and
+               ``spi_miso`` are low, because the assertion of ``rst_n`` is
+               asynchronous.
 Watchdog       30 ms of simulated time (``+watchdog_us`` changes it).
 ============== ==============================================================
 
@@ -86,7 +94,8 @@ Watchdog       30 ms of simulated time (``+watchdog_us`` changes it).
 ------------------
 
 Each case holds the twiddle table, both replicas, the ADC samples with their
-run lengths, the configuration and the expected link bytes. The tables are
+run lengths, the configuration and the expected link bytes. Case ``retune``
+also holds the FFT_SCALE and THRESHOLD of each of its blocks. The tables are
 the same in every case. A run loads each table it needs once over SPI and
 writes only the words that differ from what it last wrote, because table
 loading dominates the run time.
@@ -116,10 +125,13 @@ Run                      Content                                               F
 ``+test=passes``         Case ``impulse``: impulses in the valid and the       DR-1
                          overlap part and a single-bin tone, with mixed
                          scaling bits. Every byte and the PASS_LATENCY of
-                         every block.
+                         every block. Then case ``retune`` after a soft
+                         reset, with FFT_SCALE and THRESHOLD written early in
+                         the load of blocks 0 and 1 for the next block.
 ``+test=stats``          Case ``stats``: two 2-block lines whose BAQ block     DR-2, DR-13
                          levels differ from entries b + 1 and b + 8 and from
-                         the other line. Every byte.
+                         the other line. Every byte. Each line carries four
+                         ADC bursts that the 8-entry FIFO must hold whole.
 ``+test=lines``          Case ``lines`` (lines of 3, 10, 1 cut, 0 and 2        DR-5, DR-16
                          blocks), then case ``stats`` after a soft reset
                          with stale entries of both parities. ENABLE set in
@@ -147,7 +159,9 @@ Run                      Content                                               F
                          crossing, of ``rst_n`` over an ADC FIFO write
                          (offsets 0 to 4 with seed 1, 5 to 9 with seed 2,
                          random with a higher seed), and soft resets at
-                         random points of a run.
+                         random points of a run. A soft reset and then
+                         ``rst_n`` while a block is coded (8 to 40 bytes into
+                         its frame), each followed by a 2-block line.
 ``+test=tap``            IDCODE, IR capture, BYPASS and every unlisted         DR-3, DR-6
                          instruction, scans through Pause and empty scans,
                          Test-Logic-Reset under either reset. Register reset
@@ -206,59 +220,120 @@ forward pass and closes before the inverse pass ends.
 4. Results
 ==========
 
-The runs below were made on the RTL with one butterfly, with Verilator 5.046
-and local stand-ins for the kit cells and pads. The bench was built once and
-every run was started with ``+period_ns=8.695``. The wall time is that of
-four runs in parallel on one machine.
+The runs below were made on the RTL with one butterfly by the bench check of
+the sign-off tool (signoff 1.6d, checks lock, design, bench and mutants, four
+cores), with Verilator 5.046 and the tool's models of the kit cells, pads and
+macros. Every run was started with ``+period_ns=8.695``. The wall time is
+the one that each run reports, with four runs in parallel on one machine.
 
 ======================== ========= =========== ========== =====================
 Run                      Result    Core cycles Wall (s)   Failed checks
 ======================== ========= =========== ========== =====================
-``+test=workload``       pass          540,930       1.2
-``+test=passes``         pass          490,894       1.1
-``+test=stats``          pass          490,934       1.1
-``+test=lines``          pass        1,169,257       3.2
-``+test=refusals``       pass          911,584       2.4
-``+test=overrun``        pass          602,932       1.4
-``+test=resets +seed=1`` fail        1,147,922       2.6    2, SPI frame at once
-``+test=resets +seed=2`` fail        1,163,657       2.7    2, SPI frame at once
+``+test=workload``       pass          540,930       1.5
+``+test=passes``         pass          566,828       1.5
+``+test=stats``          pass          490,178       1.3
+``+test=lines``          pass        1,169,257       3.7
+``+test=refusals``       pass          911,584       2.5
+``+test=overrun``        pass          602,932       1.6
+``+test=resets +seed=1`` pass        1,322,961       3.7
+``+test=resets +seed=2`` pass        1,338,696       4.2
 ``+test=tap``            pass           52,411       0.1
 ======================== ========= =========== ========== =====================
 
-The nine runs take 15.8 s together. A third resets run with a higher seed
-(random offsets) gave the same result and is left out of the list to keep
-the total short.
+The nine runs take 20.0 s together, within the 40 s that the bench is
+allowed.
 
-The coverage check of the sign-off tool was run on the seven passing runs,
-because it stops at a failing run. It gave 99.4% of the RTL lines (1,378 of
-1,387) and 98.8% of the branches (596 of 603). The branches not reached are
-the scan multiplexers of ``adc_rx`` and ``skiff_core``, the default arms of
-two state machines in ``fft_ctrl`` and ``mbist_ctrl``, one more arm of
-``mbist_ctrl``, a BIST read mismatch in ``sram_port`` and the arm of
-``baq_coder`` for a partial count of previous sums, which counts in steps of
-12 never reach.
+The coverage check of the sign-off tool was run on the same nine runs in a
+separate sign-off run (checks lock, design and coverage). It gave 99.4% of
+the RTL lines (1,375 of 1,384) and 98.7% of the branches (597 of 605). The
+branches not reached are the scan multiplexers of ``adc_rx`` and
+``skiff_core``, the default arms of two state machines in ``fft_ctrl`` and
+``mbist_ctrl``, one more arm of ``mbist_ctrl``, a BIST read mismatch in
+``sram_port`` and the arm of ``baq_coder`` for a partial count of previous
+sums, which counts in steps of 12 never reach.
 
-The mutation check of the sign-off tool, run on the same seven runs, caught
-27 of 30 mutants over all modules and 15 of 20 in control logic, against
-bars of 26 and 14. The survivors are listed below. Where a reason is
-given it comes from reading the RTL, and the others have not been analysed.
-Each stands as a miss of these runs.
+The mutation check of the bench sign-off run caught 28 of 30 mutants over all
+modules and 16 of 20 in control logic, against bars of 26 and 14. Of the
+eight survivors of the run before, the synchronizer and valid-flag mutants
+are now caught and the other six still survive. The draw also took in a
+mutant of the core reset synchronizer, which the new reset outputs monitor
+catches. The mutants caught by the new checks are listed below.
 
 ============================================ =================================
-Survivor                                     Note
+Mutant                                       Caught by
 ============================================ =================================
-``adc_rx`` read-pointer synchronizer clock   the FIFO never fills at the rated
-stuck                                        rate
-``mbist_ctrl`` clock gate clock inverted     not analysed
-``outbuf`` BIST fail flag stuck at 0         no macro fails in simulation
-``fft_ctrl`` coding flag set by the soft     cleared by the next coding phase
-reset                                        before it is used
-``baq_coder`` total step condition stuck     not analysed
-``sram_port`` BIST read enable of bank 1     not analysed
-``mbist_ctrl`` wait count in the run state   not analysed
-``baq_coder`` valid flag without reset       seen only from a random start,
-                                             in gate-level runs
+``adc_rx`` read-pointer synchronizer, first  stats run, ADC bursts: a sample
+stage of bit 0 without a clock               is dropped when the FIFO looks
+                                             full at seven entries
+``baq_coder`` threshold set valid flags not  resets run, ``rst_n`` while a
+cleared by ``rst_n``                         block is coded: the next block
+                                             waits for a stale set
+Core reset synchronizer, second stage        lines run, reset outputs monitor
+without asynchronous reset                   (``status_busy`` high after
+                                             ``rst_n`` falls)
 ============================================ =================================
+
+The survivors are listed below with the reason that reading the RTL gives.
+Three are equivalent at the ports, and three stand as misses of these runs.
+
+============================================ =================================
+Survivor                                     Reason
+============================================ =================================
+``mbist_ctrl`` clock gate clock inverted     Miss. The sequencer steps on the
+                                             falling ``clk`` edge, so every
+                                             BIST access comes one cycle early
+                                             and the run is one cycle
+                                             shorter. The specification gives
+                                             the run length only as about
+                                             10,300 cycles.
+``outbuf`` BIST fail flag stuck at 0         Miss. The flag rises only when a
+                                             macro reads back wrong data. With
+                                             healthy macro models no stimulus
+                                             at the ports makes one, because
+                                             functional requests are dropped
+                                             while BIST owns a port. The
+                                             netlist simulation of MBIST with a
+                                             faulty macro model replaces only
+                                             the twiddle macro (FAIL bit 8), so
+                                             it does not reach this flag
+                                             either.
+``mbist_ctrl`` wait count in the run state   Miss. The tail count stays at
+                                             zero, so the tail lasts one cycle
+                                             in place of four and the run ends
+                                             three cycles early, again within
+                                             about 10,300 cycles. A fail seen
+                                             only by the last reads of a run
+                                             could then be lost, which needs a
+                                             failing macro.
+``fft_ctrl`` coding flag set by the soft     Equivalent. The flag is read only
+reset                                        together with ``code_read`` or
+                                             ``code_done``, which the coder
+                                             raises only after ``code_start``,
+                                             and ``code_start`` comes in the
+                                             cycle in which the coding phase
+                                             sets the flag anyway.
+``baq_coder`` total sum loaded in every      Equivalent. The sum is reloaded
+step                                         from the current sum and the
+                                             statistics read register, which
+                                             both hold their step 6 values
+                                             until the sum has been used. The
+                                             next reads come at steps 1 and 2
+                                             of the next BAQ block, and the
+                                             statistics loop is idle while a
+                                             block is coded (assertion in
+                                             ``baq_stats``).
+``sram_port`` read register enable of bank 1 Equivalent with the macro model.
+port B stuck at 1                            The macro output changes only at
+                                             a read edge, and the enable is
+                                             set exactly in the cycle after
+                                             every functional or BIST read, so
+                                             an extra load takes the value
+                                             already held.
+============================================ =================================
+
+Both BIST run-length mutants would be caught by a check of the exact run
+length, if the specification gave one (Skiff-BAQ range compressor and coder,
+section 8.2).
 
 4.1 Figures
 -----------
@@ -289,15 +364,11 @@ and none in block 1.
 4.2 Failure found
 -----------------
 
-An SPI frame whose chip select falls in the first ``clk`` cycle after the
-``clk`` domain has left reset is ignored. The specification ignores only
-frames that start before the domain leaves reset. The chip-select
-synchronizer and its history register are held at zero until the same edge
-that releases the domain, so the high level of ``spi_cs_n`` before the frame
-is never seen and no frame start is detected. The resets runs report it as
-the ID register read 0x0000_0000 in place of 0x5B40_0001, once after
-``rst_n`` alone and once after ``rst_n`` with ``jtag_trst_n``. A frame that
-starts one cycle later is taken.
+These runs found no failure of the RTL. The fault that the resets runs
+reported before, an SPI frame ignored when its chip select falls in the
+first ``clk`` cycle after the ``clk`` domain has left reset, is no longer
+seen. The check that found it (the ID register read at once after
+``rst_n``) is kept and passes in both resets runs with the present RTL.
 
 4.3 Checks seen to fail
 -----------------------
@@ -321,6 +392,28 @@ cycles                                   the SCLK edge)
 First-line bytes expected for a line     link byte comparison (header byte 3,
 that follows a line of the same case     12 previous sums)
 ======================================== ========================================
+
+The checks added for the mutation check were seen to fail
+as listed below. The faults are mutants of the sign-off tool's mutated RTL,
+switched on one at a time in a build of this bench, and a changed copy of
+the settings of case ``retune`` kept outside the repository.
+
+======================================== ========================================
+Fault                                    Failing check
+======================================== ========================================
+``adc_rx`` read-pointer synchronizer,    link byte comparison, stats run, from
+first stage of bit 0 without a clock     byte 13 of the first frame
+``baq_coder`` threshold set valid flags  resets runs, 1,156 expected bytes
+not cleared by ``rst_n``                 missing after ``rst_n`` in coding
+Core reset synchronizer, second stage    reset outputs monitor, lines and resets
+without asynchronous reset               runs (``status_busy`` still high)
+Case ``retune`` with the settings of     link byte comparison, passes run, from
+block 0 kept for block 1                 byte 56 of the frame of block 1
+======================================== ========================================
+
+The soft reset while a block is coded was not seen to fail. The valid-flag
+mutant that it was written for loses only the clear by ``rst_n``, which the
+step with ``rst_n`` catches.
 
 5. Readings of the specification
 ================================
@@ -347,6 +440,14 @@ precise.
 * After ``jtag_trst_n`` in the cycles after Update-DR raises START while the
   chip is busy, REFUSED in MBIST_STATUS may or may not be set, so only
   RUNNING and FAIL are checked there.
+* The 8-entry ADC FIFO is taken to keep every sample of a burst of five
+  samples at four times the core clock rate, which is far above the rated
+  ``adc_clk``. The read pointer reaches the ADC side only with ``adc_clk``
+  rises, so two samples after such a burst the FIFO looks seven entries
+  full while it holds none, and it must still take the sample.
+* SCLK may stay low for longer than four ``clk`` periods, because the
+  specification gives only a minimum. The bench holds it low before the
+  last bit of one write to place a soft reset inside a frame.
 
 6. Not covered
 ==============
@@ -357,17 +458,19 @@ The points below are not covered by these runs.
   four-state reset simulation of DR-6. The bench is written for them (it
   judges nothing before ``rst_n`` has acted and initializes its own
   variables), but they were not run.
-* A configuration write during a block that changes FFT_SCALE or THRESHOLD
-  within a line. No case has two settings for one line, so the bench shows
-  only that such a write does not act on the block in flight and that it
-  acts on the first block of the next line.
+* FFT_SCALE and THRESHOLD writes within a line are checked only early in
+  the load of the block before (case ``retune``) and in the last block of a
+  line (refusals run), not in the last cycles before a load starts.
 * BUTTERFLIES = 2 after the change to one butterfly, scan shift, and the
   bist mode at other clock rates. The bench holds ``test_mode`` and
   ``scan_en`` low and does not override parameters.
 * A failing macro in MBIST, which cannot be made from the ports.
-* SCLK slower than the fastest rate, ADC rates other than 6 and
-  9 Msample/s, and the setup and hold of the link receiver, which belong to
-  timing sign-off.
+* The exact length of a BIST run. The specification gives it as about
+  10,300 cycles, and the bench checks it within 5%.
+* SCLK slower than the fastest rate (apart from the held bit of one write),
+  ADC rates other than 6 and 9 Msample/s and the bursts of the stats run,
+  and the setup and hold of the link receiver, which belong to timing
+  sign-off.
 * The distance rule of statistics updates (DR-2, DR-13) is checked by the
   assertion in ``baq_stats`` and through the coded output, not by the bench
   directly.

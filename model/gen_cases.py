@@ -172,6 +172,17 @@ def case_saturation():
     return Config(2, 0x000300F0, 0x00783C50, CHIRP_SELECT), [length], samples
 
 
+def case_retune():
+    # FFT_SCALE changes for block 1 and THRESHOLD for block 2. Each setting is
+    # written while the block before it is in flight.
+    length = 3 * VALID
+    samples = echo_line(length, random_targets(length, 12, 80, 500, 70), 50, 71)
+    settings = [(0x015502AA, THRESHOLD_RESET), (0x000300F0, THRESHOLD_RESET),
+                (0x000300F0, 0x00A06030)]
+    config = Config(3, *settings[0], IDENTITY_SELECT)
+    return config, [length], samples, settings
+
+
 CASES = {
     "workload":   (case_workload,
                    "a 5-block chirp echo line cut by LINE_BLOCKS, then 2 blocks of a second "
@@ -191,7 +202,26 @@ CASES = {
     "saturation": (case_saturation,
                    "clipped echoes with little scaling, so that every pass saturates, and "
                    "thresholds with F1 above F2"),
+    "retune":     (case_retune,
+                   "a 3-block line of chirp echoes through the identity replica, whose "
+                   "FFT_SCALE changes at block 1 and THRESHOLD at block 2"),
 }
+
+
+class RetunedChip(model.Chip):
+    """Chip whose FFT_SCALE and THRESHOLD are set anew for each block of a line."""
+
+    def __init__(self, twiddles, replicas, config, settings):
+        super().__init__(twiddles, replicas, config)
+        self.settings = settings
+
+    def process_block(self, line, block, words, trace=None):
+        fft_scale, threshold = self.settings[block]
+        base = self.config
+        self.config = Config(base.line_blocks, fft_scale, threshold, base.replica_select)
+        frame = super().process_block(line, block, words, trace)
+        self.config = base
+        return frame
 
 
 # ------------------------------------------------------------------------------
@@ -218,6 +248,7 @@ Every case directory holds the files below, all read with `$readmemh`.
 | config.hex   | 4                  | LINE_BLOCKS, FFT_SCALE, THRESHOLD, REPLICA_SELECT        |
 | expect.hex   | one a byte         | link bytes of all frames in order, 2 hex digits          |
 | counts.hex   | 1                  | number of expected bytes, 8 hex digits                   |
+| retune.hex   | two a block        | FFT_SCALE and THRESHOLD of each block, case retune only  |
 
 The twiddle table and both replicas are the same in every case, so a testbench
 can load them once and separate the cases with `rst_n`, which keeps them.
@@ -255,11 +286,14 @@ stream for an observed set of dropped blocks is written by the model:
 
 
 def write_case(directory, name, build, text, tables):
-    config, runs, samples = build()
+    config, runs, samples, *settings = build()
     twiddle_words, replica_words = tables
     twiddles = model.unpack_pairs(twiddle_words)
     replicas = [model.unpack_pairs(words) for words in replica_words]
-    chip = model.Chip(twiddles, replicas, config)
+    if settings:
+        chip = RetunedChip(twiddles, replicas, config, settings[0])
+    else:
+        chip = model.Chip(twiddles, replicas, config)
     link = chip.run(samples, runs)
 
     path = os.path.join(directory, name)
@@ -272,6 +306,9 @@ def write_case(directory, name, build, text, tables):
     model.write_hex(os.path.join(path, "config.hex"), config.words(), 8)
     model.write_hex(os.path.join(path, "expect.hex"), link, 2)
     model.write_hex(os.path.join(path, "counts.hex"), [len(link)], 8)
+    if settings:
+        model.write_hex(os.path.join(path, "retune.hex"),
+                        [word for pair in settings[0] for word in pair], 8)
 
     print(f"{name:<11} {len(samples):6} samples {len(runs):2} runs {len(chip.frames):3} frames "
           f"{len(link):6} bytes {chip.engine.saturations:6} saturated")
