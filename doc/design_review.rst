@@ -29,7 +29,7 @@ its state.
        post-adder after it for the inverse, each a plain register in the
        other pass. Latency stays 12 cycles in every pass.
      - Bench run ``passes``: impulse blocks for each pass against the
-       model, PASS_LATENCY 12 in every pass (run 008). Closed.
+       model, PASS_LATENCY 12 in every pass (run 011). Closed.
    * - DR-2
      - Updates alternating ``b``, ``b+8`` revisit an entry two cycles later,
        on the edge of the first write, and the forwarded sum belongs to the
@@ -40,7 +40,7 @@ its state.
      - RTL assertion in ``baq_stats`` against distance 2 and 3, proved by
        k-induction (``make formal``); bench run ``stats`` at distances 1
        and 4 and beyond; sums checked through the coded output of every
-       block (run 008). Closed.
+       block (run 011). Closed.
    * - DR-3
      - Enable cleared at cycle 1,000 of a block: a twiddle write is taken
        while the butterflies read the single-port table, and an MBIST start
@@ -51,7 +51,7 @@ its state.
        A BIST run leaves the tables to be loaded again.
      - Bench run ``refusals``: table, replica and MBIST requests in a
        block's tail and in the link drain; bench run ``tap``: SPI writes
-       during BIST (run 008). Closed.
+       during BIST (run 011). Closed.
    * - DR-4
      - In shift, a falling-edge register at a chain head captures at 20 ns
        against a 20 ns input delay, with -1.2 ns before pad and clock delay.
@@ -70,7 +70,7 @@ its state.
        resets and at each line start; a block beyond the other parity's
        count is coded from its own sum.
      - Bench run ``lines``: the first line after each reset, a 3-block line
-       then a 10-block line, against the model (run 008). Closed.
+       then a 10-block line, against the model (run 011). Closed.
    * - DR-6
      - JTAG unused, TCK low, TRST high: an MBIST start bit that powers up
        set starts BIST at the release of ``rst_n``.
@@ -78,7 +78,7 @@ its state.
      - ``rst_n`` also resets the TAP and its data registers, and
        ``mbist_ctrl`` starts only on a start edge seen after its own reset.
      - Bench run ``resets``: ``rst_n`` alone from a random start with TCK
-       stopped (run 008). The four-state reset simulation belongs to the
+       stopped (run 011). The four-state reset simulation belongs to the
        first full pass. Open.
    * - DR-7
      - A 1,800 um core with a 540 um notch leaves 1.270 mm2 of rows after
@@ -96,7 +96,7 @@ its state.
      - The banks take no writes while coding, so both ports read; four
        words a cycle in sample order.
      - Bench run ``workload``: block_cycles 12,260 with coding 197 cycles
-       (run 008). Closed.
+       (run 011). Closed.
    * - DR-9
      - A 4 mA pad takes 8.6 ns into 10 pF at slow, over the one-period bound
        of the status outputs and ``spi_miso``, and every output pad's
@@ -122,7 +122,7 @@ its state.
        asynchronous; the ADC domain leaves reset on its second edge and
        earlier samples are dropped.
      - Bench run ``resets``: ``rst_n`` at its minimum length with
-       ``adc_clk`` stopped through the reset (run 008). Closed.
+       ``adc_clk`` stopped through the reset (run 011). Closed.
    * - DR-12
      - The locked cell ceiling of 62,000 lets the size check pass at
        93,000 synthesized cells.
@@ -140,7 +140,7 @@ its state.
      - Runs of four updates of one entry, each after the first forwarded
        from the write-data register; runs of one entry at least four cycles
        apart.
-     - As DR-2 (run 008). Closed.
+     - As DR-2 (run 011). Closed.
    * - DR-14
      - An asynchronous soft reset clears the twiddle table's address and
        enable registers nanoseconds after an edge, inside the macro's setup
@@ -150,7 +150,7 @@ its state.
      - The soft reset is a synchronous clear in ``clk``, timed as ordinary
        logic.
      - Bench run ``resets``: a soft reset in a butterfly pass, then blocks
-       that match the model with the tables loaded once (run 008).
+       that match the model with the tables loaded once (run 011).
        Sign-off timing of the clear as data comes with the first full
        pass. Closed for function.
    * - DR-15
@@ -160,7 +160,7 @@ its state.
      - Both FIFO pointers and their synchronizers are kept through the soft
        reset, and the core reads and discards samples while it lasts.
      - Bench runs ``resets`` and ``lines``: soft resets at random points
-       of a run, then lines against the model (run 008). Closed.
+       of a run, then lines against the model (run 011). Closed.
    * - DR-16
      - ENABLE set at sample 1,000 of a 7,680-sample run: one reading starts
        a line there, another waits for the next run, and the line is
@@ -170,4 +170,4 @@ its state.
        ``adc_valid`` has been seen low and then high; the line start is
        carried through the ADC FIFO with its sample.
      - Bench run ``lines``: ENABLE, a soft reset and ``rst_n`` in the
-       middle of a run, each followed by a line (run 008). Closed.
+       middle of a run, each followed by a line (run 011). Closed.

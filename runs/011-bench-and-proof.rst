@@ -1,5 +1,5 @@
 ==============================================
-008 Testbench through signoff, schedule proof
+011 Testbench through signoff, schedule proof
 ==============================================
 
 The nine runs of the top-level testbench were taken through
