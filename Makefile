@@ -17,7 +17,7 @@ FLOOR_ODB   := $(RESULTS)/2_floorplan.odb
 PLACE_ODB   := $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
-.PHONY: cts grt route eco final gds check-utilization check-decap check-spares
+.PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
 .PHONY: check-pads check-tm2 layout-checks signoff layout-png
 
 # ----------------------------------------------------------------------------
@@ -72,14 +72,23 @@ $(GRT_ODB): $(CTS_ODB) flow/grt_pre.tcl flow/grt_post.tcl
 $(ROUTE_ODB): $(GRT_ODB) flow/decap.tcl
 	$(ORFS) do-5_2_route
 
-$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl
+$(ECO_ODB): $(ROUTE_ODB) flow/extract.tcl flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
+# A second ECO round reads the parasitics of the last whole sign-off run.
+SIGNOFF_OUT := build/signoff-full
+eco-signoff: $(ECO_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef ECO_SETUP_MARGIN=0.05
+
 # The ECO stage stands in for the flow's fill cell step, so its database
-# becomes the flow's routed result.
-$(FINAL_ODB): $(ECO_ODB)
-	cp $(ECO_ODB) $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_3_eco.sdc $(RESULTS)/5_route.sdc
+# becomes the flow's routed result. ECO_STAGE=5_4_eco takes the second round.
+ECO_STAGE ?= 5_3_eco
+$(FINAL_ODB): $(RESULTS)/$(ECO_STAGE).odb flow/final_pre.tcl
+	cp $(RESULTS)/$(ECO_STAGE).odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/$(ECO_STAGE).sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 
 # Seal ring and density fill go into the top cell of the streamed GDS.

@@ -216,10 +216,54 @@ Clock        Source pad                Path in the core
              ``link_valid``
 ============ ========================= =============================================
 
-The clock tree has not been built yet. It will have at most 8 sinks on a
-leaf, the kit's fanout limit, and the macro clock pins will lead their
-registers by about 0.5 ns to cover the macros' hold at the fast corner.
-Placement is timed with ideal clocks.
+6.1 Clock tree
+--------------
+
+The trees are built after placement by the flow's tree builder, with the
+hooks ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``. Leaves drive at most 8
+sinks, the Liberty fanout limit, within a cluster of 60 um, on
+``sg13g2_buf_4``, and the root of ``clk`` is an ``sg13g2_buf_16`` with a
+buffer every 100 um. The three clock gates (``sg13g2_slgcp_1``, test enable
+on ``scan_en``) are kept, and each drives a tree of its own. The ``adc_clk``
+tree starts behind the clock muxes, and ``jtag_tck`` has a tree of 97 sinks.
+
+The SRAM clock pins are taken off the clock net before the tree is built, so
+that the builder does not balance them with the registers. Afterwards each
+macro's clock pins are driven by one ``sg13g2_buf_8`` beside them, fed from
+the tree net whose arrival puts them about 0.5 ns ahead of the register
+mean at the slow corner. The choice is made again for a macro that misses by
+more than 0.1 ns. This lead covers the macro inputs' hold (up to 0.95 ns at
+the slow corner and 0.64 ns at the fast corner) without hold buffers on the
+address and data buses. The read paths, which start at the macro clock, gain
+the same time on the capture side.
+
+The tree of run 008 gives the figures below at the slow corner with
+placement parasitics.
+
+================================= ================================
+Figure                            Run 008
+================================= ================================
+Registers on the ``clk`` tree      4,456
+Mean register clock arrival       2.860 ns
+SRAM clock lead                   0.35 to 0.54 ns
+Registers behind the BIST gate    0.86 ns ahead of the mean
+Clock buffers, dummy loads        1,002 and 337
+Hold buffers after the tree       343
+================================= ================================
+
+The ring macros take the smallest lead, since no tree net near the ring
+column arrives earlier. The BIST engine's registers are early because the
+tree builder drives the three gates from the root, and hold repair covers
+the paths into them.
+
+The forwarded ``link_clk`` leaves ``link_tx`` from a register on the same
+leaf level as the ``link_data`` registers. The data bits pass the scan-out
+gating and mux as well, so the hook sizes up the cells on each data path to
+its pad. In run 008 ``link_clk`` reaches its pad at 3.78 ns and the data
+follow by 0.19 to 0.65 ns, against 1.2 ns before sizing.
+
+6.2 Constraints
+---------------
 
 The constraints are one file for each mode (``constraints/func.sdc``,
 ``shift.sdc`` and ``bist.sdc``), arranged by clock and interface, with the
@@ -229,6 +273,26 @@ every input. In the functional and BIST modes the clock muxes pass
 because the timer keeps them whatever SCE holds. In shift mode ``clk`` runs
 at 40 ns, the muxes pass ``clk``, and the scan pins take half a period of
 input and output delay.
+
+From the clock tree on, the flow reads ``constraints/flow.sdc``. It is the
+functional constraints with ``test_mode`` and ``scan_en`` left free, so that
+the shift paths, the clock muxes and the scan-out muxes are timed and
+repaired together with the functional paths. It adds these exceptions:
+
+================================== ============================================
+Constraint                         Reason
+================================== ============================================
+``test_mode``, ``scan_en``: max    the tester changes them with ``clk`` stopped
+delay 40 ns, no hold check         or a shift period ahead of the next edge
+``adc_clk`` into ``clk`` through   the ADC pins reach ``clk`` registers only
+the ADC pads: false path           in shift and capture, timed against ``clk``
+ADC pins: min input delay 0 ns     shift hold against ``clk``, as in the shift
+against ``clk``                    constraints
+``link_data``: min output delay    shift hold of the chain ends, as in the
+0 ns against ``clk``               shift constraints
+================================== ============================================
+
+Sign-off reads only the three mode files.
 
 7. Scan
 =======
@@ -242,30 +306,108 @@ and ends at a mux in front of ``link_data[n]`` that the flow adds, selected
 by ``test_mode`` and ``scan_en``. Run 007 has eight chains of 586 or 587
 registers.
 
-8. Results
+8. Spare cells
+==============
+
+Spare-cell groups are added before the clock tree by ``flow/spares.tcl``,
+after scan stitching, so that no spare is on a chain. Groups stand on a
+square grid of 200 um over the core, which leaves no point more than
+141 um from a group. A grid point in the notch is dropped, and one on a
+macro or its halo moves to the nearest row. Any cell still more than 120 um
+from a group gets a group of its own, which keeps every cell within 150 um
+once the groups are legalized.
+
+Each group takes 2.3% of the placed cell area over the number of groups,
+so that the share stays above 2% once the tree and the repairs have added
+their cells. A group is filled from the list below in turn, up to its
+share.
+
+======== ============================ =============================================
+Count    Inputs                       Cells
+======== ============================ =============================================
+1        tied low, own tie cell       ``sg13g2_dfrbp_1``
+1 each   tied low                     ``nand2_2``, ``nor2_2``, ``inv_4``, ``buf_4``,
+                                      ``mux2_1``, ``a21oi_2``, ``xor2_1``
+to fill  tied low                     ``o21ai_1``, ``nand3_1``, ``and2_2`` and on
+3 or 4   outputs on eight inputs      ``sg13g2_tielo``
+======== ============================ =============================================
+
+The gates, their tie cells and tie nets are dont_touch. The flop and its tie
+cell are not, because the tree builder stops on a dont_touch register. No
+spare output is connected. Run 008 placed 77 groups (17 of them beyond the
+grid, for cells more than 130 um away) with 12,993 um2 of cells, 2.10% of
+the cell area after routing (run 012). Legalization left one cell 151.0 um
+from the nearest group centre, so the limit for an extra group is now
+120 um.
+
+9. Decap, fill and seal ring
+============================
+
+Decap is placed by ``flow/decap.tcl`` just before detailed routing, so that
+the router sees its Metal1. Each gap between cells takes ``sg13g2_decap_8``
+and ``sg13g2_decap_4`` first, and what is left below four sites takes
+``sg13g2_fill_2`` and ``sg13g2_fill_1``. No decap is placed after routing,
+because there it breaks the Metal1 spacing rule M1.b. The ECO stage takes
+decap and fill out before it places a cell or a diode, and puts them back
+before it routes again. In run 010 decap fills 87.7% of the free row space
+(370,823 um2 of 422,762 um2).
+
+Metal fill, front-end fill and the seal ring are added to the top cell of
+the streamed GDS by ``flow/fill_seal.py``, so that the GDS holds no cell that
+the database lacks. The seal ring is the kit's PCell, drawn for the die, and
+its shapes are copied into the top cell. Fill stays 10 um inside the seal
+ring and out of the outlines of the macros, pad cells and bond pads, which
+carry their own metal. The patterns are these:
+
+============================ ================ ========= ================================
+Layers                       Shape            Pitch     Space kept
+============================ ================ ========= ================================
+Metal1 to Metal5             4 x 4 um         5.2 um    1 um to drawn metal
+TopMetal1, TopMetal2         8 x 8 um         11 um     3 um to drawn metal
+Activ                        3.4 x 3.4 um     5 x 7 um  1.2 um to every cell outline
+GatPoly                      4 x 1.4 um       5 x 7 um  1.1 um to the Activ fill
+============================ ================ ========= ================================
+
+10. Results
+===========
+
+The figures below follow the design from placement to the routed database.
+Setup is read at the slow corner and hold at the fast corner, at 8.695 ns
+with the flow constraints from the clock tree on. Run 007 used ideal clocks,
+runs 008 and 009 the parasitics estimated from placement and global routes,
+and run 010 the flow's extraction. The sign-off column is the sign-off
+command's extraction of the run 010 database in the functional mode.
+
+================================ ========== ========== ========== ========== ==========
+Figure                           Run 007    Run 008    Run 009    Run 010    Sign-off
+================================ ========== ========== ========== ========== ==========
+Stage                            placed     clock tree global     routed,    of run 010
+                                                       route      ECO
+Setup WNS (ns)                   +0.838     +0.480     +0.156     +0.007     -0.603
+Setup TNS (ns)                   0.000      0.000      0.000      0.000      -6.629
+Hold WNS (ns)                    -0.641     +0.013     -0.007     +0.019     +0.032
+Global routing overflow          52                    0
+Router violations                                                 0
+Cell area (um2)                  554,807    602,375    617,682    617,990
+Utilization                      53.3%      57.9%      59.4%      59.4%
+Decap share of free rows                                          87.7%
+Spare share of cell area                    2.16%      2.10%      2.10%
+Hold buffers (total)                        343        428        430
+================================ ========== ========== ========== ========== ==========
+
+Sign-off extracts the slow corner at 1.12 times the nominal capacitance, so
+the 28 coefficient endpoints of the butterfly that the ECO had brought to
++0.007 ns miss by up to 0.60 ns there. Their selection logic sits in the
+replica channel and drives gates 420 um south, past the replica and twiddle
+macros (run 010). A second ECO round on the sign-off parasitics (run 012)
+left 10 of them, at -0.691 ns by the sign-off command, and sizing reaches
+no further.
+The utilization exceeds the plan's band of 51% to 55% by 4.4 points,
+because the clock tree, the hold and repair buffers, the spares and the
+macro diodes took 63,000 um2 more than the placement share allowed.
+
+11. Checks
 ==========
-
-The placed design of run 007, at 8.695 ns with the slow and fast corners
-loaded and ideal clocks, gives the figures below.
-
-================================== ==========
-Figure                             Run 007
-================================== ==========
-Setup WNS, slow corner             +0.838 ns
-Setup TNS                          0.000 ns
-Hold WNS, fast corner, no repair   -0.641 ns
-Standard cells                     34,036
-Cell area                          554,807 um2
-Utilization                        53.3%
-Global routing overflow            52
-================================== ==========
-
-Hold is not repaired before the clock tree, since the macro clock lead
-serves the worst hold endpoints, which are macro data inputs. The design
-has not been routed, so there is no DRC figure.
-
-9. Checks
-=========
 
 ``make check-floorplan`` holds the placed database and the flow settings to
 the plan. It fails when any item fails, and when the database or a settings
@@ -284,3 +426,27 @@ file cannot be read. The items are these:
 - TopMetal2 spacing by TM2.bR
 - eight scan chains from ``adc_data`` to ``link_data`` that cover every scan
   register once and differ in length by one at most
+
+The final layout is held to the remaining targets by the scripts below, each
+run by its own make target. Each fails when its limit is missed and when its
+input cannot be read, and ``make layout-checks`` runs them all.
+
+====================== ==================================== ==========================================
+Target                 Script                               Limit
+====================== ==================================== ==========================================
+``check-utilization``  ``scripts/check_utilization.tcl``    cells over rows within 51% to 55%
+``check-decap``        ``scripts/check_decap.tcl``          decap in at least 80% of the free row
+                                                            space
+``check-spares``       ``scripts/check_spares.tcl``         spares at least 2% of the cell area,
+                                                            every cell within 150 um of a group
+                                                            centre, every spare input tied, no spare
+                                                            output used
+``check-pads``         ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
+``check-tm2``          ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
+====================== ==================================== ==========================================
+
+The SDC sets no slew limit on clock paths, so no clock slew script is run.
+Clock-pin slew is judged by sign-off. ``make signoff`` builds the GDS, runs
+the sign-off command and these scripts, and then the simulations on the
+final netlist (``sim-scan``, ``sim-mbist``, ``sim-reset``). It fails if any
+of them fails or is missing.

@@ -89,8 +89,52 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The flow times the functional constraints with the test pins free from
+# here on. Repair after the tree is done by the post-tree hook, once the
+# SRAM clock pins are back on the tree. Left to itself the tree builder
+# took sg13g2_buf_16 alone, 45,000 um2 for about 1,000 buffers.
+export FLOW_SDC               = $(PROJECT)/constraints/flow.sdc
+export PRE_CTS_TCL           ?= $(PROJECT)/flow/cts_pre.tcl
+export POST_CTS_TCL          ?= $(PROJECT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Leaves hold 8 sinks at most, the Liberty fanout limit, on buf_4.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -distance_between_buffers 100 -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                                -sink_clustering_buffer sg13g2_buf_4
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.1
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Antenna repair runs in the post-route hook with a margin, in place of the
+# flow's own. Decap goes in ahead of detailed routing, so the fill cells
+# after routing carry none. Decap and fill then close every gap, so the
+# flow's repair after detailed routing cannot place a diode. That repair is
+# done by the ECO stage, which takes the fillers out first.
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT)/flow/grt_post.tcl
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT)/flow/decap.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Static IR drop is judged by sign-off from the supply pads, so the flow's
+# own analysis, which feeds every top strap, is not run.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_pre.tcl
