@@ -20,6 +20,7 @@ module mbist_ctrl (
   input  logic [10:0] bist_fail,
 
   output logic        bist_running,
+  output logic        run_status,
   output logic        bist_refused,
   output logic        done,
   output logic        refused,
@@ -106,6 +107,9 @@ module mbist_ctrl (
   end
 
   assign bist_running = pending | running;
+
+  // The TAP synchronizes the run state, so it sees the register alone
+  assign run_status = running;
   assign finish       = seq_active_prev & ~seq_active;
 
   // Clock gate of the sequencer

@@ -82,6 +82,7 @@ module skiff_core #(
   logic [79:0] phase_cycles;
   logic [23:0] pass_latency;
   logic        bist_running;
+  logic        bist_run_status;
   logic        bist_refused;
 
   spi_slave u_spi_slave (
@@ -163,7 +164,7 @@ module skiff_core #(
     .mbist_select  (mbist_select),
     .mbist_start   (mbist_start),
     .mbist_done    (mbist_done),
-    .mbist_running (bist_running),
+    .mbist_running (bist_run_status),
     .mbist_refused (mbist_refused),
     .mbist_fail    (mbist_fail)
   );
@@ -181,6 +182,7 @@ module skiff_core #(
     .bist_select  (bist_select),
     .bist_fail    (bist_fail),
     .bist_running (bist_running),
+    .run_status   (bist_run_status),
     .bist_refused (bist_refused),
     .done         (mbist_done),
     .refused      (mbist_refused),
