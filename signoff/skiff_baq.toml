@@ -87,3 +87,55 @@ reason = "output pad pins drive the specification's 10 pF board load, beyond the
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, chain stitching and the chain-end muxes before link_data are added by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins oversampled on clk through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray", "u_core.u_adc_rx.write_binary[3]"]
+reason = "Gray pointers of the ADC FIFO; synthesis merges the top bit of the binary write pointer with the equal Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_adc_rx.entry"]
+reason = "ADC FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_jtag_tap.mbist_ctrl", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.fail",
+          "u_core.u_mbist_ctrl.refused", "u_core.u_mbist_ctrl.running"]
+reason = "MBIST select, start and status levels between the TAP and the engine"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "jtag_trst_n"]
+to     = ["u_core.u_jtag_tap*"]
+reason = "IEEE 1149.1 test reset, asynchronous in assertion and release; the TAP leaves Test-Logic-Reset only on TMS low at a TCK edge, so its release needs no synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "chip reset, asynchronous in assertion and released through reset_sync in the clk and adc_clk domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode both reset synchronizers are bypassed so that shifting through them cannot reset the chains; rst_n is held high while shifting"
