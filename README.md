@@ -10,9 +10,9 @@ JTAG TAP runs the memory BIST. The core clock is 115 MHz. The chip has 68
 pads, 9 SRAM macros and an L-shaped core that leaves the northeast corner to
 an analog monitor group.
 
-![Placed layout, run 007](runs/layout.png)
+![Routed layout, run 010](runs/layout.png)
 
-The picture is made by `make layout-picture` from the placed database.
+The picture is made by `make layout-png` from the final database.
 
 The specification is in `doc/` (reStructuredText): `specification.rst`,
 `interface.rst` (ports and registers), `physical.rst` (floorplan, pads,
@@ -24,16 +24,21 @@ grid, clocks), `integration.rst`, `verification.rst` and
 The table gives each target against the latest measured figure, with the
 run (under `runs/`) and commit that made it.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner | 8.695 ns | setup WNS +0.838 ns at detailed placement, ideal clocks | 007 |
-| Hold, fast corner | no violation | -0.641 ns before the clock tree (not repaired yet) | 007 |
-| Utilization | 53% | 53.3% | 007 |
-| Standard cells | about 31,000 | 30,068 at synthesis, 34,036 placed | 004, 007 |
-| Block cycles | 7,200 (two butterflies) | about 12,300 with one butterfly; see below | 004 |
-| Global routing overflow | none | 52 | 007 |
-| IR drop | 1.6% at the peak workload | not measured yet | |
-| DRC, LVS, antennas, density | clean | not run yet | |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, slow corner | 8.695 ns, setup met | WNS -0.691 ns, 10 endpoints (sign-off parasitics) | 013 | 4838156 |
+| Hold, fast corner | met | +0.030 ns | 013 | 4838156 |
+| Placed timing (ideal clocks) | WNS no worse than -0.43 ns | +0.838 ns | 007 | a190a99 |
+| Utilization | 53% | 53.3% placed, 59.4% routed | 007, 010 | 4838156 |
+| Standard cells | about 31,000 | 30,070 at synthesis | 013 | 4838156 |
+| Block cycles | 7,200 (two butterflies) | 12,260 with one butterfly | 011 | 9f8bea4 |
+| Power, workload | none | 105.2 mW | 013 | 4838156 |
+| IR drop | 1.6% at the peak workload | 0.61% | 013 | 4838156 |
+| Decap share of free rows | 80% | 87.7% | 010 | 4838156 |
+| Spare cells | 2%, every cell within 150 um | 2.10%, worst 151.0 um | 010 | 4838156 |
+| Routing, antennas, LVS | clean | 0 violations, 0 antenna nets, LVS pass | 013 | 4838156 |
+| DRC and density | clean | fill spacing and GatPoly, Metal2 density fail | 013 | 4838156 |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 9 runs pass, 99.3% lines, 98.7% branches, 28 of 30 and 16 of 20 | 011, 013 | 9f8bea4 |
 
 `BUTTERFLIES` is 1: the flow's first synthesis gave 30,068 standard cells
 with one butterfly and 42,728 with two, and one lies nearer the planned
@@ -44,10 +49,15 @@ two butterflies and stands as a pending item until it is reissued.
 ## State
 
 Closed: specification, reference model and generated cases, full RTL, the
-constraints of the three modes, and the flow through detailed placement on
-the designed floorplan. Open: the clock tree, routing, GDS and the whole
-sign-off, the scan shift and MBIST simulations on the final netlist, and the
-items of `signoff/pending`. The chip is not signed off.
+testbench with mutants and coverage in CI, the constraints of the three
+modes, the flow through routing, ECO, fill and seal ring, and a first whole
+sign-off run (run 013). Open: the items of `signoff/pending` (slow-corner
+setup on the butterfly coefficient paths, clock slew, electrical limits,
+DRC fill spacing and density, utilization after routing, and the checks
+that need a layout rebuilt from the current RTL). The chip is not signed
+off. The own netlist simulations (`make sim-scan`, `sim-mbist`,
+`sim-reset`) pass on the placed netlist with the reset bypass patched in,
+and the four-state reset simulation passes on the RTL.
 
 ## Tools
 
