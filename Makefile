@@ -39,7 +39,7 @@ $(FLOOR_ODB): $(SYNTH_ODB) flow/pad_ring.tcl flow/floorplan.tcl flow/scan_replac
 	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/place_repair.tcl
+$(PLACE_ODB): $(FLOOR_ODB) flow/gpl_post.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 	$(ORFS) do-place
 
 # ----------------------------------------------------------------------------
@@ -63,7 +63,7 @@ final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 $(CTS_ODB): $(PLACE_ODB) constraints/func.sdc constraints/flow.sdc flow/cts_pre.tcl flow/spares.tcl \
-            flow/cts_post.tcl
+            flow/cts_post.tcl flow/clock_slew.tcl
 	$(ORFS) do-cts
 
 $(GRT_ODB): $(CTS_ODB) flow/grt_pre.tcl flow/grt_post.tcl
@@ -72,7 +72,7 @@ $(GRT_ODB): $(CTS_ODB) flow/grt_pre.tcl flow/grt_post.tcl
 $(ROUTE_ODB): $(GRT_ODB) flow/decap.tcl
 	$(ORFS) do-5_2_route
 
-$(ECO_ODB): $(ROUTE_ODB) flow/extract.tcl flow/eco.tcl
+$(ECO_ODB): $(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 

@@ -5,7 +5,7 @@ Skiff-BAQ physical design
 1. Die and core
 ===============
 
-Skiff-BAQ is a pad-ring chip of 2,362 um by 2,362 um in IHP SG13G2. The pad
+Skiff-BAQ is a pad-ring chip of 2,411 um by 2,411 um in IHP SG13G2. The pad
 ring holds 68 pads, and inside it an L-shaped core carries the nine SRAM
 macros and the standard cells. The northeast corner of the core is cut out
 as a notch that is kept free of rows, cells and signal wiring for the analog
@@ -16,13 +16,13 @@ The outline is set by the following figures.
 ======================== =================================== ===================
 Item                     Value                               Grid
 ======================== =================================== ===================
-Die                      2,362.00 x 2,362.00 um
-Core bounding box        1,660.80 x 1,659.42 um              3,460 sites x 439 rows
+Die                      2,411.00 x 2,411.00 um
+Core bounding box        1,708.32 x 1,708.56 um              3,559 sites x 452 rows
 Core origin              (350.40, 351.54) um
-Notch                    498.24 x 498.96 um, from            1,038 sites x 132 rows
-                         (1,512.96, 1,512.00) um
-Core area (L)            2,755,966 um2
-Placement rows           1,040,444 um2                       after macro halos
+Notch                    512.64 x 514.08 um, from            1,068 sites x 136 rows
+                         (1,546.08, 1,546.02) um
+Core area (L)            2,655,229 um2
+Placement rows           1,188,583 um2                       after macro halos
 ======================== =================================== ===================
 
 Each side of the die, from the edge inwards, holds 70 um of seal-ring offset,
@@ -33,32 +33,43 @@ height, as the analog group needs.
 1.1 Derivation
 --------------
 
-The core is sized from the first synthesis of the one-butterfly RTL
-(run 004) for a utilization of 53%, where utilization is the standard-cell
-area without fill and decap over the area of the placement rows. The macros
-take their area and a 20 um halo, counted only where the halo lies inside
-the core.
+The core is sized for a utilization of 53% on the routed database, where
+utilization is the standard-cell area without fill and decap over the area
+of the placement rows. The cell area is taken from the previous build, on
+the RTL before the reset change in test mode (runs 007 to 010), in which the clock tree, the repair and
+hold buffers, the spares and the macro diodes added 11.4% to the placed
+cells. The macros take their area and a 20 um halo, counted only where the
+halo lies inside the core, and the rows lose their ends beside them.
 
 ============================================== ===============
 Step                                           Area (um2)
 ============================================== ===============
-Standard cells after synthesis (30,068 cells)  455,700
-Scan replacement, 4,690 registers              + 68,000
-Repair buffers and tie cells, 5.3% (run 005)   + 27,800
-Cells to place                                 551,500
-Rows for 53%                                   1,040,600
-Macros, halos inside the core, row ends        1,466,900
-Core area needed                               2,507,500
+Placed cells (run 007)                         554,807
+Tree, repairs, spares and diodes (run 010)     + 63,183
+Repair to the slew and capacitance margins     + 12,000
+Routed cells to plan for                       630,000
+Rows for 53%                                   1,188,700
+Macros, halos inside the core, row ends        1,466,650
+Core area needed                               2,655,350
 ============================================== ===============
 
-An L-shaped core of side *s* with a notch of 0.3 *s* has an area of
-0.91 *s*\ :sup:`2`, so the core side is 1,660 um. It is laid on 3,460 sites
-by 439 rows. The placed design of run 007 has 554,807 um2 of cells on
-1,040,444 um2 of rows, which is 53.3%.
+The repair allowance is an estimate. From run 015 on, repair keeps 25%
+inside the slew and capacitance limits, because sign-off extracts the slow
+corner at 1.12 times the nominal capacitance. An L-shaped core of side *s*
+with a notch of 0.3 *s* has an area of 0.91 *s*\ :sup:`2`, so the core side
+is 1,708 um. It is laid on 3,559 sites by 452 rows, and the notch takes
+1,068 sites by 136 rows, which is 30.0% of the width and 30.1% of the
+height. The die is the core and 350 um on each side, rounded up to 2,411 um,
+so the core edge stands 352.3 um from the east edge and 350.9 um from the
+north edge of the die.
+
+The placed design must therefore lie between 45.8% and 49.4%, which is the
+band of 51% to 55% divided by the growth of 11.4%. The placed design of
+run 015 has 556,232 um2 of cells on 1,188,583 um2 of rows, which is 46.8%.
 
 The pad ring does not bind at this size. Below the notch the east side holds
-14 pads in 1,192 um, and the longest side, the west with 20 pads, holds them
-in 1,722 um, against 81 um a pad.
+14 pads in 1,226 um, and the longest side, the west with 20 pads, holds them
+in 1,771 um, against 81 um a pad.
 
 2. Pads
 =======
@@ -108,20 +119,20 @@ All signal pins of the kit's SRAM macros lie on the south edge of the
 master, so R0 turns them south and MX turns them north. Each macro faces a
 channel of rows with its pins, and each pair faces one channel. The
 placement below is made by the floorplan hook from the core outline and the
-macro sizes, and the positions are those of run 007 in die coordinates.
+macro sizes, and the positions are those of run 015 in die coordinates.
 
 =============== ================================ ====== ======================== ======================
 Instance        Master                           Orient Lower left (um)          Pins face
 =============== ================================ ====== ======================== ======================
 ``u_ring1``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX     (350.40, 351.54)         ring channel
 ``u_ring0``     RM_IHPSG13_2P_512x32_c2_bm_bist  R0     (350.40, 657.72)         ring channel
-``u_outbuf``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX     (1,308.00, 351.54)       statistics channel
-``u_stats``     RM_IHPSG13_2P_256x32_c2_bm_bist  R0     (1,308.00, 627.48)       statistics channel
-``u_bank0``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX     (1,325.28, 805.14)       bar
-``u_bank1``     RM_IHPSG13_2P_512x32_c2_bm_bist  R0     (1,325.28, 1,288.98)     bar
-``u_twiddle``   RM_IHPSG13_1P_256x64_c2_bm_bist  R0     (420.96, 1,387.26)       butterfly channel
-``u_replica1``  RM_IHPSG13_1P_512x64_c2_bm_bist  MX     (420.96, 1,546.02)       replica channel
-``u_replica0``  RM_IHPSG13_1P_512x64_c2_bm_bist  R0     (420.96, 1,818.18)       replica channel
+``u_outbuf``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX     (1,355.52, 351.54)       statistics channel
+``u_stats``     RM_IHPSG13_2P_256x32_c2_bm_bist  R0     (1,355.52, 627.48)       statistics channel
+``u_bank0``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX     (1,372.80, 805.14)       bar
+``u_bank1``     RM_IHPSG13_2P_512x32_c2_bm_bist  R0     (1,372.80, 1,323.00)     bar
+``u_twiddle``   RM_IHPSG13_1P_256x64_c2_bm_bist  R0     (468.48, 1,436.40)       butterfly channel
+``u_replica1``  RM_IHPSG13_1P_512x64_c2_bm_bist  MX     (468.48, 1,595.16)       replica channel
+``u_replica0``  RM_IHPSG13_1P_512x64_c2_bm_bist  R0     (468.48, 1,867.32)       replica channel
 =============== ================================ ====== ======================== ======================
 
 The ring column stands at the southwest, next to the ADC pads. The statistics
@@ -138,36 +149,55 @@ gap between the replica stack and the banks, or the west side of the stack.
 ===========
 
 The channels between facing macros, and what the placer put in them in
-run 007, are listed below (``scripts/channel_report.tcl``). Gates take the
+run 015, are listed below (``scripts/channel_report.tcl``). Gates take the
 unit of the first register that they drive.
 
 ================= ========= ============ ========== ============================
 Channel           Height    Rows (um2)   Density    Main units
 ================= ========= ============ ========== ============================
-Ring              50 um     28,503       52.0%      input_ring 98%
-Statistics        100 um    66,417       52.1%      out_buffer, baq_stats,
-                                                    baq_coder
-Bar               227 um    150,287      50.2%      baq_coder 48%,
-                                                    bank_array 40%
-Butterfly         470 um    368,046      58.8%      butterfly 33%, fft_ctrl 14%,
-                                                    adc_rx 8%
-Replica           40 um     29,653       49.7%      replica_store 91%
-Bus gap           80 um     121,979      47.7%      butterfly 53%, baq_coder 33%
+Ring              50 um     28,503       51.4%      input_ring 99%
+Statistics        100 um    66,417       50.0%      out_buffer 40%,
+                                                    baq_stats 39%, link_tx 11%
+Bar               261 um    173,607      47.8%      baq_coder 51%,
+                                                    bank_array 36%
+Butterfly         518 um    407,648      57.8%      butterfly 37%, fft_ctrl 15%,
+                                                    cfg_regs 7%
+Replica           40 um     29,653       49.8%      replica_store 99%
+Bus gap           80 um     127,868      46.7%      butterfly 52%, baq_coder 27%
 ================= ========= ============ ========== ============================
 
 The ring, statistics and replica channels hold the read and write registers
-of their macros at about 53%, and the rest of each unit is placed beside
+of their macros at about 50%, and the rest of each unit is placed beside
 them. The bar takes the height that is left between the statistics pair and
-the notch, 227 um.
+the notch, 261 um.
 
-The butterfly (146,900 um2 of cells) does not fit the bar, which would need
-about 400 um for it at 53%. The placer put it in the channel below the
-twiddle table, at the west end of the bar, next to the twiddle and replica
-read registers and the FFT sequencer. The coder, which reads both banks
-through both ports while coding, took the bar. Run 006 showed that the
-replica and twiddle buses need the bus gap: with 40 um of halo there alone,
-global routing left an overflow of 607, and with the 80 um gap of run 007 it
-left 52.
+The butterfly (138,300 um2 of cells) does not fit the bar, which would need
+about 400 um for it. The placer put it in the channel below the twiddle
+table, at the west end of the bar, next to the twiddle read registers and
+the FFT sequencer. The coder, which reads both banks through both ports
+while coding, took the bar. Run 006 showed that the replica and twiddle
+buses need the bus gap: with 40 um of halo there alone, global routing left
+an overflow of 607, and with the 80 um gap of run 007 it left 52.
+
+4.1 Coefficient select
+----------------------
+
+The butterfly's coefficient register takes one of four words (the low or
+high half of the twiddle word or of the replica word), selected from the
+phase, stage and tap registers of ``fft_ctrl``. Left to itself, the placer
+put this mux in the replica channel, beside the replica read registers, so
+its select ran north past the twiddle and replica macros and its output ran
+back south to the coefficient registers. Those macros block Metal2 to
+Metal4, so the routed nets were long, and the paths missed setup by 0.69 ns
+at sign-off (runs 010 and 012).
+
+After global placement the hook ``flow/gpl_post.tcl`` therefore moves every
+gate in the fan-in of the coefficient registers that the ``fft_ctrl``
+registers reach onto the registers that it feeds, and detailed placement
+settles it there. In run 015 this moved 275 gates onto 32 registers, by
+289 um on average. The replica words still cross the macros once, from the
+read registers and the replica word mux in the replica channel, on nets that
+the resizer buffers.
 
 5. Power grid
 =============
@@ -194,8 +224,9 @@ back to the L. Straps and ring lines that entered the notch end on two new
 ring lines along its edges, and the TopMetal1 to TopMetal2 vias are added
 again where shapes of one net cross. TopMetal2 lines wider than 5 um keep
 5 um from any line that runs beside them for over 50 um (the kit's rule
-TM2.bR). The project's check measures this on the database: 114 TopMetal2
-shapes in run 007, none closer. Static IR drop has not been analyzed yet.
+TM2.bR). The project's check measures this on the database: 116 TopMetal2
+shapes in run 015, none closer. Static IR drop from the supply pads was
+0.61% on VDD and 0.35% on VSS at sign-off of the previous layout (run 013).
 
 6. Clocks
 =========
@@ -237,30 +268,46 @@ the slow corner and 0.64 ns at the fast corner) without hold buffers on the
 address and data buses. The read paths, which start at the macro clock, gain
 the same time on the capture side.
 
-The tree of run 008 gives the figures below at the slow corner with
-placement parasitics.
+The specification limits clock slew to 150 ps at the typical corner. The
+flow loads only the slow and fast corners, and the slew at the slow corner is
+never below the typical one, so after the tree is built the hook holds every
+register clock pin to 150 ps at the slow corner (``flow/clock_slew.tcl``). A
+leaf buffer whose sinks miss is sized up. A register that the builder left
+on a branch net, whose driver also feeds leaf buffers, is moved onto a
+sibling leaf with room within 60 um, or onto a new ``sg13g2_buf_4`` leaf
+beside it. In the layout of run 012 two ring registers hung on such a
+branch, 280 um from its ``sg13g2_buf_16``, and saw 165 ps at the typical
+corner (run 013). The ECO stage applies the same rule on the extracted
+database.
 
-================================= ================================
-Figure                            Run 008
-================================= ================================
-Registers on the ``clk`` tree      4,456
-Mean register clock arrival       2.860 ns
-SRAM clock lead                   0.35 to 0.54 ns
-Registers behind the BIST gate    0.86 ns ahead of the mean
-Clock buffers, dummy loads        1,002 and 337
-Hold buffers after the tree       343
-================================= ================================
+The tree of run 015 gives the figures below at the slow corner with
+placement parasitics. Run 008 is the tree of the previous build.
 
-The ring macros take the smallest lead, since no tree net near the ring
-column arrives earlier. The BIST engine's registers are early because the
+================================= ============ ============
+Figure                            Run 008      Run 015
+================================= ============ ============
+Registers on the ``clk`` tree     4,456        4,456
+Mean register clock arrival       2.860 ns     2.846 ns
+SRAM clock lead                   0.35 to      0.43 to
+                                  0.54 ns      0.54 ns
+Clock buffers, dummy loads        1,002 and    1,009 and
+                                  337          334
+Worst register clock slew         not read     144 ps
+Sinks over 150 ps, mended         not read     2, on 2 new
+                                               leaves
+Hold buffers after the tree       343          413
+================================= ============ ============
+
+The BIST engine's registers are early because the
 tree builder drives the three gates from the root, and hold repair covers
 the paths into them.
 
 The forwarded ``link_clk`` leaves ``link_tx`` from a register on the same
 leaf level as the ``link_data`` registers. The data bits pass the scan-out
 gating and mux as well, so the hook sizes up the cells on each data path to
-its pad. In run 008 ``link_clk`` reaches its pad at 3.78 ns and the data
-follow by 0.19 to 0.65 ns, against 1.2 ns before sizing.
+its pad. In run 015 ``link_clk`` reaches its pad at 4.11 ns and the data
+follow by 0.34 to 0.60 ns (run 008: 3.78 ns, 0.19 to 0.65 ns, against
+1.2 ns before sizing).
 
 6.2 Constraints
 ---------------
@@ -303,7 +350,7 @@ TAP and the first stage of each synchronizer is replaced by its scan twin
 cut into eight bands of equal count from south to north, and each band is
 walked west to east in 40 um columns. Chain *n* starts at ``adc_data[n]``
 and ends at a mux in front of ``link_data[n]`` that the flow adds, selected
-by ``test_mode`` and ``scan_en``. Run 007 has eight chains of 586 or 587
+by ``test_mode`` and ``scan_en``. Run 015 has eight chains of 586 or 587
 registers.
 
 8. Spare cells
@@ -314,8 +361,11 @@ after scan stitching, so that no spare is on a chain. Groups stand on a
 square grid of 200 um over the core, which leaves no point more than
 141 um from a group. A grid point in the notch is dropped, and one on a
 macro or its halo moves to the nearest row. Any cell still more than 120 um
-from a group gets a group of its own, which keeps every cell within 150 um
-once the groups are legalized.
+from a group gets a group of its own. Each group is laid out centred on its
+site. Once the groups are legalized, the reach is measured again from the
+group centres as placed, and a cell beyond 135 um gets a further group. The
+15 um left to the limit of 150 um is for the cells that the tree and the
+repairs add later.
 
 Each group takes 2.3% of the placed cell area over the number of groups,
 so that the share stays above 2% once the tree and the repairs have added
@@ -334,11 +384,14 @@ to fill  tied low                     ``o21ai_1``, ``nand3_1``, ``and2_2`` and o
 
 The gates, their tie cells and tie nets are dont_touch. The flop and its tie
 cell are not, because the tree builder stops on a dont_touch register. No
-spare output is connected. Run 008 placed 77 groups (17 of them beyond the
-grid, for cells more than 130 um away) with 12,993 um2 of cells, 2.10% of
-the cell area after routing (run 012). Legalization left one cell 151.0 um
-from the nearest group centre, so the limit for an extra group is now
-120 um.
+spare output is connected.
+
+In the previous build the groups were laid out from their sites to the east,
+so their centres stood about 18 um east of the sites, and legalization left
+one cell 151.0 um from the nearest group centre (run 010). Run 015 placed 93
+groups (21 of them beyond the grid) with 12,993 um2 of cells, and no cell
+was beyond 135 um after legalization. After the tree the farthest cell, a
+hold buffer, stands 139.6 um from a group centre.
 
 9. Decap, fill and seal ring
 ============================
@@ -349,62 +402,113 @@ and ``sg13g2_decap_4`` first, and what is left below four sites takes
 ``sg13g2_fill_2`` and ``sg13g2_fill_1``. No decap is placed after routing,
 because there it breaks the Metal1 spacing rule M1.b. The ECO stage takes
 decap and fill out before it places a cell or a diode, and puts them back
-before it routes again. In run 010 decap fills 87.7% of the free row space
-(370,823 um2 of 422,762 um2).
+before it routes again. In run 015 decap fills 90.7% of the free row space
+(514,506 um2 of 567,397 um2 after the ECO).
 
 Metal fill, front-end fill and the seal ring are added to the top cell of
 the streamed GDS by ``flow/fill_seal.py``, so that the GDS holds no cell that
 the database lacks. The seal ring is the kit's PCell, drawn for the die, and
 its shapes are copied into the top cell. Fill stays 10 um inside the seal
-ring and out of the outlines of the macros, pad cells and bond pads, which
-carry their own metal. The patterns are these:
+ring. The pad cells, bond pads and macros carry their own metal up to their
+outlines, so fill keeps from those outlines by the same space that it keeps
+from drawn metal. The macros hold no Metal5, so Metal5 fill goes over them.
+The patterns are these:
 
 ============================ ================ ========= ================================
 Layers                       Shape            Pitch     Space kept
 ============================ ================ ========= ================================
-Metal1 to Metal5             4 x 4 um         5.2 um    1 um to drawn metal
+Metal1, Metal3 to Metal5     4 x 4 um         5.2 um    1 um to drawn metal
+Metal2                       4.5 x 4.5 um,    5 um,     0.6 um to drawn metal and
+                             then 1.2 x 1.2   1.7 um    to the large squares
 TopMetal1, TopMetal2         8 x 8 um         11 um     3 um to drawn metal
 Activ                        3.4 x 3.4 um     5 x 7 um  1.2 um to every cell outline
-GatPoly                      4 x 1.4 um       5 x 7 um  1.1 um to the Activ fill
+GatPoly                      two 4.2 x 1.1    5 x 7 um  1.2 um to every cell outline
+                             um bars across
+                             the Activ, one
+                             4.2 x 1.4 um bar
+                             above it
 ============================ ================ ========= ================================
+
+The bars across the Activ square overhang it by 0.4 um at each end, against
+the 0.18 um that the rule GFil.j asks. The previous pattern, with one bar
+above the Activ square alone, left GatPoly at 11.97% against the global
+minimum of 15%, and Metal2 at 31.3% against 35% (run 013). With the present
+patterns the layout of run 012 reads 16.59% on GatPoly and 36.36% on Metal2,
+and the kit's decks find no marker on it (run 014).
 
 10. Results
 ===========
 
-The figures below follow the design from placement to the routed database.
-Setup is read at the slow corner and hold at the fast corner, at 8.695 ns
-with the flow constraints from the clock tree on. Run 007 used ideal clocks,
-runs 008 and 009 the parasitics estimated from placement and global routes,
-and run 010 the flow's extraction. The sign-off column is the sign-off
-command's extraction of the run 010 database in the functional mode.
+The figures below follow the design of run 015 from placement to the routed
+database. Setup is read at the slow corner and hold at the fast corner, at
+8.695 ns with the flow constraints from the clock tree on. Placement used
+ideal clocks, the tree and global route the parasitics estimated from
+placement and from the global routes, and the routed database the flow's
+extraction.
 
 ================================ ========== ========== ========== ========== ==========
-Figure                           Run 007    Run 008    Run 009    Run 010    Sign-off
+Figure                           Placed     Clock tree Global     Routed     ECO
+                                                       route
 ================================ ========== ========== ========== ========== ==========
-Stage                            placed     clock tree global     routed,    of run 010
-                                                       route      ECO
-Setup WNS (ns)                   +0.838     +0.480     +0.156     +0.007     -0.603
-Setup TNS (ns)                   0.000      0.000      0.000      0.000      -6.629
-Hold WNS (ns)                    -0.641     +0.013     -0.007     +0.019     +0.032
-Global routing overflow          52                    0
-Router violations                                                 0
-Cell area (um2)                  554,807    602,375    617,682    617,990
-Utilization                      53.3%      57.9%      59.4%      59.4%
-Decap share of free rows                                          87.7%
-Spare share of cell area                    2.16%      2.10%      2.10%
-Hold buffers (total)                        343        428        430
+Setup WNS (ns)                   -0.022     +0.094     +0.008     -0.067     +0.092
+Setup TNS (ns)                   -0.122     0.000      0.000      -0.067     0.000
+Hold WNS (ns)                    -0.639     +0.051     +0.051     -0.062     +0.001
+Global routing overflow                                0
+Router violations                                                 0          0
+Cell area (um2)                  556,232    605,327    620,369    620,369    621,185
+Utilization                      46.8%      50.9%      52.2%      52.2%      52.3%
+Worst clock slew, slow (ps)                 144                   142        not read
+Farthest cell from a spare                  139.6 um   139.6 um   139.6 um   139.6 um
 ================================ ========== ========== ========== ========== ==========
 
-Sign-off extracts the slow corner at 1.12 times the nominal capacitance, so
-the 28 coefficient endpoints of the butterfly that the ECO had brought to
-+0.007 ns miss by up to 0.60 ns there. Their selection logic sits in the
-replica channel and drives gates 420 um south, past the replica and twiddle
-macros (run 010). A second ECO round on the sign-off parasitics (run 012)
-left 10 of them, at -0.691 ns by the sign-off command, and sizing reaches
-no further.
-The utilization exceeds the plan's band of 51% to 55% by 4.4 points,
-because the clock tree, the hold and repair buffers, the spares and the
-macro diodes took 63,000 um2 more than the placement share allowed.
+The sign-off command's timing and electrical checks on the final database
+of run 015 read the figures below, each corner extracted on its own and the
+slow corner at 1.12 times the nominal capacitance. The DRC check found one
+marker on its GDS, Metal3 at under 25% in the 800 um window at (800, 1200) um
+over the twiddle and replica macros (M3Fil.h). LVS and the netlist
+simulations have not been run on this database.
+
+==================================== ==================================
+Figure                               Sign-off of run 015
+==================================== ==================================
+Setup WNS, slow (ns)                 -0.621, 3 BIST compare endpoints
+Setup TNS, slow (ns)                 -0.854
+Hold WNS, fast (ns)                  -0.005, 2 replica data inputs
+Clock slew, typical (ps)             125.6
+Slew misses, slow (besides the four  10 pins, ring address logic
+analog ports)
+Capacitance misses, slow (besides    29 outputs, 301 to 375 fF
+the analog ports and pads)           against 300 fF
+==================================== ==================================
+
+A second ECO round on those sign-off parasitics (run 016) buffered the long
+nets of the BIST compare paths and left +0.076 ns of setup and +0.001 ns of
+hold at the flow's extraction, on 621,510 um2 of cells (52.3%). Its database
+has not yet been taken to a GDS or read by sign-off.
+
+The previous build (runs 007 to 012, on the RTL before the reset change) is
+summarized below for comparison. Run 012 held the database of run 010 to
+the sign-off command's layout and timing checks, and the whole sign-off
+run 013 read the database of the second ECO round of run 012.
+
+================================ ========== ========== ========== ==========
+Figure                           Placed     Routed,    Sign-off   Sign-off
+                                 (run 007)  ECO        of run 010 of run 012
+                                            (run 010)
+================================ ========== ========== ========== ==========
+Setup WNS (ns)                   +0.838     +0.007     -0.603     -0.691
+Setup TNS (ns)                   0.000      0.000      -6.629     -3.224
+Hold WNS (ns)                    -0.641     +0.019     +0.032     +0.030
+Cell area (um2)                  554,807    617,990    617,990    618,478
+Utilization                      53.3%      59.4%      59.4%      59.4%
+Clock slew, typical (ps)                               171        165
+Slew and capacitance misses,                                      105 and 34
+slow corner
+================================ ========== ========== ========== ==========
+
+In the previous build the coefficient select sat in the replica channel
+(section 4.1), and the clock tree, the hold and repair buffers, the spares
+and the macro diodes took 63,000 um2 more than the placement share allowed.
 
 11. Checks
 ==========
@@ -415,7 +519,7 @@ file cannot be read. The items are these:
 
 - an L-shaped core with a notch of at least 30% of its width and height
 - no row and no cell in the notch
-- utilization between 51% and 55%
+- utilization of the placed design between 45.8% and 49.4% (section 1.1)
 - 68 pads named ``u_pad_*``, with the supply pads of each side, the
   interface sides, the core supply pads next to the notch and the order on
   each side as the flow lists it

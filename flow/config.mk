@@ -59,12 +59,12 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die of 2,362 um and an L-shaped core on the site grid (0.48 by 3.78 um):
-# 3,460 sites by 439 rows, with the notch at the northeast 1,038 sites by
-# 132 rows.
-export DIE_AREA  = 0 0 2362 0 2362 2362 0 2362
-export CORE_AREA = 350.40 351.54 2011.20 351.54 2011.20 1512.00 \
-                   1512.96 1512.00 1512.96 2010.96 350.40 2010.96
+# Die of 2,411 um and an L-shaped core on the site grid (0.48 by 3.78 um):
+# 3,559 sites by 452 rows, with the notch at the northeast 1,068 sites by
+# 136 rows.
+export DIE_AREA  = 0 0 2411 0 2411 2411 0 2411
+export CORE_AREA = 350.40 351.54 2058.72 351.54 2058.72 1546.02 \
+                   1546.08 1546.02 1546.08 2060.10 350.40 2060.10
 
 export FOOTPRINT_TCL      = $(PROJECT)/flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan.tcl
@@ -85,7 +85,14 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export PLACE_DENSITY         = 0.60
 export DONT_BUFFER_PORTS     = 1
 export TNS_END_PERCENT       = 100
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+
+# Repair aims 25% inside the slew and capacitance limits. Sign-off extracts
+# the slow corner at 1.12 times the nominal capacitance, and routed nets run
+# longer than placed ones, so the layout of run 012 left 105 slew and 34
+# capacitance misses there (run 013).
+export SLEW_MARGIN           = 25
+export CAP_MARGIN            = 25
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/gpl_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
 # ----------------------------------------------------------------------------

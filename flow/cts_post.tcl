@@ -240,9 +240,27 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_slew.tcl]
+if {[mend_clock_slew 0.15]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [worst_clock_slew] worst_slew clock_pins
+utl::info FLW 957 [format "Clock pins: %d, worst slew %.0f ps at the slow corner." $clock_pins [expr {1000 * $worst_slew}]]
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# The flow's repair after the tree is skipped, so slew and capacitance are
+# repaired here too, with the margins of placement.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -62,34 +62,25 @@ set setup_margin [setting ECO_SETUP_MARGIN 0]
 set setup_miss [expr {[sta::worst_slack_cmd max] < $setup_margin * 1e-9}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 
-# Clock drivers over the Liberty fanout limit of 8, and clock leaves whose
-# sinks see more than 0.17 ns of slew at the slow corner (150 ps at the
-# typical corner, which sign-off holds), are mended by hand, since the
-# resizer leaves clock nets alone.
+# Clock drivers over the Liberty fanout limit of 8 are split by hand, since
+# the resizer leaves clock nets alone. Clock sinks over the slew limit are
+# mended as after the tree.
+source [file join [file dirname [info script]] clock_slew.tcl]
 set crowded {}
-set slow_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [clock_net_parts $net] driver loads
+  if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
   if {[llength $loads] > 8} { lappend crowded [list $driver $loads] }
-  foreach load $loads {
-    set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
-    if {$slew ne "" && $slew > 0.17} {
-      lappend slow_leaves [$driver getInst]
-      break
-    }
-  }
 }
-set clock_edits [expr {[llength $crowded] + [llength $slow_leaves]}]
+lassign [worst_clock_slew] worst_slew clock_pins
+set slow_clock [expr {$worst_slew > 0.15}]
+set clock_edits [expr {[llength $crowded] + $slow_clock}]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set design_misses [regexp -all {VIOLATED} [sta::redirect_string_end]]
-utl::info FLW 975 "ECO: $design_misses slew, capacitance and fanout misses, $clock_edits clock drivers to mend."
+utl::info FLW 975 [format "ECO: %d slew, capacitance and fanout misses, %d crowded clock drivers, worst clock slew %.0f ps." \
+  $design_misses [llength $crowded] [expr {1000 * $worst_slew}]]
 
 if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
   set before {}
@@ -119,17 +110,12 @@ if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
     $twin setPlacementStatus PLACED
     incr split
   }
-  set upsized 0
-  foreach inst [lsort -unique $slow_leaves] {
-    set bigger [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
-      sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} [[$inst getMaster] getName]]
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
-    incr upsized
-  }
+  if {$slow_clock} { mend_clock_slew 0.15 }
   global_connect
-  utl::info FLW 974 "ECO: $split crowded clock drivers split, $upsized clock leaves sized up."
+  utl::info FLW 974 "ECO: $split crowded clock drivers split."
 
-  repair_design -verbose
+  # Sign-off extracts the slow corner at 1.12 times the capacitance read here.
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
   repair_timing -setup_margin $setup_margin -hold_margin 0 -repair_tns 100 -skip_pin_swap \
     -skip_buffer_removal -verbose
 

@@ -57,28 +57,36 @@ fill_area = pya.Region(inner.enlarged(-um(10.0), -um(10.0)))
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# Macros, pad cells and bond pads carry their own dense metal, so fill keeps
-# out of their outlines on every layer. Front-end fill also keeps out of
-# every standard cell.
-hard_cells = []
+# Pad cells and bond pads carry their own dense metal on every layer, and the
+# SRAM macros on Metal1 to Metal4 and in the front end. Fill keeps out of
+# their outlines by the layer's fill spacing, since their shapes reach the
+# outline. The macros hold nothing on Metal5, so Metal5 fill goes over them
+# and keeps only from the stripes of their grid. Front-end fill also keeps
+# out of every standard cell.
+pad_cells = []
+macro_cells = []
 cell_boxes = pya.Region()
-hard_boxes = pya.Region()
+pad_boxes = pya.Region()
+macro_boxes = pya.Region()
 for instance in top.each_inst():
     cell = instance.cell
     box = instance.bbox()
     cell_boxes.insert(box)
-    if cell.name.startswith(("RM_IHPSG13", "sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler",
-                             "bondpad")):
-        hard_boxes.insert(box)
-        hard_cells.append(cell.cell_index())
+    if cell.name.startswith("RM_IHPSG13"):
+        macro_boxes.insert(box)
+        macro_cells.append(cell.cell_index())
+    elif cell.name.startswith(("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pad_boxes.insert(box)
+        pad_cells.append(cell.cell_index())
 cell_boxes.merge()
-hard_boxes.merge()
+pad_boxes.merge()
+macro_boxes.merge()
 
 
-def drawn(number):
-    """Flat shapes of a layer, without the macro and pad cells."""
+def drawn(number, skipped):
+    """Flat shapes of a layer, without the cells listed."""
     iterator = top.begin_shapes_rec(layer(number))
-    iterator.unselect_cells(hard_cells)
+    iterator.unselect_cells(skipped)
     return pya.Region(iterator)
 
 
@@ -96,10 +104,11 @@ def grid(box_width, box_height, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
     return boxes
 
 
-def place(number, boxes, allowed):
+def place(number, boxes, allowed, label=""):
     fill = boxes.inside(allowed)
     top.shapes(layer(number, 22)).insert(fill)
-    print(f"fill_seal: layer {number}: {fill.count()} fill shapes, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
+    print(f"fill_seal: layer {number}{label}: {fill.count()} fill shapes, "
+          f"{fill.area() * dbu * dbu / 1e6:.3f} mm2")
     return fill
 
 
@@ -107,14 +116,27 @@ def place(number, boxes, allowed):
 # Metal fill
 # ----------------------------------------------------------------------------
 
-# Squares of 4 um at 5.2 um, 1 um from drawn metal (MFil.c asks 0.42 um),
-# and squares of 8 um at 11 um on the top metals, 3 um from drawn metal
-# (TM1Fil.c, TM2Fil.c).
+# Squares of 4 um at 5.2 um, 1 um from drawn metal (MFil.c asks 0.42 um).
+# Metal2 stood at 31% against the global minimum of 35% with that pattern,
+# so it takes squares of 4.5 um at 5 um, 0.6 um from drawn metal, and then
+# squares of 1.2 um at 1.7 um in the gaps that are left. Metal5 missed 25%
+# in 800 um windows that hold macros, which it now fills over. The top
+# metals take squares of 8 um at 11 um, 3 um from drawn metal (TM1Fil.c,
+# TM2Fil.c).
 for number in (8, 10, 30, 50, 67):
-    allowed = fill_area - hard_boxes - drawn(number).sized(um(1.0))
-    place(number, grid(4.0, 4.0, 5.2, 5.2), allowed)
+    dense = number == 10
+    over_macros = number == 67
+    space = 0.6 if dense else 1.0
+    skipped = pad_cells + ([] if over_macros else macro_cells)
+    blocked = pad_boxes if over_macros else pad_boxes + macro_boxes
+    allowed = fill_area - blocked.sized(um(space)) - drawn(number, skipped).sized(um(space))
+    if not dense:
+        place(number, grid(4.0, 4.0, 5.2, 5.2), allowed)
+        continue
+    large = place(number, grid(4.5, 4.5, 5.0, 5.0), allowed, " large")
+    place(number, grid(1.2, 1.2, 1.7, 1.7), allowed - large.sized(um(0.6)), " small")
 for number in (126, 134):
-    allowed = fill_area - hard_boxes - drawn(number).sized(um(3.0))
+    allowed = fill_area - pad_boxes.sized(um(3.0)) - macro_boxes - drawn(number, pad_cells).sized(um(3.0))
     place(number, grid(8.0, 8.0, 11.0, 11.0), allowed)
 
 # ----------------------------------------------------------------------------
@@ -122,10 +144,15 @@ for number in (126, 134):
 # ----------------------------------------------------------------------------
 
 # Outside every cell, a unit of 5 by 7 um holds an Activ square of 3.4 um
-# and, 1.1 um above it, a GatPoly bar of 4 by 1.4 um (AFil.c, GFil.d).
+# and three GatPoly bars 4.2 um long (AFil.c, GFil.c, GFil.d). Two bars
+# cross the Activ square with 0.4 um end caps (GFil.j asks 0.18 um), and the
+# third lies above it. With one bar above the square alone, GatPoly stood at
+# 12% against the global minimum of 15%.
 front_allowed = fill_area - cell_boxes.sized(um(1.2))
-place(1, grid(3.4, 3.4, 5.0, 7.0), front_allowed)
-place(5, grid(4.0, 1.4, 5.0, 7.0, 0.0, 4.5), front_allowed)
+place(1, grid(3.4, 3.4, 5.0, 7.0, 0.4, 0.6), front_allowed)
+place(5, grid(4.2, 1.1, 5.0, 7.0, 0.0, 0.8), front_allowed, " lower bar")
+place(5, grid(4.2, 1.1, 5.0, 7.0, 0.0, 2.7), front_allowed, " upper bar")
+place(5, grid(4.2, 1.4, 5.0, 7.0, 0.0, 4.8), front_allowed, " top bar")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -107,7 +107,6 @@ set kinds {
 }
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set tie_port L_LO
-set tie_area [expr {[$tie_master getWidth] * double([$tie_master getHeight])}]
 
 proc input_count {master} {
   set count 0
@@ -124,13 +123,12 @@ proc new_tie {block master port name} {
   return [list $tie $net]
 }
 
-set total_area 0
-set group 0
-set held_insts {}
-set all_held_nets {}
-foreach site $sites {
+# One group at a site: gates and the flop from the list in turn up to the
+# group's share, with their inputs tied low, eight to a tie cell and the
+# flop on its own, laid side by side across the site for the legalizer.
+proc build_group {block site prefix group_area kinds tie_master tie_port} {
   lassign $site x y
-  set prefix [format u_spare_%02d $group]
+  set tie_area [expr {[$tie_master getWidth] * double([$tie_master getHeight])}]
   set members {}
   set area 0
   set index 0
@@ -157,7 +155,6 @@ foreach site $sites {
     incr index
   }
 
-  # Inputs tied low, eight to a tie cell, the flop on its own.
   set gate_pins {}
   set flop_pins {}
   foreach inst $members {
@@ -190,22 +187,95 @@ foreach site $sites {
     $iterm connect $net
     incr gate_index
   }
+  set held_insts {}
   foreach inst $members {
     if {![string match *_flop_*_tie [$inst getName]] && ![string match *dfrbp* [[$inst getMaster] getName]]} {
       lappend held_insts $inst
     }
   }
-  lappend all_held_nets {*}$held_nets
 
-  # Side by side from the site, for the legalizer to settle.
-  set offset 0
+  set width 0
+  foreach inst $members { incr width [[$inst getMaster] getWidth] }
+  set core [$block getCoreArea]
+  set offset [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
+  set total 0.0
   foreach inst $members {
-    $inst setLocation [expr {min($x + $offset, [$core xMax] - 20000)}] $y
+    $inst setLocation $offset $y
     $inst setPlacementStatus PLACED
     set offset [expr {$offset + [[$inst getMaster] getWidth]}]
-    set total_area [expr {$total_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    set total [expr {$total + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
   }
+  return [list $held_insts $held_nets $total]
+}
+
+# Group centres as legalized, from the members' names.
+proc group_centres {block} {
+  set sums {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_spare_(\d+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    dict lappend sums $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set centres {}
+  dict for {group points} $sums {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  return $centres
+}
+
+set total_area 0
+set held_insts {}
+set held_nets {}
+set group 0
+foreach site $sites {
+  lassign [build_group $block $site [format u_spare_%02d $group] $group_area $kinds $tie_master $tie_port] \
+    insts nets area
+  lappend held_insts {*}$insts
+  lappend held_nets {*}$nets
+  set total_area [expr {$total_area + $area}]
   incr group
+}
+global_connect
+detailed_placement
+
+# Legalization moves the groups, so reach is measured again from the group
+# centres as placed. A cell beyond 135 um gets a group of its own, which
+# leaves room for the cells that the tree and the repairs add later. Run 010
+# found one cell at 151 um after legalization.
+set final_reach [expr {135 * $dbu}]
+for {set round 0} {$round < 3} {incr round} {
+  set centres [group_centres $block]
+  set left {}
+  foreach inst [$block getInsts] {
+    if {![is_cell [$inst getMaster]] || [string match u_spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![covered $x $y $centres $final_reach]} { lappend left [list $x $y] }
+  }
+  if {[llength $left] == 0} break
+  set added 0
+  while {[llength $left]} {
+    lassign [lindex $left 0] x y
+    set site [nearest_row_point $rows $x $y]
+    lassign [build_group $block $site [format u_spare_%02d $group] $group_area $kinds $tie_master $tie_port] \
+      insts nets area
+    lappend held_insts {*}$insts
+    lappend held_nets {*}$nets
+    set total_area [expr {$total_area + $area}]
+    incr group
+    incr added
+    set left [lmap point $left {expr {[covered {*}$point [list $site] $reach] ? [continue] : $point}}]
+  }
+  utl::info FLW 942 "Spare groups: $added added beyond 135 um after legalization, round [expr {$round + 1}]."
+  global_connect
+  detailed_placement
 }
 utl::info FLW 941 [format "Spare cells: %d groups, %.0f um2, %.2f%% of %.0f um2 of cells." \
   $group [expr {$total_area / $dbu / $dbu}] [expr {100.0 * $total_area / $cell_area}] \
@@ -215,5 +285,5 @@ utl::info FLW 941 [format "Spare cells: %d groups, %.0f um2, %.2f%% of %.0f um2 
 # leaves a dont_touch instance alone.
 global_connect
 foreach inst $held_insts { $inst setDoNotTouch 1 }
-foreach net $all_held_nets { $net setDoNotTouch 1 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 detailed_placement

@@ -12,3 +12,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 010,route ECO,0.007,0.000,0.019,0,0,617990
 012,sign-off of run 010,-0.603,-6.629,0.032,0,0,617990
 012,ECO round 2 (sign-off),-0.691,-3.224,,0,0,618478
+013,sign-off of run 012,-0.691,-3.224,0.030,,2600,618478
+014,fill on the run 012 layout,,,,,0,
+015,detailed placement,-0.022,-0.122,-0.639,,,556232
+015,clock tree,0.094,0.000,0.051,,,605327
+015,global route,0.008,0.000,0.051,0,,620369
+015,detailed route,-0.067,-0.067,-0.062,0,0,620369
+015,route ECO,0.092,0.000,0.001,0,0,621185
+015,sign-off timing of route ECO,-0.621,-0.854,-0.005,,,621185
+016,ECO round 2 (sign-off parasitics),0.076,0.000,0.001,0,0,621510
+015,DRC of the final GDS,,,,,1,

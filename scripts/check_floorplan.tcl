@@ -149,14 +149,17 @@ if {$rows_in_notch == 0 && [llength $in_notch] == 0} {
 # ----------------------------------------------------------------------------
 
 # Standard-cell area without fill and decap over the placement rows. The core
-# was sized for 53%, and a placed design outside 51% to 55% needs a new size.
+# is sized for 53% on the routed database, and the clock tree, repairs,
+# spares and diodes add 11.4% to the placed cell area (runs 007 to 010), so
+# the placed design must lie between 45.8% and 49.4% to land within 51% to
+# 55% once routed.
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set detail [format "%.2f%% (%d cells, %.0f um2 of cells on %.0f um2 of rows)" \
   $utilization $cells [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
-if {$utilization >= 51.0 && $utilization <= 55.0} {
+if {$utilization >= 45.8 && $utilization <= 49.4} {
   result PASS utilization $detail
 } else {
-  result FAIL utilization "$detail, outside 51% to 55%"
+  result FAIL utilization "$detail, outside 45.8% to 49.4%"
 }
 
 # ----------------------------------------------------------------------------
