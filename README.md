@@ -10,7 +10,7 @@ JTAG TAP runs the memory BIST. The core clock is 115 MHz. The chip has 68
 pads, 9 SRAM macros and an L-shaped core that leaves the northeast corner to
 an analog monitor group.
 
-![Routed layout, run 010](runs/layout.png)
+![Routed layout, run 015](runs/layout.png)
 
 The picture is made by `make layout-png` from the final database.
 
@@ -26,18 +26,20 @@ run (under `runs/`) and commit that made it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup met | WNS -0.691 ns, 10 endpoints (sign-off parasitics) | 013 | 4838156 |
-| Hold, fast corner | met | +0.030 ns | 013 | 4838156 |
+| Core clock, slow corner | 8.695 ns, setup met | WNS -0.621 ns on 3 BIST compare endpoints (sign-off parasitics) | 015 | ba29ec8 |
+| Hold, fast corner | met | -0.005 ns on 2 replica data inputs | 015 | ba29ec8 |
 | Placed timing (ideal clocks) | WNS no worse than -0.43 ns | +0.838 ns | 007 | a190a99 |
-| Utilization | 53% | 53.3% placed, 59.4% routed | 007, 010 | 4838156 |
+| Utilization | 53% | 52.3% on the routed database | 015 | ba29ec8 |
 | Standard cells | about 31,000 | 30,070 at synthesis | 013 | 4838156 |
 | Block cycles | 7,200 (two butterflies) | 12,260 with one butterfly | 011 | 9f8bea4 |
 | Power, workload | none | 105.2 mW | 013 | 4838156 |
 | IR drop | 1.6% at the peak workload | 0.61% | 013 | 4838156 |
-| Decap share of free rows | 80% | 87.7% | 010 | 4838156 |
-| Spare cells | 2%, every cell within 150 um | 2.10%, worst 151.0 um | 010 | 4838156 |
-| Routing, antennas, LVS | clean | 0 violations, 0 antenna nets, LVS pass | 013 | 4838156 |
-| DRC and density | clean | fill spacing and GatPoly, Metal2 density fail | 013 | 4838156 |
+| Clock slew, typical | 150 ps | 125.6 ps | 015 | ba29ec8 |
+| Decap share of free rows | 80% | 90.7% | 015 | ba29ec8 |
+| Spare cells | 2%, every cell within 150 um | 2.09%, worst 139.6 um | 015 | ba29ec8 |
+| Routing, antennas | clean | 0 violations, 0 antenna nets | 015 | ba29ec8 |
+| LVS | clean | pass on the layout of run 010 | 013 | 4838156 |
+| DRC and density | clean | one Metal3 window density marker | 015 | ba29ec8 |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 9 runs pass, 99.3% lines, 98.7% branches, 28 of 30 and 16 of 20 | 011, 013 | 9f8bea4 |
 
 `BUTTERFLIES` is 1: the flow's first synthesis gave 30,068 standard cells
@@ -49,15 +51,16 @@ two butterflies and stands as a pending item until it is reissued.
 ## State
 
 Closed: specification, reference model and generated cases, full RTL, the
-testbench with mutants and coverage in CI, the constraints of the three
-modes, the flow through routing, ECO, fill and seal ring, and a first whole
-sign-off run (run 013). Open: the items of `signoff/pending` (slow-corner
-setup on the butterfly coefficient paths, clock slew, electrical limits,
-DRC fill spacing and density, utilization after routing, and the checks
-that need a layout rebuilt from the current RTL). The chip is not signed
-off. The own netlist simulations (`make sim-scan`, `sim-mbist`,
-`sim-reset`) pass on the placed netlist with the reset bypass patched in,
-and the four-state reset simulation passes on the RTL.
+testbench with coverage and mutants in CI, the constraints of the three
+modes, and the flow to a routed, filled and sealed GDS rebuilt from the
+current RTL (run 015). A first whole sign-off run was made on the previous
+layout (run 013). Open: the items of `signoff/pending`, above all setup and
+hold at sign-off after the route ECO, the electrical limits and one Metal3
+density window, and a whole sign-off run on the rebuilt layout. Not run on
+the rebuilt layout: LVS and the project's netlist simulations (`make
+sim-scan`, `sim-mbist`, `sim-reset`), which passed on the placed netlist
+(scan shift with the reset bypass patched in) and, for the four-state reset,
+on the RTL. The chip is not signed off.
 
 ## Tools
 
