@@ -59,8 +59,10 @@ its state.
      - Every scanned register shifts on the rising edge of ``clk``. The
        falling-edge ADC capture registers take ``clk`` through a test mux
        after the inversion.
-     - Sign-off timing in shift mode and the scan shift simulation on the
-       final netlist. Open: both belong to the first full pass.
+     - Sign-off timing in shift mode passed in run 013. The scan shift
+       simulation passed on the placed netlist with the reset bypass of
+       run 013 patched in; it has not run on the rebuilt final netlist.
+       Open.
    * - DR-5
      - On the first line after a reset the other parity's statistics were
        never written, and a 3-block line followed by a 10-block line takes
@@ -87,8 +89,8 @@ its state.
      - Bounding box 1,820 um with a 546 um notch, halos inside the core
        counted, ring and statistics pair stacked above or below the bank H;
        recomputed from the first synthesis.
-     - Floorplan check on the placed database, in CI: 53.3% (run 007).
-       The routed database is checked in the first full pass. Open.
+     - Utilization scripts on the placed database in CI, and on the routed
+       database: 52.3% (run 015). Closed.
    * - DR-8
      - With one read port a bank, coding needs 384 cycles in sample order,
        not 192.
@@ -105,15 +107,17 @@ its state.
      - 16 mA pads on every output, status registers beside their pads, the
        bound with ``-ignore_clock_latency``, pad pins listed as macro pins
        in the sign-off configuration.
-     - Sign-off timing and electrical checks in func mode. Open: first full
-       pass.
+     - Sign-off timing and electrical checks in func mode: the status and
+       ``spi_miso`` bounds are met, and electrical misses remain on the
+       analog pads and on internal nets (run 015). Open.
    * - DR-10
      - Macro address and data hold of up to 0.95 ns at slow against 0.12 to
        0.39 ns of register clock-to-output needs about 1,800 hold buffers.
      - minor
      - Macro clock pins lead their registers by about 0.5 ns.
-     - Hold at fast and setup at slow on macro pins after the clock tree,
-       with the hold-buffer count in the run record. Open: first full pass.
+     - Macro clock pins lead by 0.35 to 0.54 ns with 430 hold buffers
+       (run 008); hold at fast met at sign-off in run 013 and missed by
+       5 ps on two replica inputs in run 015. Open.
    * - DR-11
      - The minimum ``rst_n`` length was set by ``adc_clk`` edges at an
        unstated rate, and a forwarded clock can stop.
