@@ -50,6 +50,9 @@ CTS_ODB    := $(RESULTS)/4_cts.odb
 GRT_ODB    := $(RESULTS)/5_1_grt.odb
 ROUTE_ODB  := $(RESULTS)/5_2_route.odb
 ECO_ODB    := $(RESULTS)/5_3_eco.odb
+ECO2_ODB   := $(RESULTS)/5_4_eco.odb
+ECO3_ODB   := $(RESULTS)/5_5_eco.odb
+ECO4_ODB   := $(RESULTS)/5_6_eco.odb
 FINAL_ODB  := $(RESULTS)/6_final.odb
 MERGED_GDS := $(RESULTS)/6_1_merged.gds
 FINAL_GDS  := $(RESULTS)/6_final.gds
@@ -58,7 +61,7 @@ KLAYOUT    := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
-eco: $(ECO_ODB)
+eco: $(ECO4_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -72,20 +75,39 @@ $(GRT_ODB): $(CTS_ODB) flow/grt_pre.tcl flow/grt_post.tcl
 $(ROUTE_ODB): $(GRT_ODB) flow/decap.tcl
 	$(ORFS) do-5_2_route
 
-$(ECO_ODB): $(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl
+$(ECO_ODB): $(ROUTE_ODB) flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/clock_slew.tcl \
+            constraints/flow.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
-# A second ECO round reads the parasitics of the last whole sign-off run.
+# Each later round reads the parasitics that the round before extracted
+# after its repair, so that the nets it routed again are timed as routed.
+# The third and fourth rounds repair setup with a margin of 0.15 ns,
+# because the second left -0.162 ns on the coefficient select once its
+# buffers were routed (run 017).
+$(ECO2_ODB): $(ECO_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco
+
+$(ECO3_ODB): $(ECO2_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
+	  ECO_SETUP_MARGIN=0.15
+
+$(ECO4_ODB): $(ECO3_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco \
+	  ECO_SETUP_MARGIN=0.15
+
+# A further round may read the parasitics of a whole sign-off run, to
+# compare the flow's corners with sign-off's. It is not part of the build.
 SIGNOFF_OUT := build/signoff-full
-eco-signoff: $(ECO_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco \
+eco-signoff: $(ECO4_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef ECO_SETUP_MARGIN=0.05
+	  ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 # The ECO stage stands in for the flow's fill cell step, so its database
-# becomes the flow's routed result. ECO_STAGE=5_4_eco takes the second round.
-ECO_STAGE ?= 5_3_eco
+# becomes the flow's routed result. ECO_STAGE=5_7_eco takes the round on
+# sign-off parasitics.
+ECO_STAGE ?= 5_6_eco
 $(FINAL_ODB): $(RESULTS)/$(ECO_STAGE).odb flow/final_pre.tcl
 	cp $(RESULTS)/$(ECO_STAGE).odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/$(ECO_STAGE).sdc $(RESULTS)/5_route.sdc
@@ -203,6 +225,7 @@ check-placed: $(PLACE_ODB)
 formal:
 	mkdir -p build/formal
 	cd tests/formal && sby -f -d $(CURDIR)/build/formal/stats_schedule stats_schedule.sby
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/cmul_top_bit cmul_top_bit.sby
 
 layout-png: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) PICTURE=$(CURDIR)/runs/layout.png \

@@ -57,8 +57,13 @@ set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 # Board
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# The board drives and loads the digital pins only. The monitor pins mon_*
+# are analog inout pads, wired straight to their pad (no digital driver or
+# receiver behind them), so they take neither.
+set board_inputs [get_ports * -filter "direction == input"]
+set board_outputs [get_ports * -filter "direction == output"]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
+set_load 10.0 $board_outputs
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -417,8 +417,8 @@ The patterns are these:
 ============================ ================ ========= ================================
 Layers                       Shape            Pitch     Space kept
 ============================ ================ ========= ================================
-Metal1, Metal3 to Metal5     4 x 4 um         5.2 um    1 um to drawn metal
-Metal2                       4.5 x 4.5 um,    5 um,     0.6 um to drawn metal and
+Metal1, Metal4, Metal5       4 x 4 um         5.2 um    1 um to drawn metal
+Metal2, Metal3               4.5 x 4.5 um,    5 um,     0.6 um to drawn metal and
                              then 1.2 x 1.2   1.7 um    to the large squares
 TopMetal1, TopMetal2         8 x 8 um         11 um     3 um to drawn metal
 Activ                        3.4 x 3.4 um     5 x 7 um  1.2 um to every cell outline
@@ -434,7 +434,11 @@ the 0.18 um that the rule GFil.j asks. The previous pattern, with one bar
 above the Activ square alone, left GatPoly at 11.97% against the global
 minimum of 15%, and Metal2 at 31.3% against 35% (run 013). With the present
 patterns the layout of run 012 reads 16.59% on GatPoly and 36.36% on Metal2,
-and the kit's decks find no marker on it (run 014).
+and the kit's decks find no marker on it (run 014). On the layout of run 015
+the 800 um window over the twiddle and replica macros held 23.1% of Metal3
+against the minimum of 25%, because the macros fill much of it. Metal3 then
+took the denser pattern of Metal2, which raises that window to 27.0% and
+the lowest window of the die to 26.0% (run 017).
 
 10. Results
 ===========

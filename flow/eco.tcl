@@ -4,16 +4,25 @@
 # ============================================================================
 
 # Run through the flow's 'run' target, which sets the flow's environment.
-# A first round reads the routed stage with the flow's own extraction. A
-# later round may read an ECO stage with the sign-off parasitics of each
-# corner (ECO_INPUT, ECO_OUTPUT, ECO_SPEF_SLOW, ECO_SPEF_FAST).
+# A first round reads the routed stage with the corner parasitics of the
+# flow's own extraction (corner_spef.tcl). The second round reads the first
+# round's result with the parasitics that the first round extracted after
+# its repair. A further round may read the parasitics of a sign-off run
+# (ECO_INPUT, ECO_OUTPUT, ECO_SPEF_SLOW, ECO_SPEF_FAST).
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 set input [setting ECO_INPUT 5_2_route]
 set output [setting ECO_OUTPUT 5_3_eco]
+# The constraints are the committed flow SDC, sourced afresh, so that a
+# change of constraints after the tree reaches the repair.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $input.odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input.odb
+source $::env(FLOW_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -40,8 +49,9 @@ set route_args [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-read_spef -corner slow [setting ECO_SPEF_SLOW $results/$input.spef]
-read_spef -corner fast [setting ECO_SPEF_FAST $results/$input.spef]
+source [file join [file dirname [info script]] corner_spef.tcl]
+read_spef -corner slow [setting ECO_SPEF_SLOW $results/$input.slow.spef]
+read_spef -corner fast [setting ECO_SPEF_FAST $results/$input.fast.spef]
 summary "Routed"
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -sort_by_slack -fields {fanout capacitance slew input_pin} -digits 3 > $reports/${input}_setup_slow.rpt
@@ -52,15 +62,17 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only misses on the extracted database are repaired, with no setup margin
-# unless ECO_SETUP_MARGIN gives one, and no hold margin. Cells
+# Misses on the extracted database are repaired with a setup margin of
+# 0.05 ns (ECO_SETUP_MARGIN) and a hold margin of 0.02 ns (ECO_HOLD_MARGIN),
+# which leave room for the router's detours on the nets routed again. Cells
 # that stay are locked around legalization so that only new and resized
 # cells move, and each net whose pins changed loses its wires to be routed
 # again. Pin swaps and buffer removal are left out, because they rewire a
 # net without a change of cell that would show here.
-set setup_margin [setting ECO_SETUP_MARGIN 0]
+set setup_margin [setting ECO_SETUP_MARGIN 0.05]
+set hold_margin [setting ECO_HOLD_MARGIN 0.02]
 set setup_miss [expr {[sta::worst_slack_cmd max] < $setup_margin * 1e-9}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-9}]
 
 # Clock drivers over the Liberty fanout limit of 8 are split by hand, since
 # the resizer leaves clock nets alone. Clock sinks over the slew limit are
@@ -78,7 +90,24 @@ set slow_clock [expr {$worst_slew > 0.15}]
 set clock_edits [expr {[llength $crowded] + $slow_clock}]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set design_misses [regexp -all {VIOLATED} [sta::redirect_string_end]]
+set violators [sta::redirect_string_end]
+set design_misses [regexp -all {VIOLATED} $violators]
+
+# Drivers behind a slew or capacitance miss on a signal net. Output pads
+# are left out, because their outside pin is held to the pad's tables.
+set weak_drivers {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $violators] {
+  if {[string match u_pad_* $pin_name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} { set pin [get_pins -quiet $pin_name] }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} continue
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $weak_drivers $iterm] < 0} { lappend weak_drivers $iterm }
+  }
+}
 utl::info FLW 975 [format "ECO: %d slew, capacitance and fanout misses, %d crowded clock drivers, worst clock slew %.0f ps." \
   $design_misses [llength $crowded] [expr {1000 * $worst_slew}]]
 
@@ -111,12 +140,68 @@ if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
     incr split
   }
   if {$slow_clock} { mend_clock_slew 0.15 }
+
+  # A slew or capacitance miss on the extracted database is a weak driver
+  # on a long net, a macro output among them. A driver of up to four loads
+  # gets a buffer of drive 4 beside it that takes over its loads. The loads
+  # of a wider net are split by position into two groups, each driven by a
+  # buffer of drive 8 at its centre, which keeps the fanout within 8 and
+  # the wires to macro pins short. repair_design, which times the nets it
+  # builds on estimates, left such misses through three rounds of run 017.
+  set isolated 0
+  proc eco_buffer {block master net loads x y} {
+    set name eco_drive_$::eco_drive_index
+    while {[$block findInst $name] ne "NULL"} { set name eco_drive_[incr ::eco_drive_index] }
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  set ::eco_drive_index 0
+  set drive4 [[ord::get_db] findMaster sg13g2_buf_4]
+  set drive8 [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach driver $weak_drivers {
+    set net [$driver getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [$box xMin] [$box yMin]]
+    }
+    if {[llength $loads] <= 4} {
+      set box [$driver getBBox]
+      eco_buffer $block $drive4 $net [lmap load $loads {lindex $load 0}] [$box xMin] [$box yMin]
+    } else {
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -integer -index $axis $loads]
+      set half [expr {[llength $loads] / 2}]
+      foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        eco_buffer $block $drive8 $net [lmap load $group {lindex $load 0}] $x $y
+      }
+    }
+    incr isolated
+  }
+  utl::info FLW 976 "ECO: [llength $weak_drivers] weak drivers given a buffer."
+
   global_connect
   utl::info FLW 974 "ECO: $split crowded clock drivers split."
 
-  # Sign-off extracts the slow corner at 1.12 times the capacitance read here.
+  # The margins leave room for the router's detours on rerouted nets.
   repair_design -slew_margin 15 -cap_margin 15 -verbose
-  repair_timing -setup_margin $setup_margin -hold_margin 0 -repair_tns 100 -skip_pin_swap \
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -skip_pin_swap \
     -skip_buffer_removal -verbose
 
   set changed {}
@@ -182,7 +267,12 @@ orfs_write_sdc $results/$output.sdc
 if {$setup_miss || $hold_miss || $clock_edits || $design_misses || $round > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_corner_spefs $results/$output
+  read_corner_spefs $results/$output
   summary "After the ECO"
+} else {
+  file copy -force $results/$input.slow.spef $results/$output.slow.spef
+  file copy -force $results/$input.fast.spef $results/$output.fast.spef
 }
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -sort_by_slack -fields {fanout capacitance slew input_pin} -digits 3 > $reports/${output}_setup_slow.rpt

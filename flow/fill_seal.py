@@ -119,12 +119,14 @@ def place(number, boxes, allowed, label=""):
 # Squares of 4 um at 5.2 um, 1 um from drawn metal (MFil.c asks 0.42 um).
 # Metal2 stood at 31% against the global minimum of 35% with that pattern,
 # so it takes squares of 4.5 um at 5 um, 0.6 um from drawn metal, and then
-# squares of 1.2 um at 1.7 um in the gaps that are left. Metal5 missed 25%
-# in 800 um windows that hold macros, which it now fills over. The top
+# squares of 1.2 um at 1.7 um in the gaps that are left. Metal3 takes the
+# same pattern: the 800 um window over the twiddle and replica macros held
+# 23.1% with the first one (run 015), against the minimum of 25%. Metal5
+# missed 25% in 800 um windows that hold macros, which it now fills over. The top
 # metals take squares of 8 um at 11 um, 3 um from drawn metal (TM1Fil.c,
 # TM2Fil.c).
 for number in (8, 10, 30, 50, 67):
-    dense = number == 10
+    dense = number in (10, 30)
     over_macros = number == 67
     space = 0.6 if dense else 1.0
     skipped = pad_cells + ([] if over_macros else macro_cells)

@@ -124,9 +124,19 @@ module cmul (
     logic [PW-1:0] sum1;
     logic [PW-1:0] carry1;
 
+    // The top sum bit of the tree is 1 for every operand pair, so it is a
+    // constant and not a register. The assertion below is proved by
+    // tests/formal/cmul_top_bit.sby.
+    assign sum1[PW-1] = 1'b1;
+
     always_ff @(posedge clk) begin
-      sum1   <= g_level[LEVELS-1].out[0];
-      carry1 <= g_level[LEVELS-1].out[1];
+      sum1[PW-2:0] <= g_level[LEVELS-1].out[0][PW-2:0];
+      carry1       <= g_level[LEVELS-1].out[1];
+    end
+
+    always_ff @(posedge clk) begin
+      assert (g_level[LEVELS-1].out[0][PW-1])
+        else $error("product %0d: top sum bit of the tree is 0", k);
     end
 
     // ------------------------------------------------------------------------
@@ -139,13 +149,14 @@ module cmul (
     logic [HIGH-1:0] sum2;
     logic [HIGH-1:0] carry2;
 
-    assign low_sum = {1'b0, sum1[LOW-1:0]} + {1'b0, carry1[LOW-1:0]};
+    assign low_sum      = {1'b0, sum1[LOW-1:0]} + {1'b0, carry1[LOW-1:0]};
+    assign sum2[HIGH-1] = 1'b1;
 
     always_ff @(posedge clk) begin
-      low2       <= low_sum[LOW-1:0];
-      low_carry2 <= low_sum[LOW];
-      sum2       <= sum1[PW-1:LOW];
-      carry2     <= carry1[PW-1:LOW];
+      low2           <= low_sum[LOW-1:0];
+      low_carry2     <= low_sum[LOW];
+      sum2[HIGH-2:0] <= sum1[PW-2:LOW];
+      carry2         <= carry1[PW-1:LOW];
     end
 
     // ------------------------------------------------------------------------

@@ -22,3 +22,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 015,sign-off timing of route ECO,-0.621,-0.854,-0.005,,,621185
 016,ECO round 2 (sign-off parasitics),0.076,0.000,0.001,0,0,621510
 015,DRC of the final GDS,,,,,1,
+017,route (corner parasitics),-2.475,-17.462,-0.030,0,0,
+017,ECO round 3,0.215,0.000,0.022,0,0,622978
+017,whole sign-off of ECO round 3,0.215,,0.022,,0,622978

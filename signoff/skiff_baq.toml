@@ -108,8 +108,8 @@ reason = "SPI pins oversampled on clk through sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray", "u_core.u_adc_rx.write_binary[3]"]
-reason = "Gray pointers of the ADC FIFO; synthesis merges the top bit of the binary write pointer with the equal Gray bit"
+from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray"]
+reason = "Gray pointers of the ADC FIFO; synthesis merges the top bit of the binary write pointer into the equal Gray bit"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,7 +119,7 @@ reason = "ADC FIFO words, read only below the synchronized write pointer"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_jtag_tap.mbist_ctrl", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.fail",
-          "u_core.u_mbist_ctrl.refused", "u_core.u_mbist_ctrl.running"]
+          "u_core.u_mbist_ctrl.refused", "u_core.u_mbist_ctrl.run_status"]
 reason = "MBIST select, start and status levels between the TAP and the engine"
 
 [[crossing]]
