@@ -53,6 +53,7 @@ ECO_ODB    := $(RESULTS)/5_3_eco.odb
 ECO2_ODB   := $(RESULTS)/5_4_eco.odb
 ECO3_ODB   := $(RESULTS)/5_5_eco.odb
 ECO4_ODB   := $(RESULTS)/5_6_eco.odb
+ECO5_ODB   := $(RESULTS)/5_7_eco.odb
 FINAL_ODB  := $(RESULTS)/6_final.odb
 MERGED_GDS := $(RESULTS)/6_1_merged.gds
 FINAL_GDS  := $(RESULTS)/6_final.gds
@@ -61,7 +62,7 @@ KLAYOUT    := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
-eco: $(ECO4_ODB)
+eco: $(ECO5_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -82,7 +83,7 @@ $(ECO_ODB): $(ROUTE_ODB) flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow
 
 # Each later round reads the parasitics that the round before extracted
 # after its repair, so that the nets it routed again are timed as routed.
-# The third and fourth rounds repair setup with a margin of 0.15 ns,
+# The third to fifth rounds repair setup with a margin of 0.15 ns,
 # because the second left -0.162 ns on the coefficient select once its
 # buffers were routed (run 017).
 $(ECO2_ODB): $(ECO_ODB)
@@ -96,18 +97,22 @@ $(ECO4_ODB): $(ECO3_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco \
 	  ECO_SETUP_MARGIN=0.15
 
+$(ECO5_ODB): $(ECO4_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco \
+	  ECO_SETUP_MARGIN=0.15
+
 # A further round may read the parasitics of a whole sign-off run, to
 # compare the flow's corners with sign-off's. It is not part of the build.
 SIGNOFF_OUT := build/signoff-full
-eco-signoff: $(ECO4_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco \
+eco-signoff: $(ECO5_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 # The ECO stage stands in for the flow's fill cell step, so its database
-# becomes the flow's routed result. ECO_STAGE=5_7_eco takes the round on
+# becomes the flow's routed result. ECO_STAGE=5_8_eco takes the round on
 # sign-off parasitics.
-ECO_STAGE ?= 5_6_eco
+ECO_STAGE ?= 5_7_eco
 $(FINAL_ODB): $(RESULTS)/$(ECO_STAGE).odb flow/final_pre.tcl
 	cp $(RESULTS)/$(ECO_STAGE).odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/$(ECO_STAGE).sdc $(RESULTS)/5_route.sdc
@@ -177,7 +182,7 @@ layout-picture: $(PLACE_ODB)
 # Model, cases and testbench
 # ----------------------------------------------------------------------------
 
-.PHONY: test model-test cases cases-check bench mutants
+.PHONY: test model-test cases cases-check bench mutants bench-faults
 
 SIGNOFF_CI := build/signoff-ci
 
@@ -202,11 +207,30 @@ bench:
 mutants:
 	signoff run signoff/skiff_baq.toml --only lock,design,bench,mutants --out build/signoff-mutants
 
+# The MBIST fault run forces macro read data inside the chip, which the
+# sign-off bench may not do, so it is built here with the kit's SRAM models
+# and functional models of the other kit cells.
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+               RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+FAULTS_DIR  := build/bench-faults
+bench-faults:
+	rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DMBIST_FAULTS --x-initial unique --x-assign unique \
+	  --top-module skiff_baq_tb --Mdir $(FAULTS_DIR)/obj -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Itb -I. \
+	  $(SRAM_MODELS) tb/cell_models.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/skiff_baq_tb.sv > $(FAULTS_DIR)/build.log 2>&1 || (tail -20 $(FAULTS_DIR)/build.log; exit 1)
+	timeout 600 $(FAULTS_DIR)/obj/bench +test=mbist_faults > $(FAULTS_DIR)/run.log 2>&1; \
+	  status=$$?; tail -3 $(FAULTS_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q "BENCH PASS" $(FAULTS_DIR)/run.log && ! grep -q "BENCH FAIL" $(FAULTS_DIR)/run.log
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check formal
+test: model-test cases-check formal bench-faults
 	signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 	$(MAKE) place
 	$(MAKE) check-floorplan

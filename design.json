@@ -78,7 +78,8 @@
       "+test=overrun",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=tap"
+      "+test=tap",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,10 +59,10 @@ its state.
      - Every scanned register shifts on the rising edge of ``clk``. The
        falling-edge ADC capture registers take ``clk`` through a test mux
        after the inversion.
-     - Sign-off timing in shift mode passed in run 013. The scan shift
-       simulation passed on the placed netlist with the reset bypass of
-       run 013 patched in; it has not run on the rebuilt final netlist.
-       Open.
+     - Sign-off timing in shift mode passed at every corner on the final
+       layout (run 017). The scan shift simulation (``make sim-scan``)
+       shifted 0011 and a walking one through all eight chains of the
+       final netlist unchanged (run 017). Closed.
    * - DR-5
      - On the first line after a reset the other parity's statistics were
        never written, and a 3-block line followed by a 10-block line takes
@@ -80,8 +80,9 @@ its state.
      - ``rst_n`` also resets the TAP and its data registers, and
        ``mbist_ctrl`` starts only on a start edge seen after its own reset.
      - Bench run ``resets``: ``rst_n`` alone from a random start with TCK
-       stopped (run 011). The four-state reset simulation belongs to the
-       first full pass. Open.
+       stopped (run 011). The four-state reset simulation of the final
+       netlist (``make sim-reset``) shows every control output known and
+       ``status_busy`` low after ``rst_n`` alone (run 017). Closed.
    * - DR-7
      - A 1,800 um core with a 540 um notch leaves 1.270 mm2 of rows after
        the halos, so 0.70 mm2 of cells is 55.1%.
@@ -90,7 +91,7 @@ its state.
        counted, ring and statistics pair stacked above or below the bank H;
        recomputed from the first synthesis.
      - Utilization scripts on the placed database in CI, and on the routed
-       database: 52.3% (run 015). Closed.
+       database: 52.4% (run 017). Closed.
    * - DR-8
      - With one read port a bank, coding needs 384 cycles in sample order,
        not 192.
@@ -107,17 +108,19 @@ its state.
      - 16 mA pads on every output, status registers beside their pads, the
        bound with ``-ignore_clock_latency``, pad pins listed as macro pins
        in the sign-off configuration.
-     - Sign-off timing and electrical checks in func mode: the status and
-       ``spi_miso`` bounds are met, and electrical misses remain on the
-       analog pads and on internal nets (run 015). Open.
+     - Sign-off timing in every mode: the status and ``spi_miso`` bounds
+       are met at the slow corner into 10 pF, and every output pad passes
+       the electrical check against its tables (run 017). The analog pads
+       no longer carry the board's driver and load. Closed.
    * - DR-10
      - Macro address and data hold of up to 0.95 ns at slow against 0.12 to
        0.39 ns of register clock-to-output needs about 1,800 hold buffers.
      - minor
      - Macro clock pins lead their registers by about 0.5 ns.
-     - Macro clock pins lead by 0.35 to 0.54 ns with 430 hold buffers
-       (run 008); hold at fast met at sign-off in run 013 and missed by
-       5 ps on two replica inputs in run 015. Open.
+     - Macro clock pins lead their registers by 0.37 to 0.58 ns. Hold is
+       met at the fast corner at sign-off on every macro pin, by +0.022 ns
+       at worst, with 412 hold buffers after the tree, 94 at global route
+       and 13 in the ECO rounds (run 017). Closed.
    * - DR-11
      - The minimum ``rst_n`` length was set by ``adc_clk`` edges at an
        unstated rate, and a forwarded clock can stop.

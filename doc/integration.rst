@@ -51,8 +51,10 @@ The TAP needs TDI and TMS launched on the falling edge of TCK, and TDO
 sampled on the next falling edge. A probe that samples TDO on the rising edge
 is not supported, because it leaves 2 ns for the output pad. To run the
 memory BIST, shift MBIST_CTRL with the macro select and START at 0, then
-with START at 1, and poll MBIST_STATUS until DONE is set. A run takes about
-10,300 core cycles. A start while the chip is busy is refused.
+with START at 1, and poll MBIST_STATUS until DONE is set. DONE is set
+10,253 core cycles after the TCK rise that updates START (Skiff-BAQ range
+compressor and coder, section 8.2). A start while the chip is busy is
+refused.
 
 4. Board
 ========

@@ -443,76 +443,58 @@ the lowest window of the die to 26.0% (run 017).
 10. Results
 ===========
 
-The figures below follow the design of run 015 from placement to the routed
-database. Setup is read at the slow corner and hold at the fast corner, at
-8.695 ns with the flow constraints from the clock tree on. Placement used
-ideal clocks, the tree and global route the parasitics estimated from
-placement and from the global routes, and the routed database the flow's
-extraction.
+The figures below follow the frozen RTL of run 017 from placement to the
+final database. Setup is read at the slow corner and hold at the fast
+corner, at 8.695 ns with the flow constraints from the clock tree on.
+Placement used ideal clocks, and the tree and global route the parasitics
+estimated from placement and from the global routes. From detailed routing
+on, the flow's extraction is read with the capacitance at 1.12 times
+nominal at the slow corner and 0.88 times at the fast corner, which are
+the corners that sign-off extracts.
 
-================================ ========== ========== ========== ========== ==========
-Figure                           Placed     Clock tree Global     Routed     ECO
+================================ ========== ========== ========== ========== ========== ==========
+Figure                           Placed     Clock tree Global     Routed     ECO 2      ECO 3
                                                        route
-================================ ========== ========== ========== ========== ==========
-Setup WNS (ns)                   -0.022     +0.094     +0.008     -0.067     +0.092
-Setup TNS (ns)                   -0.122     0.000      0.000      -0.067     0.000
-Hold WNS (ns)                    -0.639     +0.051     +0.051     -0.062     +0.001
-Global routing overflow                                0
-Router violations                                                 0          0
-Cell area (um2)                  556,232    605,327    620,369    620,369    621,185
-Utilization                      46.8%      50.9%      52.2%      52.2%      52.3%
-Worst clock slew, slow (ps)                 144                   142        not read
-Farthest cell from a spare                  139.6 um   139.6 um   139.6 um   139.6 um
-================================ ========== ========== ========== ========== ==========
+================================ ========== ========== ========== ========== ========== ==========
+Setup WNS (ns)                   -0.013     +0.134     +0.050     -2.475     -0.162     +0.215
+Setup TNS (ns)                   -0.044     0.000      0.000      -17.462    -0.340     0.000
+Hold WNS (ns)                    -0.645     +0.051                -0.030     +0.022     +0.022
+Router violations                                                 0          0          0
+Cell area (um2)                  556,261                                                622,978
+Utilization                      46.8%                                                  52.4%
+================================ ========== ========== ========== ========== ========== ==========
 
-The sign-off command's timing and electrical checks on the final database
-of run 015 read the figures below, each corner extracted on its own and the
-slow corner at 1.12 times the nominal capacitance. The DRC check found one
-marker on its GDS, Metal3 at under 25% in the 800 um window at (800, 1200) um
-over the twiddle and replica macros (M3Fil.h). LVS and the netlist
-simulations have not been run on this database.
+The estimate of global routing gives long nets about half the capacitance
+that the extraction finds, so the routed database missed setup by 2.475 ns
+on the BIST compare of the replica stores, where single-drive gates drive
+70 to 200 fF. The ECO rounds repair on the extraction, and each round reads
+the parasitics that the round before extracted after routing its changes.
+The fourth round gives a buffer to each driver that the first three left
+over a slew or capacitance limit.
+
+The whole sign-off run on the database of the third round read the figures
+below (run 017). The DRC check, densities included, LVS, the IR drop, the
+clock checks and every timing check passed.
 
 ==================================== ==================================
-Figure                               Sign-off of run 015
+Figure                               Sign-off of run 017, ECO 3
 ==================================== ==================================
-Setup WNS, slow (ns)                 -0.621, 3 BIST compare endpoints
-Setup TNS, slow (ns)                 -0.854
-Hold WNS, fast (ns)                  -0.005, 2 replica data inputs
-Clock slew, typical (ps)             125.6
-Slew misses, slow (besides the four  10 pins, ring address logic
-analog ports)
-Capacitance misses, slow (besides    29 outputs, 301 to 375 fF
-the analog ports and pads)           against 300 fF
+Setup WNS, slow (ns)                 +0.215
+Hold WNS, fast (ns)                  +0.022
+Clock slew, typical (ps)             94.9
+Clock latency, mean (ns)             2.535
+Workload power (mW)                  104.91
+IR drop                              0.52% (6.3 mV)
+Wire length (m)                      2.44
+Slew misses, slow                    3 ring read-address nets, up to
+                                     2.98 ns against 2.51 ns
+Capacitance misses, slow             6 nets, up to 395 fF against 300 fF
 ==================================== ==================================
 
-A second ECO round on those sign-off parasitics (run 016) buffered the long
-nets of the BIST compare paths and left +0.076 ns of setup and +0.001 ns of
-hold at the flow's extraction, on 621,510 um2 of cells (52.3%). Its database
-has not yet been taken to a GDS or read by sign-off.
-
-The previous build (runs 007 to 012, on the RTL before the reset change) is
-summarized below for comparison. Run 012 held the database of run 010 to
-the sign-off command's layout and timing checks, and the whole sign-off
-run 013 read the database of the second ECO round of run 012.
-
-================================ ========== ========== ========== ==========
-Figure                           Placed     Routed,    Sign-off   Sign-off
-                                 (run 007)  ECO        of run 010 of run 012
-                                            (run 010)
-================================ ========== ========== ========== ==========
-Setup WNS (ns)                   +0.838     +0.007     -0.603     -0.691
-Setup TNS (ns)                   0.000      0.000      -6.629     -3.224
-Hold WNS (ns)                    -0.641     +0.019     +0.032     +0.030
-Cell area (um2)                  554,807    617,990    617,990    618,478
-Utilization                      53.3%      59.4%      59.4%      59.4%
-Clock slew, typical (ps)                               171        165
-Slew and capacitance misses,                                      105 and 34
-slow corner
-================================ ========== ========== ========== ==========
-
-In the previous build the coefficient select sat in the replica channel
-(section 4.1), and the clock tree, the hold and repair buffers, the spares
-and the macro diodes took 63,000 um2 more than the placement share allowed.
+The previous builds (runs 007 to 015, on RTL before the freeze) missed
+setup at sign-off by 0.60 to 0.69 ns, because their ECO repaired on the
+nominal extraction and sign-off reads the slow corner at 1.12 times that
+capacitance.
 
 11. Checks
 ==========

@@ -433,11 +433,32 @@ macros' BIST ports. Each run has two passes of
 the second a checkerboard background (bit ``i`` of the word at address ``a``
 is ``i[0] ^ a[0]`` for the value 0) through port B of each two-port macro
 and the single port of the others. A macro with 256 words takes part only at
-addresses below 256. A run takes about 10,300 ``clk`` cycles.
+addresses below 256.
 
 The engine starts on a rising edge of the MBIST start bit seen after its own
 reset, and only when the chip is not busy. Done, running, refused and one
 fail bit for each macro are read through the TAP.
+
+The length of a run is fixed and does not depend on the selected macros. It
+is made up of the parts below, counted in rising ``clk`` edges from the TCK
+rise in Update-DR that sets START.
+
+=========== ====== ============================================================
+Part        Edges  Content
+=========== ====== ============================================================
+Start       4      two synchronizer stages, the start request, and the edge
+                   that takes the start and sets RUNNING
+Lead-in     2      fail flags cleared, macro ports handed to BIST
+Accesses    10,240 2 passes x 10 operations x 512 addresses
+Tail        4      the last read passes the port's request register, the
+                   macro, the read register and the compare
+Exit        2      macro ports handed back
+Done        1      DONE set with the FAIL bits, RUNNING cleared
+=========== ====== ============================================================
+
+A run therefore lasts exactly 10,249 ``clk`` cycles from the edge that takes
+the start to the edge that sets DONE (2 + 10,240 + 4 + 2 + 1), and DONE is set
+on the 10,253rd rising ``clk`` edge after the Update-DR rise.
 
 8.3 Scan
 --------
@@ -464,3 +485,26 @@ BUTTERFLIES   Standard cells  Macros   Block cycles (about)
 With one butterfly the rated ADC sample rate is 6 Msample/s (``adc_clk`` up
 to 6 MHz), because a block brings 768 samples in 14,720 core cycles at that
 rate.
+
+9.1 RTL freeze
+--------------
+
+The RTL is frozen from run 017 on. The last change before freeze removed
+the constant top sum bit of each carry-save tree in ``cmul`` from its
+registers, which the sign-off RTL check called for. The frozen RTL measures
+as follows in the layout of run 017.
+
+=============================== ===========================================
+Figure                          Value
+=============================== ===========================================
+Standard cells at synthesis     29,831 cells, 454,110 um2
+Cells on the routed database    622,978 um2, 52.4% of 1,188,583 um2 of rows
+Core                            L of 1,708.32 x 1,708.56 um, with a notch
+                                of 512.64 x 514.08 um at its northeast
+                                corner
+Die                             2,411 x 2,411 um
+Macros                          9 SRAM macros, 68 pads
+=============================== ===========================================
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, and it is named in the record of the run that carries it.

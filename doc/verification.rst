@@ -10,7 +10,9 @@ The chip is verified at its top level by one self-checking testbench,
 only through its ports, so the same bench can run on the RTL and on the
 netlists. It is built by Verilator with ``--binary --timing`` and runs from
 the repository root once for each run of section 2, with ``+period_ns`` set
-to the core clock period.
+to the core clock period. The fault-injection run of section 2.1 is the only
+code that reaches inside ``dut``. It is compiled only when ``MBIST_FAULTS``
+is defined, which the sign-off builds never do.
 
 Link bytes are compared with the vector cases written by the bit-exact model
 of the datapath. Registers, refusals, status outputs, the TAP and the reset
@@ -48,7 +50,11 @@ Port                 Drive
                      byte of a link frame.
 ``jtag_*``           TCK at 100 ns, stopped between accesses. TDI and TMS are
                      set at the falling edge and TDO is taken 2 ns before the
-                     next falling edge. TRST is low for 50 ns.
+                     next falling edge. TRST is low for 50 ns. Where a BIST
+                     run is timed, the scan is placed so that the TCK rise in
+                     question lies in the middle of a ``clk`` cycle, and a
+                     rise closer than a tenth of a period to a ``clk`` edge
+                     fails the run.
 ``test_mode``,       low
 ``scan_en``
 ==================== ==========================================================
@@ -169,7 +175,45 @@ Run                      Content                                               F
                          LINE_BLOCKS range and interrupts. MBIST with every
                          select bit set and refused SPI writes while it
                          runs, START held high, and a start while busy.
+``+test=mbist``          Two BIST runs on every macro. MBIST_STATUS is         section 8.2 of
+                         sampled in the ``clk`` cycle before DONE is due       the
+                         (RUNNING alone) and in the cycle of DONE (DONE        specification
+                         alone), counted from the Update-DR rise of START.
+                         STATUS after the runs.
 ======================== ===================================================== ==================
+
+2.1 Fault-injection run
+-----------------------
+
+A macro that reads back wrong data cannot be made from the ports, so the
+check of the FAIL bits needs forces inside ``dut``. The sign-off tool
+refuses a bench that reaches inside the design, and its mutation and
+gate-level runs use flattened netlists in which these paths do not exist.
+The run ``+test=mbist_faults`` is therefore built apart by ``make
+bench-faults``, with ``-DMBIST_FAULTS``, the kit's SRAM models and
+functional models of the other kit cells (``tb/cell_models.sv``), and it is
+not in the run list of the design description. ``make test`` runs it. A
+build without the define fails the run at once.
+
+Each case starts a BIST run on every macro, forces one bit of one macro's
+read data, reads MBIST_STATUS eight cycles after DONE is due and releases
+the force. The cases are listed below.
+
+======================= ======================================== ==========================
+Case                    Force                                    Expected MBIST_STATUS
+======================= ======================================== ==========================
+Each of the 9 macros    bit 0 of the port A data output (the     DONE and that macro's
+in turn                 single port of the one-port macros) at   FAIL bit alone
+                        1 from the start of the run
+Last read of the run    bit 0 of the port B data output of       DONE and FAIL bit 1
+                        ``ring1`` at 0 from six cycles before
+                        DONE is due
+======================= ======================================== ==========================
+
+In the last case only word 511 of the final up(r0) reads back wrong,
+because word 510 reads 0 in bit 0 and the force starts after word 509 has
+been taken. Its compare is the last of the run, so a tail that ends early
+loses it.
 
 3. Checked limits
 =================
@@ -195,7 +239,11 @@ INVERSE_CYCLES       5,120 to 5,280    as FORWARD_CYCLES
 CODING_CYCLES        192 to 300        768 words at four a cycle
 Phase sum            BLOCK_CYCLES ± 2  the phases join without a gap
 PASS_LATENCY         1 to 12 per pass  12-cycle butterfly pipeline
-MBIST run            9,785 to 10,815   about 10,300 cycles, ± 5%
+MBIST DONE           exactly 10,253    ``clk`` edges after the Update-DR rise
+                                       of START (specification, section 8.2),
+                                       mbist run
+MBIST run, polled    9,740 to 10,765   10,253 ± 5% in the tap run, which polls
+                                       MBIST_STATUS once a scan
 ==================== ================= =========================================
 
 A turnaround is allowed 16 cycles. The schedule gives about 12, the
@@ -221,43 +269,57 @@ forward pass and closes before the inverse pass ends.
 ==========
 
 The runs below were made on the RTL with one butterfly by the bench check of
-the sign-off tool (signoff 1.6d, checks lock, design, bench and mutants, four
-cores), with Verilator 5.046 and the tool's models of the kit cells, pads and
-macros. Every run was started with ``+period_ns=8.695``. The wall time is
-the one that each run reports, with four runs in parallel on one machine.
+the mutation run of the MBIST bench (signoff 1.6d, checks lock, design, bench
+and mutants, four cores), with Verilator 5.046 and the tool's models of the
+kit cells, pads and macros. The RTL was the frozen RTL of run 017. Every
+run was started with ``+period_ns=8.695``. The wall
+time is the one that each run reports, with four runs in parallel on one
+machine.
 
 ======================== ========= =========== ========== =====================
 Run                      Result    Core cycles Wall (s)   Failed checks
 ======================== ========= =========== ========== =====================
-``+test=workload``       pass          540,930       1.5
-``+test=passes``         pass          566,828       1.5
-``+test=stats``          pass          490,178       1.3
-``+test=lines``          pass        1,169,257       3.7
-``+test=refusals``       pass          911,584       2.5
-``+test=overrun``        pass          602,932       1.6
-``+test=resets +seed=1`` pass        1,322,961       3.7
-``+test=resets +seed=2`` pass        1,338,696       4.2
+``+test=workload``       pass          540,930       1.4
+``+test=passes``         pass          566,828       1.6
+``+test=stats``          pass          490,178       1.2
+``+test=lines``          pass        1,169,257       3.2
+``+test=refusals``       pass          911,584       2.8
+``+test=overrun``        pass          602,932       2.1
+``+test=resets +seed=1`` pass        1,322,961       4.0
+``+test=resets +seed=2`` pass        1,338,696       3.7
 ``+test=tap``            pass           52,411       0.1
+``+test=mbist``          pass           25,980       0.1
 ======================== ========= =========== ========== =====================
 
-The nine runs take 20.0 s together, within the 40 s that the bench is
-allowed.
+The ten runs take 20.3 s together, within the 40 s that the bench is
+allowed. In the coverage run of the MBIST bench, made while the machine also
+ran a whole sign-off run, the same ten runs passed and took 31.6 s together.
 
-The coverage check of the sign-off tool was run on the same nine runs in a
-separate sign-off run (checks lock, design and coverage). It gave 99.4% of
-the RTL lines (1,375 of 1,384) and 98.7% of the branches (597 of 605). The
+The fault-injection run of section 2.1 was built apart with the same
+Verilator and the same models and run alone. It passed in 113,543 core
+cycles and took 0.4 to 0.6 s of wall time over five runs on the shared
+machine. Built by ``make bench-faults`` with the kit's SRAM models and the
+project's cell models, unoptimized, it passed in 2.3 s after a build of
+about 1.5 minutes (run 017).
+
+The coverage check of the sign-off tool was run on the ten runs in the
+coverage run of the MBIST bench (signoff 1.6d, checks lock, design, bench and
+coverage). It gave 99.4% of the RTL lines (1,375 of 1,384) and 98.7% of the
+branches (597 of 605), the same as before the mbist run was added. The
 branches not reached are the scan multiplexers of ``adc_rx`` and
 ``skiff_core``, the default arms of two state machines in ``fft_ctrl`` and
 ``mbist_ctrl``, one more arm of ``mbist_ctrl``, a BIST read mismatch in
 ``sram_port`` and the arm of ``baq_coder`` for a partial count of previous
-sums, which counts in steps of 12 never reach.
+sums, which counts in steps of 12 never reach. The BIST read mismatch is
+reached only by the fault-injection run, which is not part of this check.
 
-The mutation check of the bench sign-off run caught 28 of 30 mutants over all
-modules and 16 of 20 in control logic, against bars of 26 and 14. Of the
-eight survivors of the run before, the synchronizer and valid-flag mutants
-are now caught and the other six still survive. The draw also took in a
-mutant of the core reset synchronizer, which the new reset outputs monitor
-catches. The mutants caught by the new checks are listed below.
+The mutation run of the MBIST bench caught 29 of 30 mutants over all modules
+and 18 of 20 in control logic, against bars of 26 and 14. The run before it
+caught 28 of 30 and 16 of 20. Of its six survivors, the two run-length
+mutants of ``mbist_ctrl`` are now caught by the mbist run. The tool proved
+the ``fft_ctrl`` coding-flag mutant equivalent in this run and drew another
+control mutant in its place, which was caught. The mutants caught by the
+checks added in this and the previous round are listed below.
 
 ============================================ =================================
 Mutant                                       Caught by
@@ -271,47 +333,41 @@ cleared by ``rst_n``                         block is coded: the next block
 Core reset synchronizer, second stage        lines run, reset outputs monitor
 without asynchronous reset                   (``status_busy`` high after
                                              ``rst_n`` falls)
+``mbist_ctrl`` clock gate clock inverted     mbist run: the sequencer steps on
+                                             the falling ``clk`` edge, so DONE
+                                             is set one cycle early and
+                                             MBIST_STATUS shows DONE in the
+                                             cycle before it is due
+``mbist_ctrl`` wait count in the run state   mbist run, the same sample: the
+                                             tail lasts one cycle in place of
+                                             four and DONE comes three cycles
+                                             early. The last-read case of the
+                                             fault-injection run also fails,
+                                             because the last compare is lost
 ============================================ =================================
 
 The survivors are listed below with the reason that reading the RTL gives.
-Three are equivalent at the ports, and three stand as misses of these runs.
+Two are equivalent at the ports, and one stands as a miss of the sign-off
+runs.
 
 ============================================ =================================
 Survivor                                     Reason
 ============================================ =================================
-``mbist_ctrl`` clock gate clock inverted     Miss. The sequencer steps on the
-                                             falling ``clk`` edge, so every
-                                             BIST access comes one cycle early
-                                             and the run is one cycle
-                                             shorter. The specification gives
-                                             the run length only as about
-                                             10,300 cycles.
 ``outbuf`` BIST fail flag stuck at 0         Miss. The flag rises only when a
                                              macro reads back wrong data. With
                                              healthy macro models no stimulus
                                              at the ports makes one, because
                                              functional requests are dropped
                                              while BIST owns a port. The
-                                             netlist simulation of MBIST with a
-                                             faulty macro model replaces only
-                                             the twiddle macro (FAIL bit 8), so
-                                             it does not reach this flag
-                                             either.
-``mbist_ctrl`` wait count in the run state   Miss. The tail count stays at
-                                             zero, so the tail lasts one cycle
-                                             in place of four and the run ends
-                                             three cycles early, again within
-                                             about 10,300 cycles. A fail seen
-                                             only by the last reads of a run
-                                             could then be lost, which needs a
-                                             failing macro.
-``fft_ctrl`` coding flag set by the soft     Equivalent. The flag is read only
-reset                                        together with ``code_read`` or
-                                             ``code_done``, which the coder
-                                             raises only after ``code_start``,
-                                             and ``code_start`` comes in the
-                                             cycle in which the coding phase
-                                             sets the flag anyway.
+                                             fault-injection run catches it
+                                             (case of FAIL bit 10), but that
+                                             run forces signals inside the
+                                             design and cannot be one of the
+                                             sign-off runs. The netlist
+                                             simulation of MBIST with a faulty
+                                             macro model replaces only the
+                                             twiddle macro (FAIL bit 8), so it
+                                             does not reach this flag either.
 ``baq_coder`` total sum loaded in every      Equivalent. The sum is reloaded
 step                                         from the current sum and the
                                              statistics read register, which
@@ -331,9 +387,11 @@ port B stuck at 1                            The macro output changes only at
                                              already held.
 ============================================ =================================
 
-Both BIST run-length mutants would be caught by a check of the exact run
-length, if the specification gave one (Skiff-BAQ range compressor and coder,
-section 8.2).
+The ``fft_ctrl`` coding flag set by the soft reset, which the tool proved
+equivalent in this run, was listed before as an equivalent survivor. The
+flag is read only together with ``code_read`` or ``code_done``, which the
+coder raises only after ``code_start``, and ``code_start`` comes in the
+cycle in which the coding phase sets the flag anyway.
 
 4.1 Figures
 -----------
@@ -360,6 +418,10 @@ Figure              Value        Note
 In the overrun run, 3 of the 6 blocks were coded (blocks 0, 2 and 4),
 OVERRUN_COUNT read 3 and the next line carried 12 previous sums in block 0
 and none in block 1.
+
+The mbist run read MBIST_STATUS 1000 (RUNNING) 10,252 ``clk`` cycles after
+the Update-DR rise of START and 0800 (DONE) 10,253 cycles after it, as
+section 8.2 of the specification gives.
 
 4.2 Failure found
 -----------------
@@ -415,6 +477,41 @@ The soft reset while a block is coded was not seen to fail. The valid-flag
 mutant that it was written for loses only the clear by ``rst_n``, which the
 step with ``rst_n`` catches.
 
+The MBIST checks were seen to fail as listed below. Each fault is a copy of
+the testbench with one change, or a copy of the present RTL with the change
+of one surviving mutant, built with the Verilator command of the sign-off
+bench (with ``-DMBIST_FAULTS`` for the fault-injection run) and kept
+outside the repository. ``make bench-faults`` passed on the present RTL
+(run 017). Its own build of a copy of the RTL with the fail flag of the
+256-word two-port macro wrapper tied low failed FAIL bits 9 and 10, the
+two macros of that wrapper (``BENCH FAIL ... MBIST_STATUS with FAIL bit 9
+forced: expected 0x00000a00 ... seen 0x00000800``).
+
+======================================== ========================================
+Fault                                    Failing check
+======================================== ========================================
+Expected DONE one edge later (10,254)    mbist run, 10,253 cycles after
+                                         Update-DR: expected 1000, seen 0800
+Expected DONE one edge earlier (10,252)  mbist run, 10,252 cycles after
+                                         Update-DR: expected 0800, seen 1000
+Every force of the fault-injection run   fault-injection run, all 10 cases
+removed                                  (0800 seen, without the FAIL bit)
+``mbist_ctrl`` clock gate clock          mbist run, 10,252 cycles after
+inverted                                 Update-DR: DONE already set. The
+                                         fault-injection run passes.
+``mbist_ctrl`` tail count not loaded in  mbist run, the same sample, and the
+the run state                            last-read case of the fault-injection
+                                         run (0800 seen, FAIL bit 1 lost)
+``outbuf`` BIST fail flag tied low       fault-injection run, case of FAIL
+                                         bit 10 (0800 seen). The mbist run
+                                         passes.
+======================================== ========================================
+
+The last-read case was also run with the force started one and two cycles
+earlier on the copy with the short tail. Both still set FAIL bit 1, because
+the force then also reaches word 509. Six cycles before DONE is therefore
+the earliest start at which only the last compare fails.
+
 5. Readings of the specification
 ================================
 
@@ -440,6 +537,10 @@ precise.
 * After ``jtag_trst_n`` in the cycles after Update-DR raises START while the
   chip is busy, REFUSED in MBIST_STATUS may or may not be set, so only
   RUNNING and FAIL are checked there.
+* MBIST_STATUS captured at Capture-DR is taken to show the engine as it
+  stood at the second TCK rise of the scan (Run-Test/Idle to Select-DR-Scan),
+  because TCK stops between scans and the status crosses into the TCK domain
+  through two stages.
 * The 8-entry ADC FIFO is taken to keep every sample of a burst of five
   samples at four times the core clock rate, which is far above the rated
   ``adc_clk``. The read pointer reaches the ADC side only with ``adc_clk``
@@ -464,9 +565,10 @@ The points below are not covered by these runs.
 * BUTTERFLIES = 2 after the change to one butterfly, scan shift, and the
   bist mode at other clock rates. The bench holds ``test_mode`` and
   ``scan_en`` low and does not override parameters.
-* A failing macro in MBIST, which cannot be made from the ports.
-* The exact length of a BIST run. The specification gives it as about
-  10,300 cycles, and the bench checks it within 5%.
+* A failing macro in the sign-off runs. It cannot be made from the ports,
+  and the fault-injection run of section 2.1 is kept out of them.
+* The exact BIST run length with fewer than all macros selected, and the
+  FAIL bits with more than one failing macro.
 * SCLK slower than the fastest rate (apart from the held bit of one write),
   ADC rates other than 6 and 9 Msample/s and the bursts of the stats run,
   and the setup and hold of the link receiver, which belong to timing

@@ -146,8 +146,9 @@ if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
   # gets a buffer of drive 4 beside it that takes over its loads. The loads
   # of a wider net are split by position into two groups, each driven by a
   # buffer of drive 8 at its centre, which keeps the fanout within 8 and
-  # the wires to macro pins short. repair_design, which times the nets it
-  # builds on estimates, left such misses through three rounds of run 017.
+  # the wires to macro pins short, and a buffer of drive 8 beside the
+  # driver feeds both. repair_design, which times the nets it builds on
+  # estimates, left such misses through three rounds of run 017.
   set isolated 0
   proc eco_buffer {block master net loads x y} {
     set name eco_drive_$::eco_drive_index
@@ -191,6 +192,9 @@ if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
         eco_buffer $block $drive8 $net [lmap load $group {lindex $load 0}] $x $y
       }
+      set box [$driver getBBox]
+      set branches [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+      eco_buffer $block $drive8 $net $branches [$box xMin] [$box yMin]
     }
     incr isolated
   }

@@ -10,7 +10,7 @@ JTAG TAP runs the memory BIST. The core clock is 115 MHz. The chip has 68
 pads, 9 SRAM macros and an L-shaped core that leaves the northeast corner to
 an analog monitor group.
 
-![Routed layout, run 015](runs/layout.png)
+![Routed layout, run 017](runs/layout.png)
 
 The picture is made by `make layout-png` from the final database.
 
@@ -19,6 +19,17 @@ The specification is in `doc/` (reStructuredText): `specification.rst`,
 grid, clocks), `integration.rst`, `verification.rst` and
 `design_review.rst`.
 
+## RTL freeze
+
+The RTL is frozen from run 017 on. Its last change removed two constant
+registers from the complex multiplier, which the sign-off RTL check called
+for. The frozen RTL gives 29,831 standard cells of 454,110 um2 at
+synthesis and 622,978 um2 of cells on the routed database, which is 52.4%
+of the 1,188,583 um2 of rows. The core is an L of 1,708.32 by 1,708.56 um
+with a notch of 512.64 by 514.08 um at its northeast corner, in a die of
+2,411 by 2,411 um. After freeze an RTL change needs a reason from a report,
+a review or a failing test.
+
 ## Targets and results
 
 The table gives each target against the latest measured figure, with the
@@ -26,21 +37,22 @@ run (under `runs/`) and commit that made it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup met | WNS -0.621 ns on 3 BIST compare endpoints (sign-off parasitics) | 015 | ba29ec8 |
-| Hold, fast corner | met | -0.005 ns on 2 replica data inputs | 015 | ba29ec8 |
-| Placed timing (ideal clocks) | WNS no worse than -0.43 ns | +0.838 ns | 007 | a190a99 |
-| Utilization | 53% | 52.3% on the routed database | 015 | ba29ec8 |
-| Standard cells | about 31,000 | 30,070 at synthesis | 013 | 4838156 |
+| Core clock, slow corner | 8.695 ns, setup met | +0.215 ns at sign-off, every mode | 017 | 92bfddf |
+| Hold, fast corner | met | +0.022 ns at sign-off, every mode | 017 | 92bfddf |
+| Placed timing (ideal clocks) | WNS no worse than -0.43 ns | -0.013 ns | 017 | 92bfddf |
+| Utilization | 53% | 52.4% on the routed database | 017 | 92bfddf |
+| Standard cells | about 31,000 | 29,831 at synthesis | 017 | 92bfddf |
 | Block cycles | 7,200 (two butterflies) | 12,260 with one butterfly | 011 | 9f8bea4 |
-| Power, workload | none | 105.2 mW | 013 | 4838156 |
-| IR drop | 1.6% at the peak workload | 0.61% | 013 | 4838156 |
-| Clock slew, typical | 150 ps | 125.6 ps | 015 | ba29ec8 |
-| Decap share of free rows | 80% | 90.7% | 015 | ba29ec8 |
-| Spare cells | 2%, every cell within 150 um | 2.09%, worst 139.6 um | 015 | ba29ec8 |
-| Routing, antennas | clean | 0 violations, 0 antenna nets | 015 | ba29ec8 |
-| LVS | clean | pass on the layout of run 010 | 013 | 4838156 |
-| DRC and density | clean | one Metal3 window density marker | 015 | ba29ec8 |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 9 runs pass, 99.3% lines, 98.7% branches, 28 of 30 and 16 of 20 | 011, 013 | 9f8bea4 |
+| Power, workload | none | 104.91 mW | 017 | 92bfddf |
+| IR drop | 1.6% at the peak workload | 0.52% (6.3 mV) | 017 | 92bfddf |
+| Clock slew, typical | 150 ps | 94.9 ps | 017 | 92bfddf |
+| Decap share of free rows | 80% | 90.7% | 017 | 92bfddf |
+| Spare cells | 2%, every cell within 150 um | 2.11%, worst 143.2 um | 017 | 92bfddf |
+| Routing, antennas | clean | 0 violations, 0 antenna nets | 017 | 92bfddf |
+| LVS | clean | pass | 017 | 92bfddf |
+| DRC and density | clean | pass | 017 | 92bfddf |
+| Electrical limits | Liberty's | 3 slew and 6 capacitance misses on long nets | 017 | 92bfddf |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass | 017 | 92bfddf |
 
 `BUTTERFLIES` is 1: the flow's first synthesis gave 30,068 standard cells
 with one butterfly and 42,728 with two, and one lies nearer the planned
@@ -50,17 +62,16 @@ two butterflies and stands as a pending item until it is reissued.
 
 ## State
 
-Closed: specification, reference model and generated cases, full RTL, the
-testbench with coverage and mutants in CI, the constraints of the three
-modes, and the flow to a routed, filled and sealed GDS rebuilt from the
-current RTL (run 015). A first whole sign-off run was made on the previous
-layout (run 013). Open: the items of `signoff/pending`, above all setup and
-hold at sign-off after the route ECO, the electrical limits and one Metal3
-density window, and a whole sign-off run on the rebuilt layout. Not run on
-the rebuilt layout: LVS and the project's netlist simulations (`make
-sim-scan`, `sim-mbist`, `sim-reset`), which passed on the placed netlist
-(scan shift with the reset bypass patched in) and, for the four-state reset,
-on the RTL. The chip is not signed off.
+Closed: specification, reference model and generated cases, full RTL
+(frozen), the testbench with coverage and mutants in CI, the constraints
+of the three modes, and the flow to a routed, filled and sealed GDS. The
+whole sign-off run on the layout of run 017 passed timing in every mode and
+corner, DRC with densities, LVS, IR drop, gate-level simulation,
+equivalence, the RTL check and crossings. The project's netlist simulations
+(`make sim-scan`, `sim-mbist`, `sim-reset`) and layout checks pass on that
+layout. Open: the items of `signoff/pending`, which are the electrical
+misses on a few long nets, the locked block-cycle limit, and the record of
+the figures. The chip is not signed off.
 
 ## Tools
 
@@ -77,7 +88,10 @@ make test
 ```
 
 It runs the model's own tests, checks the committed cases against the
-generator, runs `signoff run signoff/skiff_baq.toml --only
-lock,design,bench,coverage,mutants`, places the chip, holds the placed database to
-the floorplan, macro and supply checks, and runs the early sign-off on it.
-`make signoff` rebuilds everything to GDS and runs the whole sign-off.
+generator, proves the statistics schedule and the multiplier constant,
+runs the MBIST fault-injection bench (`make bench-faults`), runs `signoff
+run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants`,
+places the chip, holds the placed database to the floorplan, macro and
+supply checks, and runs the early sign-off on it. `make signoff` rebuilds
+everything to GDS and runs the whole sign-off with the project's layout
+checks and netlist simulations.
