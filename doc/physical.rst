@@ -452,44 +452,47 @@ on, the flow's extraction is read with the capacitance at 1.12 times
 nominal at the slow corner and 0.88 times at the fast corner, which are
 the corners that sign-off extracts.
 
-================================ ========== ========== ========== ========== ========== ==========
-Figure                           Placed     Clock tree Global     Routed     ECO 2      ECO 3
+================================ ========== ========== ========== ========== ========== ========== ==========
+Figure                           Placed     Clock tree Global     Routed     ECO 2      ECO 3      ECO 5
                                                        route
-================================ ========== ========== ========== ========== ========== ==========
-Setup WNS (ns)                   -0.013     +0.134     +0.050     -2.475     -0.162     +0.215
-Setup TNS (ns)                   -0.044     0.000      0.000      -17.462    -0.340     0.000
-Hold WNS (ns)                    -0.645     +0.051                -0.030     +0.022     +0.022
-Router violations                                                 0          0          0
-Cell area (um2)                  556,261                                                622,978
-Utilization                      46.8%                                                  52.4%
-================================ ========== ========== ========== ========== ========== ==========
+================================ ========== ========== ========== ========== ========== ========== ==========
+Setup WNS (ns)                   -0.013     +0.134     +0.050     -2.475     -0.162     +0.215     +0.223
+Setup TNS (ns)                   -0.044     0.000      0.000      -17.462    -0.340     0.000      0.000
+Hold WNS (ns)                    -0.645     +0.051                -0.030     +0.022     +0.022     +0.022
+Router violations                                                 0          0          0          0
+Cell area (um2)                  556,261                                                622,978    623,323
+Utilization                      46.8%                                                  52.4%      52.4%
+================================ ========== ========== ========== ========== ========== ========== ==========
 
 The estimate of global routing gives long nets about half the capacitance
 that the extraction finds, so the routed database missed setup by 2.475 ns
 on the BIST compare of the replica stores, where single-drive gates drive
 70 to 200 fF. The ECO rounds repair on the extraction, and each round reads
 the parasitics that the round before extracted after routing its changes.
-The fourth round gives a buffer to each driver that the first three left
-over a slew or capacitance limit.
+The fourth and fifth rounds give a buffer to each driver that the first
+three left over a slew or capacitance limit.
 
-The whole sign-off run on the database of the third round read the figures
-below (run 017). The DRC check, densities included, LVS, the IR drop, the
-clock checks and every timing check passed.
+The whole sign-off runs on the databases of the third and fifth rounds read
+the figures below (run 017). The DRC check, densities included, LVS, the IR
+drop, the clock checks and every timing check passed on both.
 
-==================================== ==================================
-Figure                               Sign-off of run 017, ECO 3
-==================================== ==================================
-Setup WNS, slow (ns)                 +0.215
-Hold WNS, fast (ns)                  +0.022
-Clock slew, typical (ps)             94.9
-Clock latency, mean (ns)             2.535
-Workload power (mW)                  104.91
-IR drop                              0.52% (6.3 mV)
-Wire length (m)                      2.44
-Slew misses, slow                    3 ring read-address nets, up to
-                                     2.98 ns against 2.51 ns
-Capacitance misses, slow             6 nets, up to 395 fF against 300 fF
-==================================== ==================================
+==================================== ================== ==================
+Figure                               Sign-off, ECO 3    Sign-off, ECO 5
+==================================== ================== ==================
+Setup WNS, slow (ns)                 +0.215             +0.223
+Hold WNS, fast (ns)                  +0.022             +0.022
+Clock slew, typical (ps)             94.9               94.9
+Clock latency, mean (ns)             2.535              2.534
+Workload power (mW)                  104.91             104.90
+IR drop                              0.52% (6.3 mV)     0.52% (6.3 mV)
+Wire length (m)                      2.44               2.44
+Slew misses, slow                    3 nets, up to      0
+                                     2.98 ns against
+                                     2.51 ns
+Capacitance misses, slow             6 nets, up to      0
+                                     395 fF against
+                                     300 fF
+==================================== ================== ==================
 
 The previous builds (runs 007 to 015, on RTL before the freeze) missed
 setup at sign-off by 0.60 to 0.69 ns, because their ECO repaired on the

@@ -90,46 +90,75 @@ output pads (held to their tables as macro pins):
 
 ``repair_design`` in the ECO found these and did not mend them.
 
+Rounds 4 and 5
+==============
+
+The ECO now gives each driver behind such a miss a buffer of drive 4
+beside it that takes over its loads. Its first form put one buffer on the
+BIST address bit that reaches nine macros, which raised the slew at three
+macro pins to 0.85 ns and the fanout of the buffer to 9, so that round was
+run again from the third round's database with a net of more than four
+loads split into two groups, each with a buffer of drive 8 at its centre.
+The fifth round buffered the one flip-flop output left at 300 fF.
+
+.. code-block:: text
+
+   [INFO FLW-0976] ECO: 11 weak drivers given a buffer.
+   [INFO FLW-0970] After the ECO: setup 0.224 ns (TNS 0.000), hold 0.016 ns (TNS 0.000).
+   [INFO FLW-0976] ECO: 1 weak drivers given a buffer.
+   [INFO FLW-0970] After the ECO: setup 0.223 ns (TNS 0.000), hold 0.022 ns (TNS 0.000).
+
+Rounds 1 to 3 of this run ran before the driver buffering was written, and
+round 4 before a wide net's two group buffers got a buffer of drive 8
+beside the driver, which ``flow/eco.tcl`` now adds. A build from the
+committed files therefore runs all five rounds with the present ECO, and
+its figures will differ from these.
+
 Figures
 =======
 
-The table follows the database from placement to the third ECO round.
+The table follows the database from placement to the fifth ECO round.
 Placement used ideal clocks, the tree and global route estimated
 parasitics, and the routed and ECO columns the flow's extraction at 1.12
 and 0.88 times nominal.
 
-================================ ========== ========== ========== ========== ========== ==========
-Figure                           Placed     Clock tree Global     Routed     ECO 2      ECO 3
+================================ ========== ========== ========== ========== ========== ========== ==========
+Figure                           Placed     Clock tree Global     Routed     ECO 2      ECO 3      ECO 5
                                                        route
-================================ ========== ========== ========== ========== ========== ==========
-Setup WNS, slow (ns)             -0.013     +0.134     +0.050     -2.475     -0.162     +0.215
-Setup TNS, slow (ns)             -0.044     0.000      0.000      -17.462    -0.340     0.000
-Hold WNS, fast (ns)              -0.645     +0.051                -0.030     +0.022     +0.022
-Router violations                                                 0          0          0
-Cell area (um2)                  556,261                                                622,978
-Utilization                      46.8%                                                  52.41%
-================================ ========== ========== ========== ========== ========== ==========
+================================ ========== ========== ========== ========== ========== ========== ==========
+Setup WNS, slow (ns)             -0.013     +0.134     +0.050     -2.475     -0.162     +0.215     +0.223
+Setup TNS, slow (ns)             -0.044     0.000      0.000      -17.462    -0.340     0.000      0.000
+Hold WNS, fast (ns)              -0.645     +0.051                -0.030     +0.022     +0.022     +0.022
+Router violations                                                 0          0          0          0
+Cell area (um2)                  556,261                                                622,978    623,323
+Utilization                      46.8%                                                  52.41%     52.44%
+================================ ========== ========== ========== ========== ========== ========== ==========
 
 Checks on the final database
 ============================
 
+The project's layout checks and netlist simulations passed on the final
+database of the third round and again on that of the fifth. The lines
+below are from the fifth.
+
 .. code-block:: text
 
-   PASS  utilization    52.41% (38785 cells, 622978 um2 of cells on 1188583 um2 of rows)
-   PASS  decap          90.7% (43307 decap cells, 513031 um2 in 565605 um2 of free row space)
-   PASS  spare_share    2.11% (94 groups, 13133 um2 of 622978 um2 of cells)
-   PASS  spare_reach    37939 cells, farthest 143.2 um from a group
+   PASS  utilization    52.44% (38809 cells, 623323 um2 of cells on 1188583 um2 of rows)
+   PASS  decap          90.7% (43280 decap cells, 512677 um2 in 565260 um2 of free row space)
+   PASS  spare_share    2.11% (94 groups, 13133 um2 of 623323 um2 of cells)
+   PASS  spare_reach    37963 cells, farthest 143.2 um from a group
    PASS  pad_sides      40 signal pads on their sides
+   PASS  pad_order      every side in the listed order
    PASS  tm2_spacing    213 TopMetal2 polygons, 207 wider than 5 um, none closer than 5 um over 50 um
-   SCAN PASS: 8 chains of 586, 586, 586, 587, 586, 586, 586, 587 registers shift 0011 and a walking one unchanged at 25 MHz (4904 flip-flops annotated) (67.9 s)
-   MBIST PASS: 11 macro bits pass March C- through the TAP, and a stuck bit in the twiddle macro sets FAIL bit 8 alone (4904 flip-flops annotated) (164.8 s)
-   RESET PASS: netlist 6_final.v (16005 instances, 4904 flip-flops annotated): control outputs known and status_busy low after rst_n alone (4 clk periods) (16.1 s)
+   RESET PASS: netlist 6_final.v (102198 instances, 4904 flip-flops annotated): control outputs known and status_busy low after rst_n alone (4 clk periods) (20.0 s)
+   SCAN PASS: 8 chains of 586, 586, 586, 587, 586, 586, 586, 587 registers shift 0011 and a walking one unchanged at 25 MHz (4904 flip-flops annotated) (56.2 s)
+   MBIST PASS: 11 macro bits pass March C- through the TAP, and a stuck bit in the twiddle macro sets FAIL bit 8 alone (4904 flip-flops annotated) (130.5 s)
 
-Whole sign-off run
-==================
+Whole sign-off runs
+===================
 
-``signoff run signoff/skiff_baq.toml`` read the final database of the third
-ECO round and its GDS, in every mode and at every corner. Its verdict was
+``signoff run signoff/skiff_baq.toml`` first read the final database of
+the third ECO round and its GDS, in every mode and at every corner. Its verdict was
 SIGNOFF FAIL, and every failure was a pending row under which nothing
 failed any more:
 
@@ -162,3 +191,39 @@ written for two butterflies, and the record, which is written at the next
 whole run. The slew and capacitance misses are the ones that the flow
 reported after its third round. The rows of ``signoff/pending`` under which
 nothing failed were removed.
+
+The second whole run, with ``--record``, read the final database of the
+fifth round and wrote ``runs/signoff.csv``. Every check passed except the
+locked block-cycle goal, and the two failures were pending rows under
+which nothing failed any more (electrical and record), which are now
+removed. With the pending list as committed, the verdict of that run is
+SIGNOFF OPEN.
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 91 s
+           fail pending/*: nothing fails under the pending row skiff_baq:electrical:*: remove the row
+   PASS  slack        60 of 60 items passed, 91 s
+   PASS  drc          3 of 3 items passed, 1719 s
+   PASS  lvs          28 of 28 items passed, 1016 s
+   PASS  rtl          7 of 7 items passed, 716 s
+   PASS  gatesim      20 of 20 items passed, 382 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF FAIL skiff_baq (not signed off): 27 passed; failed: electrical, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+=================================== ============= =============
+Sign-off figure                     ECO 3         ECO 5
+=================================== ============= =============
+Setup WNS, every mode (ns)          +0.215        +0.223
+Hold WNS, every mode (ns)           +0.022        +0.022
+Slew and capacitance misses         9 nets        0
+Clock slew, typical (ps)            94.9          94.9
+Workload power (mW)                 104.91        104.90
+IR drop                             0.52%         0.52%
+DRC markers                         0             0
+=================================== ============= =============
+
+Not run on this layout: the kit's stricter antenna deck that the sign-off
+command does not apply, and the mutant copies of section 4 of the
+verification document through ``make bench-faults`` other than the
+fail-flag copy.

@@ -25,3 +25,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017,route (corner parasitics),-2.475,-17.462,-0.030,0,0,
 017,ECO round 3,0.215,0.000,0.022,0,0,622978
 017,whole sign-off of ECO round 3,0.215,,0.022,,0,622978
+017,ECO round 5,0.223,0.000,0.022,0,0,623323
+017,whole sign-off of ECO round 5,0.223,,0.022,,0,623323

@@ -37,22 +37,22 @@ run (under `runs/`) and commit that made it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup met | +0.215 ns at sign-off, every mode | 017 | 92bfddf |
-| Hold, fast corner | met | +0.022 ns at sign-off, every mode | 017 | 92bfddf |
-| Placed timing (ideal clocks) | WNS no worse than -0.43 ns | -0.013 ns | 017 | 92bfddf |
-| Utilization | 53% | 52.4% on the routed database | 017 | 92bfddf |
-| Standard cells | about 31,000 | 29,831 at synthesis | 017 | 92bfddf |
+| Core clock, slow corner | 8.695 ns, setup met | +0.223 ns at sign-off, every mode | 017 | b85a09b |
+| Hold, fast corner | met | +0.022 ns at sign-off, every mode | 017 | b85a09b |
+| Placed timing (ideal clocks) | WNS no worse than -0.43 ns | -0.013 ns | 017 | b85a09b |
+| Utilization | 53% | 52.4% on the routed database | 017 | b85a09b |
+| Standard cells | about 31,000 | 29,831 at synthesis | 017 | b85a09b |
 | Block cycles | 7,200 (two butterflies) | 12,260 with one butterfly | 011 | 9f8bea4 |
-| Power, workload | none | 104.91 mW | 017 | 92bfddf |
-| IR drop | 1.6% at the peak workload | 0.52% (6.3 mV) | 017 | 92bfddf |
-| Clock slew, typical | 150 ps | 94.9 ps | 017 | 92bfddf |
-| Decap share of free rows | 80% | 90.7% | 017 | 92bfddf |
-| Spare cells | 2%, every cell within 150 um | 2.11%, worst 143.2 um | 017 | 92bfddf |
-| Routing, antennas | clean | 0 violations, 0 antenna nets | 017 | 92bfddf |
-| LVS | clean | pass | 017 | 92bfddf |
-| DRC and density | clean | pass | 017 | 92bfddf |
-| Electrical limits | Liberty's | 3 slew and 6 capacitance misses on long nets | 017 | 92bfddf |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | pass | 017 | 92bfddf |
+| Power, workload | none | 104.90 mW | 017 | b85a09b |
+| IR drop | 1.6% at the peak workload | 0.52% (6.3 mV) | 017 | b85a09b |
+| Clock slew, typical | 150 ps | 94.9 ps | 017 | b85a09b |
+| Decap share of free rows | 80% | 90.7% | 017 | b85a09b |
+| Spare cells | 2%, every cell within 150 um | 2.11%, worst 143.2 um | 017 | b85a09b |
+| Routing, antennas | clean | 0 violations, 0 antenna nets | 017 | b85a09b |
+| LVS | clean | pass | 017 | b85a09b |
+| DRC and density | clean | pass | 017 | b85a09b |
+| Electrical limits | Liberty's | pass | 017 | b85a09b |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 99.4% lines, 98.7% branches, 29 of 30 and 18 of 20 | 017 | b85a09b |
 
 `BUTTERFLIES` is 1: the flow's first synthesis gave 30,068 standard cells
 with one butterfly and 42,728 with two, and one lies nearer the planned
@@ -65,13 +65,15 @@ two butterflies and stands as a pending item until it is reissued.
 Closed: specification, reference model and generated cases, full RTL
 (frozen), the testbench with coverage and mutants in CI, the constraints
 of the three modes, and the flow to a routed, filled and sealed GDS. The
-whole sign-off run on the layout of run 017 passed timing in every mode and
-corner, DRC with densities, LVS, IR drop, gate-level simulation,
-equivalence, the RTL check and crossings. The project's netlist simulations
-(`make sim-scan`, `sim-mbist`, `sim-reset`) and layout checks pass on that
-layout. Open: the items of `signoff/pending`, which are the electrical
-misses on a few long nets, the locked block-cycle limit, and the record of
-the figures. The chip is not signed off.
+whole sign-off run on the final layout of run 017 passed every check but
+one: timing in every mode and corner, the electrical limits, DRC with
+densities, LVS, IR drop, gate-level simulation, equivalence, the RTL check
+and crossings. The project's netlist simulations (`make sim-scan`,
+`sim-mbist`, `sim-reset`) and layout checks pass on that layout, and the
+figures are recorded in `runs/signoff.csv`. The run's two failures were
+pending rows under which nothing failed any more, and they are removed.
+Open: the locked limit of 7,200 block cycles, written for two butterflies,
+which is the one row of `signoff/pending`. The chip is not signed off.
 
 ## Tools
 
