@@ -27,3 +27,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017,whole sign-off of ECO round 3,0.215,,0.022,,0,622978
 017,ECO round 5,0.223,0.000,0.022,0,0,623323
 017,whole sign-off of ECO round 5,0.223,,0.022,,0,623323
+018,rebuild ECO round 5,0.184,0.000,0.023,0,0,624282
+018,sign-off timing of rebuild,0.184,,0.023,,,624282
