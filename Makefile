@@ -178,6 +178,8 @@ layout-picture: $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) PICTURE=$(FLOW_WORK)/skiff_baq_placed.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
+include mk/views.mk
+
 # ----------------------------------------------------------------------------
 # Model, cases and testbench
 # ----------------------------------------------------------------------------
@@ -263,8 +265,10 @@ layout-png: $(FINAL_ODB)
 
 NETSIM ?= $(RESULTS)/6_final.odb
 
-sim-scan:
-	tclsh scripts/sim/scan_shift.tcl $(NETSIM)
+include mk/scan.mk
+
+sim-scan: $(SCAN_DESCRIPTION)
+	tclsh scripts/sim/scan_shift.tcl $(NETSIM) $(SCAN_DESCRIPTION)
 
 sim-mbist:
 	tclsh scripts/sim/mbist_tap.tcl $(NETSIM)

@@ -1,0 +1,117 @@
+# ============================================================================
+# views.mk
+# Hand-off views of the final database
+# ============================================================================
+
+.PHONY: views views-check views-check-bad pinout pinout-update
+
+VIEWS        := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift bist
+VIEW_TCL     := openroad -no_splash -exit -threads 4
+VIEW_FILES   := $(VIEWS)/skiff_baq.gds $(VIEWS)/skiff_baq.lef $(VIEWS)/skiff_baq.v $(VIEWS)/skiff_baq_pg.v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/skiff_baq_$(corner).lib $(VIEWS)/skiff_baq_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/skiff_baq_$(mode).sdc)
+
+views: scan-description pinout $(VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Layout, abstract and netlists
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/skiff_baq.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/skiff_baq.lef $(VIEWS)/skiff_baq.v $(VIEWS)/skiff_baq_pg.v &: $(FINAL_ODB) scripts/views/abstract.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEW_ODB=$(FINAL_ODB) VIEWS=$(VIEWS) $(VIEW_TCL) -log $(VIEWS)/logs/skiff_baq_abstract.log \
+	  scripts/views/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The flow's extraction script reads its stage and the routing constraints
+# from the flow's results, so it runs in a work area of its own that links
+# both. The typical corner takes the nominal extraction.
+VIEW_EXTRACT := $(CURDIR)/$(VIEWS)/extract
+VIEW_RCX     := $(VIEW_EXTRACT)/results/ihp-sg13g2/skiff_baq/base
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/skiff_baq_$(corner).spef)
+
+$(VIEW_SPEFS) &: $(FINAL_ODB) flow/extract.tcl flow/corner_spef.tcl
+	rm -rf $(VIEW_EXTRACT) && mkdir -p $(VIEW_RCX)
+	ln -s $(FINAL_ODB) $(VIEW_RCX)/6_final.odb
+	ln -s $(RESULTS)/5_1_grt.sdc $(VIEW_RCX)/5_1_grt.sdc
+	$(ORFS) WORK_HOME=$(VIEW_EXTRACT) NUM_CORES=4 RUN_LOG_NAME_STEM=extract \
+	  run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=6_final
+	mv $(VIEW_RCX)/6_final.slow.spef $(VIEWS)/skiff_baq_slow_1p08V_125C.spef
+	mv $(VIEW_RCX)/6_final.spef $(VIEWS)/skiff_baq_typ_1p20V_25C.spef
+	mv $(VIEW_RCX)/6_final.fast.spef $(VIEWS)/skiff_baq_fast_1p32V_m40C.spef
+
+# ----------------------------------------------------------------------------
+# Constraints and timing models
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/skiff_baq_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# The board's drive and load belong to the integrator's own board, so the
+# models are written without them.
+$(VIEWS)/skiff_baq_func_model.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS)
+	grep -v -E '^\s*(set_driving_cell|set_load)\s' $< > $@
+	! cmp -s $< $@
+
+$(VIEWS)/skiff_baq_%.lib: $(VIEWS)/skiff_baq_%.spef $(VIEWS)/skiff_baq_func_model.sdc $(FINAL_ODB) \
+                          scripts/views/timing_model.tcl scripts/views/corner_libs.py signoff/skiff_baq.toml
+	mkdir -p $(VIEWS)/logs
+	libs=$$(python3 scripts/views/corner_libs.py $*) && \
+	VIEW_LIBS="$$libs" VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(VIEWS)/skiff_baq_func_model.sdc VIEW_SPEF=$< \
+	  VIEW_CORNER=$* VIEW_LIB=$@ $(VIEW_TCL) -log $(VIEWS)/logs/skiff_baq_$*.log \
+	  scripts/views/timing_model.tcl
+
+# ----------------------------------------------------------------------------
+# Pinout
+# ----------------------------------------------------------------------------
+
+# The pinout is generated afresh on every call, and the committed copy in
+# the documents must equal it.
+PINOUT     := doc/pinout/skiff_baq_pinout.csv
+PINOUT_RUN := PINOUT_ODB=$(FINAL_ODB) PINOUT_CSV=$(VIEWS)/skiff_baq_pinout.csv \
+              $(VIEW_TCL) doc/pinout/generate_pinout.tcl
+
+pinout: $(FINAL_ODB)
+	mkdir -p $(VIEWS)
+	$(PINOUT_RUN)
+	diff $(PINOUT) $(VIEWS)/skiff_baq_pinout.csv
+
+pinout-update: $(FINAL_ODB)
+	mkdir -p $(VIEWS)
+	$(PINOUT_RUN)
+	cp $(VIEWS)/skiff_baq_pinout.csv $(PINOUT)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+views-check:
+	python3 scripts/views/check_views.py $(VIEWS)
+
+# Each broken copy must fail on the comparison that reads the broken file.
+VIEW_TEST := build/views-test
+views-check-bad:
+	rm -rf $(VIEW_TEST) && mkdir -p $(VIEW_TEST)
+	cp -r $(VIEWS) $(VIEW_TEST)/lef && cp -r $(VIEWS) $(VIEW_TEST)/lib
+	awk '/^ *PIN / && !done { skip = 1; name = $$2 } skip { if ($$1 == "END" && $$2 == name) { skip = 0; done = 1 } next } 1' \
+	  $(VIEWS)/skiff_baq.lef > $(VIEW_TEST)/lef/skiff_baq.lef
+	sed '0,/direction : input;/s//direction : output;/' $(VIEWS)/skiff_baq_typ_1p20V_25C.lib \
+	  > $(VIEW_TEST)/lib/skiff_baq_typ_1p20V_25C.lib
+	! cmp -s $(VIEWS)/skiff_baq.lef $(VIEW_TEST)/lef/skiff_baq.lef
+	! cmp -s $(VIEWS)/skiff_baq_typ_1p20V_25C.lib $(VIEW_TEST)/lib/skiff_baq_typ_1p20V_25C.lib
+	! python3 scripts/views/check_views.py $(VIEW_TEST)/lef > $(VIEW_TEST)/lef.log
+	! python3 scripts/views/check_views.py $(VIEW_TEST)/lib > $(VIEW_TEST)/lib.log
+	grep -E '^FAIL .*skiff_baq\.lef' $(VIEW_TEST)/lef.log
+	grep -E '^FAIL .*skiff_baq_typ_1p20V_25C\.lib' $(VIEW_TEST)/lib.log
+	@echo "VIEWS CHECK FAILS ON BOTH BROKEN COPIES"

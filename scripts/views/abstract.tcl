@@ -1,0 +1,23 @@
+# ============================================================================
+# abstract.tcl
+# LEF abstract and netlists of the final database
+# ============================================================================
+
+read_db $::env(VIEW_ODB)
+set views $::env(VIEWS)
+
+write_abstract_lef $views/skiff_baq.lef
+
+# Physical-only cells (decap, fill, diodes, bond pads, pad fillers) are left
+# out of the netlist without supplies, as in the flow's own final netlist.
+# The netlist with supplies keeps every instance, for LVS.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {COVER PAD_SPACER CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $views/skiff_baq.v
+write_verilog -include_pwr_gnd $views/skiff_baq_pg.v
