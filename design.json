@@ -79,7 +79,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=tap",
-      "+test=mbist"
+      "+test=bist_meet",
+      "+test=scale",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

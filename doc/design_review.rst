@@ -8,7 +8,8 @@ Design review record
 The plan was read against the requirements by reviewers who had no part in
 it. Each finding below was worked as a concrete case, and the plan was fixed
 for it before design work. A second reading of the plan added DR-13 to
-DR-16. The last column names the test or run that covers the finding, and
+DR-16, and a reading of the changes planned after the first full pass added
+DR-17 to DR-19. The last column names the test or run that covers the finding, and
 its state.
 
 .. list-table::
@@ -178,3 +179,163 @@ its state.
        carried through the ADC FIFO with its sample.
      - Bench run ``lines``: ENABLE, a soft reset and ``rst_n`` in the
        middle of a run, each followed by a line (run 011). Closed.
+   * - DR-17
+     - A start is pending in cycle ``D`` and the host writes CONTROL = 0x1
+       in ``D``. The start wins and the write is refused, while the same
+       write one cycle earlier wins and the start is refused. The outcome
+       depends on the cycle and was not stated.
+     - serious
+     - The specification states the outcome in ``D - 1``, ``D`` and
+       ``D + 1`` (section 6.2). Exactly one request is taken and REFUSED
+       is set for the other.
+     - Bench run ``bist_meet``: ENABLE writes at the three offsets with
+       ENABLE clear, checking CONTROL, RUNNING and both REFUSED bits
+       (run 019).
+   * - DR-18
+     - ENABLE is set and a line runs. A TAP start is pending in the cycle
+       of a CONTROL write that changes the replica select. The start is
+       refused because the chip is busy, but its pending cycle also
+       refused the CONTROL write, so the next line ran with the old
+       replica. A soft reset and a write to the other replica were lost in
+       the same way.
+     - serious
+     - Host writes are refused only by a start that is taken (``go``) or
+       by BIST running, in ``mbist_ctrl`` and ``cfg_regs``. RTL change
+       after freeze.
+     - Bench run ``bist_meet`` with ENABLE set: the CONTROL and replica
+       writes at the three offsets are taken and the start is refused
+       (run 019).
+   * - DR-19
+     - THRESHOLD is rewritten while block 3 is in flight, so block 4 codes
+       with new fractions that a receiver cannot see. An FFT_SCALE change
+       shows as a 6 dB step between neighbours, and a reset returns the
+       fractions to their reset values unseen.
+     - serious
+     - A configuration word after the header holds ``F1`` to ``F3`` and
+       the FFT halvings latched at the load, and a scale word ahead of each
+       BAQ block holds its sum ``S``. A frame is 158 words. RTL change after
+       freeze.
+     - Bench runs ``config`` (THRESHOLD and FFT_SCALE changed between
+       blocks, every configuration word against the model) and ``scale``
+       (scenes at 1x and 2x amplitude), and every frame of every run
+       checked word for word against the model (run 019).
+
+2. Review of the changes after freeze
+=====================================
+
+The two changes after freeze (the frame's configuration and scale words,
+and the MBIST start against host writes) were read before their RTL
+against the requirements and the specification alone. The findings and
+their handling are listed below. CR-1, CR-2 and CR-13 changed the
+specification text, and none changed the RTL beyond the planned change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - CR-1
+     - It was not stated which host writes a start taken in ``D`` refuses,
+       so a soft reset or a configuration write could read as lost in
+       ``D`` alone. The last refusing cycle of a run was not stated.
+     - serious
+     - Section 6.2 states that a taken start refuses from ``D`` on exactly
+       what a BIST run refuses (table and replica writes and ENABLE set),
+       up to the cycle that ends with the edge setting DONE. This is what
+       ``cfg_regs`` does.
+     - Bench run ``bist_meet`` covers ENABLE, CONTROL and replica writes.
+       Writes of other registers in ``D`` and in the last cycle of a run
+       are not tested. Open as a test gap.
+   * - CR-2
+     - The per-cycle table was headed "ENABLE clear" only, and the text
+       said a start with ENABLE set is refused even where a write at the
+       end of ``D - 1`` clears ENABLE.
+     - serious
+     - Section 6.2 now decides on the state during ``D``, heads the table
+       with an otherwise idle chip, and states the outcomes of a write
+       that clears ENABLE and of a busy block or link.
+     - The clearing write is not among the bench's cases. Open as a test
+       gap.
+   * - CR-3
+     - A table or replica write at ``D - 1`` is taken and so is the
+       start, and the write must reach the macro before BIST owns it.
+     - minor
+     - Section 6.2 states it. The write reaches the macro at the edge
+       that hands the ports to BIST, and the run overwrites it.
+     - Not tested by a bench run. Open.
+   * - CR-4
+     - The outcome of a soft reset near ``D`` was not stated.
+     - minor
+     - Section 8.2: a soft reset neither stops nor disturbs a run, and a
+       start during it is decided on the busy state.
+     - Not tested. Open.
+   * - CR-5
+     - A start while BIST runs was undefined.
+     - minor
+     - Section 6.2: it is refused and the run goes on unchanged, as
+       ``mbist_ctrl`` does.
+     - Not tested. Open.
+   * - CR-6
+     - How the two REFUSED bits clear was not stated.
+     - minor
+     - Section 6.2 states it (STATUS by the host, MBIST_STATUS by the next
+       taken start).
+     - Bench run ``bist_meet`` clears both before each case.
+   * - CR-7
+     - The clock edge that takes an SPI write was not stated, so a write
+       could not be placed in ``D`` from the specification.
+     - minor
+     - Section 6.2 gives the fourth ``clk`` edge after the SCLK rise of
+       the last bit, and section 8.2 the bound on the TCK rise.
+     - Bench run ``bist_meet`` places the writes by this rule.
+   * - CR-8
+     - ``jtag_trst_n`` during the start part had no stated outcome.
+     - minor
+     - Section 8.2 states it.
+     - Not tested. Open.
+   * - CR-9
+     - The claim that levels can be compared from the frame alone was too
+       broad: replica reloads and saturation are not shown, and a sum
+       that takes the previous line's sum mixes two FFT_SCALE settings.
+     - minor
+     - Section 4.3 narrows the claim and states the limits. The design is
+       not changed for them.
+     - Listed as a limit of the frame.
+   * - CR-10
+     - A configuration write at the edge that starts the load had no
+       stated block.
+     - minor
+     - Section 3.1 states it.
+     - Not tested at that edge. Open.
+   * - CR-11
+     - The buffer-full stall and the 12-word space gate are never reached
+       in operation, so mutants of them cannot be caught.
+     - minor
+     - Section 4.3 states that the buffer holds at most one frame and that
+       the gate is a safeguard.
+     - No occupancy check in the bench. Open.
+   * - CR-12
+     - A frame cut by a reset was not described for the receiver.
+     - minor
+     - Section 5 states that ``link_valid`` stays high through a frame and
+       that a shorter run of ``link_valid`` is an incomplete frame.
+     - Not tested by a bench run. Open.
+   * - CR-13
+     - A section was referenced that did not exist, and the clock table
+       lost "or more" on ``adc_clk``.
+     - minor
+     - Section 9.2 added, "83.33 or more" restored beside the sentence on
+       the 12 MHz timing.
+     - Document only. Closed.
+   * - CR-14
+     - The statistics counts survive a BIST run, so the first line after a
+       run would take previous sums from entries that the run overwrote.
+       Found by reading the RTL for the integration notes.
+     - minor
+     - Section 6.2 and the integration notes call for a soft reset after a
+       BIST run, which clears the counts. The design is not changed.
+     - Not tested. Open.

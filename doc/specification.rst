@@ -114,7 +114,9 @@ butterfly, word ``n`` lies in bank ``parity(n)`` at row ``n[9:1]``.
 A block is loaded, run through the forward transform, multiplied in place by
 the selected replica spectrum, run through the inverse transform and coded.
 FFT_SCALE and THRESHOLD are latched when the load starts, so a
-configuration write during a block takes effect at the next block.
+configuration write during a block takes effect at the next block. A write
+taken at an edge before the one that starts the load applies to that block,
+and a write taken at that edge or later to the next block.
 
 The forward transform is a decimation-in-frequency FFT with natural order in
 and bit-reversed order out. Its stages are taken in the order of the stage
@@ -250,25 +252,58 @@ A sample's code is ``{code(re), code(im)}``, six bits.
 4.3 Frames
 ----------
 
-Each processed block sends one frame of 580 bytes: a 4-byte header and the
-codes of its 768 valid samples in sample order. Four samples make three
-bytes: their codes, first sample first, are concatenated into 24 bits and
-sent most significant byte first.
+Each processed block sends one frame of 632 bytes, written into the output
+buffer as 158 32-bit words with the first byte in bits 31:24. The frame
+holds a header word, a configuration word and, for each of the twelve BAQ
+blocks in order, a scale word followed by the codes of the block's 64
+samples in 12 code words. Four samples make three bytes: their codes,
+first sample first, are concatenated into 24 bits and sent most significant
+byte first.
 
-The header is as follows.
+The words of a frame are as follows.
 
-====== =========================================================
-Byte   Content
-====== =========================================================
-0      ``8'hA5``
-1      line number, bits 7:0
-2      ``{block index[3:0], 3'b000, replica select}``
-3      number of the block's BAQ blocks coded with a previous sum (0 to 12)
-====== =========================================================
+==================== ============== ==============================================
+Word                 Name           Content
+==================== ============== ==============================================
+0                    header         ``{8'hA5, line[7:0], block[3:0], 3'b000,
+                                    replica, P[7:0]}``
+1                    configuration  ``{F1[7:0], F2[7:0], F3[7:0], HF[3:0],
+                                    HI[3:0]}``
+2 + 13j              scale          ``{j[3:0], 4'b0000, S[23:0]}``
+3 + 13j to 14 + 13j  codes          samples 64j to 64j + 63 of the valid outputs
+==================== ============== ==============================================
 
-The coder writes each frame into the output buffer as 145 32-bit words, each
-holding four bytes with the first byte in bits 31:24. If the buffer is full
-the coder stalls, which can make the next block overrun the ring.
+The index ``j`` of a BAQ block runs from 0 to 11. In the header, ``line`` is
+the line number, ``block`` the block index, ``replica`` the replica select
+and ``P`` the number of the block's BAQ blocks coded with a previous sum
+(0 or 12). ``F1`` to ``F3`` are the THRESHOLD fields and ``HF`` and ``HI``
+the numbers of set bits in FORWARD and INVERSE of FFT_SCALE, all as latched
+when the block's load started, so they are the values that the block was
+processed and coded with. ``S`` is the sum of section 4.2 from which the
+BAQ block's thresholds were computed.
+
+A receiver computes each BAQ block's thresholds exactly from these words
+as ``T_i = floor(S * F_i / 2^14)``, whatever configuration writes or resets
+came between frames. The scaling stages of a block divide its outputs by
+``2^(HF + HI)``, so a receiver can bring BAQ blocks processed with different
+FFT_SCALE settings to one level. The frame does not show a replica that the
+host loaded again, or a stage that saturated, so the host keeps its own
+record of replica loads. Where FFT_SCALE changed between two lines, ``S`` of
+the second line mixes the two settings through the previous sum, so it
+sets the thresholds exactly but is not a clean measure of that block's own
+level.
+
+The coder writes the header when the frame starts, the configuration word
+in the next cycle, and each scale word in the cycle in which the first
+group of four samples of its BAQ block is coded. That cycle writes no code
+word, because four groups make only three code words, so the buffer's write
+port never takes two words in one cycle. A read of a group is issued only
+while the buffer has at least 12 free words. At most eight groups lie
+between a read and its buffer write, and they give at most seven words (six
+code words and one scale word). The buffer never holds more than one frame
+in operation, because a frame leaves in 2,528 cycles and frames are at
+least a block time apart (section 3.3). The space gate and the stall are a
+safeguard that normal operation does not reach.
 
 5. Output link
 ==============
@@ -280,7 +315,11 @@ two. Data and ``link_valid`` change only at the core edge one cycle after
 ``link_clk`` rises, so the receiver samples them on the rising edge of
 ``link_clk`` with 26.1 ns of setup and 8.7 ns of hold before pad and board
 effects. Bytes of the buffer are sent back to back. While ``link_valid`` is
-low, ``link_data`` is zero. A frame takes 2,320 core cycles.
+low, ``link_data`` is zero. A frame takes 2,528 core cycles. ``link_valid``
+stays high from the first byte of a frame to its last, because the coder
+writes words faster than the link sends them, and it falls between frames,
+which lie a block time apart. A frame whose ``link_valid`` falls before its
+632nd byte was cut by a reset and is incomplete.
 
 6. Host interface
 =================
@@ -320,11 +359,19 @@ Replica write to the replica of the running line or of  refused
 the block in flight, or to the one REPLICA_SELECT
 names, while busy
 Replica write to the other replica while busy           accepted, used from the next line
-MBIST start while busy                                  refused; REFUSED in STATUS and in MBIST_STATUS
+MBIST start while busy                                  refused; REFUSED in STATUS and in MBIST_STATUS;
+                                                        host writes in the start's decision cycle are
+                                                        taken as though no start had come
+MBIST start and a write that sets ENABLE, ENABLE clear  see the table below; exactly one is taken
 Table or replica write, or ENABLE set, while BIST runs  refused; a BIST run leaves every macro's
-                                                        contents undefined, so tables are loaded again
+                                                        contents undefined, so tables are loaded again,
+                                                        and a soft reset clears the statistics counts
+                                                        that would point at overwritten sums
 Ring overrun                                            block dropped, OVERRUN set, count incremented
 Output buffer full                                      the coder stalls
+Output buffer write port                                header, configuration, scale and code words
+                                                        in frame order, one a cycle; a scale word takes
+                                                        the free slot of its BAQ block's first group
 Statistics update to an entry in flight                 runs of four, forwarded from the write-data
                                                         register; no repeat at distance 2 or 3
 Configuration write during a block                      FFT_SCALE and THRESHOLD at the next block,
@@ -333,6 +380,49 @@ Configuration write during a block                      FFT_SCALE and THRESHOLD 
 
 The chip is busy while ENABLE is set, while a block is in flight (from the
 load to its last coded word) and while the link has bytes to send.
+
+An MBIST start is decided in one ``clk`` cycle, the decision cycle ``D``,
+which is the cycle after the start request has passed its synchronizer
+(section 8.2). The state of the chip during ``D`` decides, so a host write
+taken at the edge that ends ``D - 1`` already counts. The start is taken if
+ENABLE is clear, no block is in flight, the link is idle and BIST is not
+running, and RUNNING is set at the edge that ends ``D``. Otherwise it is
+refused, which sets REFUSED in MBIST_STATUS and, one cycle later, REFUSED
+in STATUS, and leaves a run in progress unchanged.
+
+A start that is taken refuses, from ``D`` on, the same host writes as a
+BIST run: table and replica writes and CONTROL writes that set ENABLE. It
+refuses them up to the cycle that ends with the edge setting DONE. Every
+other write, such as a CONTROL write that changes REPLICA_SELECT or asks
+for a soft reset, a THRESHOLD or FFT_SCALE write or a write that clears
+ENABLE, is taken as usual. A start that is refused refuses nothing.
+
+An SPI write is taken at the fourth rising ``clk`` edge after the rise of
+``spi_sclk`` for the last bit of its word (pad delays not counted). With the
+chip otherwise idle and ENABLE clear, a write that sets ENABLE meets a start
+as follows. The cycle named is the one whose ending edge would take the
+write, and both REFUSED bits are clear before it. REFUSED in STATUS is
+cleared by the host (write 1 to clear), and REFUSED in MBIST_STATUS by the
+next start that is taken.
+
+============== ================ ========= ==================== ======================
+Write in cycle Taken            RUNNING   REFUSED in STATUS    REFUSED in MBIST_STATUS
+============== ================ ========= ==================== ======================
+``D - 1``      the write        0         1 (the start)        1
+``D``          the start        1         1 (the write)        0
+``D + 1``      the start        1         1 (the write)        0
+============== ================ ========= ==================== ======================
+
+A table or replica write meets the start in the same way, except that a
+write taken at the end of ``D - 1`` leaves the chip idle, so the start is
+taken as well. Such a write reaches its macro at the edge that hands the
+macro ports to BIST, before the run's first access, and the run overwrites
+it. A write that clears ENABLE at the
+end of ``D - 1`` lets the start be taken, and one at the end of ``D`` is
+taken while the start is refused. While a block is in flight or the link is
+busy, the start is refused whatever the host writes, and the host's writes
+in ``D - 1``, ``D`` and ``D + 1`` have the outcomes of the first table of
+this section.
 
 7. Clocks and resets
 ====================
@@ -351,6 +441,9 @@ Clock        Period (ns)   Source                        Domain
 ``link_clk`` 34.78         ``clk`` divided by 4          forwarded on the port ``link_clk``
 ============ ============= ============================= ==================================
 
+The ADC interface is timed for the fastest forwarded clock of 12 MHz
+(``adc_clk`` at 83.33 ns with 2.5 ns of setup uncertainty), which is
+tighter than the 6 MHz that one butterfly sustains (section 9).
 ``adc_clk`` and ``jtag_tck`` are asynchronous to ``clk``. In scan shift, the
 registers of the ``adc_clk`` domain take ``clk`` through test multiplexers,
 and the falling-edge capture registers take it after their inversion, so
@@ -437,7 +530,15 @@ addresses below 256.
 
 The engine starts on a rising edge of the MBIST start bit seen after its own
 reset, and only when the chip is not busy. Done, running, refused and one
-fail bit for each macro are read through the TAP.
+fail bit for each macro are read through the TAP. The cycle that ends with
+the fourth edge of the start part below is the decision cycle of section
+6.2. The count below holds for a TCK rise at least a setup time ahead of a
+``clk`` edge, and a rise closer to the edge may add one edge. ``jtag_trst_n``
+clears START, so a START pulse shorter than one ``clk`` period may or may
+not be taken, and a TAP reset after the start has been taken does not stop
+the run. A soft reset neither stops nor disturbs a run, because the engine
+and the macro ports in BIST mode are reset only by ``rst_n``. A start
+decided during a soft reset is decided on the busy state of section 6.2.
 
 The length of a run is fixed and does not depend on the selected macros. It
 is made up of the parts below, counted in rising ``clk`` edges from the TCK
@@ -466,7 +567,8 @@ on the 10,253rd rising ``clk`` edge after the Update-DR rise.
 Every register of the ``clk`` and ``adc_clk`` domains is scanned, except
 the first stage of every synchronizer and the spare cells. The TAP is not
 scanned, so that test control never depends on the chains. The eight chains
-are inserted by the flow and balanced by length.
+are inserted by the flow and balanced by length. In shift, ``jtag_trst_n``
+is held low, so the TAP stays in Test-Logic-Reset.
 
 9. Size
 =======
@@ -508,3 +610,28 @@ Macros                          9 SRAM macros, 68 pads
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, and it is named in the record of the run that carries it.
+
+Two changes were made after freeze, both for findings of the reading of
+the plan's second review (design review rows DR-17 to DR-19). The frame
+gained its configuration and scale words (section 4.3), because the codes
+alone do not carry the amplitude of a BAQ block, and a configuration write
+or a reset changed their meaning unseen. An MBIST start now refuses host
+writes only once it is taken (section 6.2), because a refused start also
+refused the host's CONTROL and replica writes. The cell count after these
+changes is given in section 9.2.
+
+9.2 Size after the changes
+--------------------------
+
+The two changes after freeze add the configuration and scale word paths of
+the coder and two 24-bit sum registers. Synthesis of the changed RTL (run
+019) gives the figures below against those of the freeze.
+
+=============================== ==================== ====================
+Figure                          Freeze (run 017)     Changed RTL (run 019)
+=============================== ==================== ====================
+Standard cells at synthesis     29,831               30,242
+Standard-cell area (um2)        454,110              459,433
+=============================== ==================== ====================
+
+The die, core and notch of the freeze are kept.

@@ -14,8 +14,11 @@ to the core clock period. The fault-injection run of section 2.1 is the only
 code that reaches inside ``dut``. It is compiled only when ``MBIST_FAULTS``
 is defined, which the sign-off builds never do.
 
-Link bytes are compared with the vector cases written by the bit-exact model
-of the datapath. Registers, refusals, status outputs, the TAP and the reset
+Link bytes are compared in order with the vector cases written by the
+bit-exact model of the datapath, so every word of every frame (header,
+configuration, scale and code words) is checked in each run that sends
+frames. A failed comparison names the frame of the run, the word and its
+byte. Registers, refusals, status outputs, the TAP and the reset
 behaviour are checked against the specification (Skiff-BAQ range compressor
 and coder) directly. The expected cycle counts and the ADC rate follow the
 number of butterflies, which the bench holds as a constant of one, the value
@@ -47,14 +50,15 @@ Port                 Drive
                      the falling ``clk`` edge, chip select high for six
                      periods between frames. SCLK can be held low before the
                      last bit of a frame, so that a write acts at a chosen
-                     byte of a link frame.
+                     byte of a link frame or at a chosen ``clk`` edge.
 ``jtag_*``           TCK at 100 ns, stopped between accesses. TDI and TMS are
                      set at the falling edge and TDO is taken 2 ns before the
                      next falling edge. TRST is low for 50 ns. Where a BIST
-                     run is timed, the scan is placed so that the TCK rise in
-                     question lies in the middle of a ``clk`` cycle, and a
-                     rise closer than a tenth of a period to a ``clk`` edge
-                     fails the run.
+                     run is timed or a start meets an SPI write, the scan is
+                     placed so that the TCK rise in question lies in the
+                     middle of a ``clk`` cycle, and a rise closer than a
+                     tenth of a period to a ``clk`` edge, or in another
+                     cycle than the one predicted, fails the run.
 ``test_mode``,       low
 ``scan_en``
 ==================== ==========================================================
@@ -100,8 +104,9 @@ Watchdog       30 ms of simulated time (``+watchdog_us`` changes it).
 ------------------
 
 Each case holds the twiddle table, both replicas, the ADC samples with their
-run lengths, the configuration and the expected link bytes. Case ``retune``
-also holds the FFT_SCALE and THRESHOLD of each of its blocks. The tables are
+run lengths, the configuration and the expected link bytes. Cases
+``retune`` and ``config`` also hold the FFT_SCALE and THRESHOLD of each
+frame. The tables are
 the same in every case. A run loads each table it needs once over SPI and
 writes only the words that differ from what it last wrote, because table
 loading dominates the run time.
@@ -109,8 +114,8 @@ loading dominates the run time.
 The line number in byte 1 of a frame header is expected to be the number
 the chip gives the line, counted from the last ``rst_n``, so a case line can
 be replayed after other lines. Where no model data exist (the line that
-follows an overrun), only the header is compared, with the line number,
-block index, replica and count of previous sums derived from the
+follows an overrun), only the header, the configuration word and the index
+field of each scale word are compared, with their values derived from the
 specification.
 
 2. Runs
@@ -175,12 +180,25 @@ Run                      Content                                               F
                          LINE_BLOCKS range and interrupts. MBIST with every
                          select bit set and refused SPI writes while it
                          runs, START held high, and a start while busy.
-``+test=mbist``          Two BIST runs on every macro. MBIST_STATUS is         section 8.2 of
-                         sampled in the ``clk`` cycle before DONE is due       the
-                         (RUNNING alone) and in the cycle of DONE (DONE        specification
-                         alone), counted from the Update-DR rise of START.
-                         STATUS after the runs.
+``+test=bist_meet``      An MBIST start met by an SPI write taken in           DR-17, DR-18,
+                         ``D - 1``, ``D`` or ``D + 1``: ENABLE set and a       section 8.2 of
+                         replica 1 word with ENABLE clear, a replica select    the
+                         change and a replica 1 word with ENABLE set.          specification
+                         CONTROL, WORD, BIST_RUNNING, RUNNING and both
+                         REFUSED bits against the table of section 6.2. Then
+                         two BIST runs with MBIST_STATUS sampled in the cycle
+                         before DONE is due and in the cycle of DONE.
+``+test=scale``          Case ``scale``: two lines at 1x and the same lines    DR-19
+                         at 2x. Every byte, and from block 1 on equal code
+                         words and exactly doubled scale words.
+``+test=config``         Case ``config``: FFT_SCALE and THRESHOLD new for      DR-19
+                         every block, written early in the block before or
+                         just before the load, and ``rst_n`` between frames.
+                         Every byte, and each configuration word against the
+                         values standing at its block's load.
 ======================== ===================================================== ==================
+
+The three runs at the end are described in section 2.2.
 
 2.1 Fault-injection run
 -----------------------
@@ -215,6 +233,63 @@ because word 510 reads 0 in bit 0 and the force starts after word 509 has
 been taken. Its compare is the last of the run, so a tail that ends early
 loses it.
 
+2.2 Frame and MBIST start runs
+------------------------------
+
+The scale run plays case ``scale``, whose lines 3 and 4 repeat lines 0 and
+1 with every sample doubled. Its signal repeats every four samples, with
+spikes every 32, 64, 128 and 256 samples at a quarter of that period, and
+passes the identity replica with FORWARD 0x3FF and INVERSE 0. Every twiddle
+that such a signal meets with a nonzero operand is 1 or -j and every scaled
+sum is even, so from block 1 on no result rounds and the outputs at 2x are
+exactly twice those at 1x. A threshold at 2x, ``floor(2 S F / 2^14)``, can
+exceed twice the threshold at 1x by one, which changes a code only for a
+component that lies exactly on a threshold at 1x. The generator checks on
+the model that no component does, so the bench requires equal code words
+and scale words of exactly ``2 S``, with no tolerance. Block 0 of each line
+starts with the 256 zero samples of the overlap, which breaks the pattern,
+so its results round and its frames are compared with the model only.
+
+The config run plays case ``config``, with new FFT_SCALE and THRESHOLD
+values for every frame. The values of frames 1 and 5 are written about 350
+cycles after the block before became ready, while that block is in flight.
+Those of frames 2 and 3 end about 250 cycles before their own block becomes
+ready. ``rst_n`` follows frame 3, and frame 4, block 0 of the line after
+it, runs with the reset values. The bench notes the register values at the
+sample that makes each block ready and compares each received configuration
+word with ``{F1, F2, F3, HF, HI}`` formed from them. A write that ends after
+its block was ready fails the run.
+
+The bist_meet run first finds the edge that takes an SPI write. It writes
+ENABLE and counts the edges from the last SCLK rise to the rise of
+``status_busy``, less one for the output register. Each of the twelve
+cases then starts with ``rst_n``, loads MBIST_CTRL with START clear, and
+starts an SPI write and, a fixed number of cycles later, the scan that sets
+START. The last SCLK rise is held back so that the write is taken by the
+edge that ends ``D - 1``, ``D`` or ``D + 1``, where ``D`` ends with the
+fourth ``clk`` edge after the Update-DR rise. The bench checks that the
+rise came in the predicted cycle, away from a ``clk`` edge, and that the
+write was taken at the intended edge. The expected outcomes, from section
+6.2 of the specification, are the following.
+
+================================ ========= ======= ======= ======== ========
+Write                            Cycle     Write   RUNNING REFUSED  REFUSED
+                                           taken           (STATUS) (MBIST)
+================================ ========= ======= ======= ======== ========
+CONTROL = 0x1, ENABLE clear      D - 1     yes     0       1        1
+CONTROL = 0x1, ENABLE clear      D, D + 1  no      1       1        0
+Replica 1 word, ENABLE clear     D - 1     yes     1       0        0
+Replica 1 word, ENABLE clear     D, D + 1  no      1       1        0
+CONTROL = 0x3, ENABLE set        all three yes     0       1        1
+Replica 1 word, ENABLE set       all three yes     0       1        1
+================================ ========= ======= ======= ======== ========
+
+A CONTROL write is seen as taken in CONTROL and a replica word in WORD of
+TABLE_ADDR. RUNNING is read both as BIST_RUNNING in STATUS and through the
+TAP. The start of the last case runs to its end and DONE is checked. After
+one more ``rst_n`` the run ends with the two BIST runs whose MBIST_STATUS is
+sampled in the cycle before DONE is due and in the cycle of DONE.
+
 3. Checked limits
 =================
 
@@ -241,7 +316,12 @@ Phase sum            BLOCK_CYCLES ± 2  the phases join without a gap
 PASS_LATENCY         1 to 12 per pass  12-cycle butterfly pipeline
 MBIST DONE           exactly 10,253    ``clk`` edges after the Update-DR rise
                                        of START (specification, section 8.2),
-                                       mbist run
+                                       bist_meet run
+MBIST decision       edge 4            after the Update-DR rise of START, the
+                                       edge that ends ``D`` (section 8.2),
+                                       bist_meet run
+Scale words at 2x    exactly 2 S       with equal code words, blocks 1 and 2
+                                       of each line, scale run
 MBIST run, polled    9,740 to 10,765   10,253 ± 5% in the tap run, which polls
                                        MBIST_STATUS once a scan
 ==================== ================= =========================================
@@ -268,86 +348,66 @@ forward pass and closes before the inverse pass ends.
 4. Results
 ==========
 
-The runs below were made on the RTL with one butterfly by the bench check of
-the mutation run of the MBIST bench (signoff 1.6d, checks lock, design, bench
-and mutants, four cores), with Verilator 5.046 and the tool's models of the
-kit cells, pads and macros. The RTL was the frozen RTL of run 017. Every
-run was started with ``+period_ns=8.695``. The wall
-time is the one that each run reports, with four runs in parallel on one
-machine.
+The runs below were made on the RTL with one butterfly and the two changes
+after freeze of the specification, section 9.1 (frame words and MBIST start
+refusals), by the bench check of the sign-off tool (signoff 1.6d, checks
+lock, design and bench, four cores), with Verilator 5.046 and the tool's
+models of the kit cells, pads and macros. Every run was started with
+``+period_ns=8.695``. The wall time is the one that each run reports, with
+four runs in parallel on one machine. The sign-off tool allows twelve runs,
+so the exact BIST run length of the former mbist run is checked at the end
+of the bist_meet run.
 
 ======================== ========= =========== ========== =====================
 Run                      Result    Core cycles Wall (s)   Failed checks
 ======================== ========= =========== ========== =====================
-``+test=workload``       pass          540,930       1.4
-``+test=passes``         pass          566,828       1.6
-``+test=stats``          pass          490,178       1.2
-``+test=lines``          pass        1,169,257       3.2
-``+test=refusals``       pass          911,584       2.8
-``+test=overrun``        pass          602,932       2.1
-``+test=resets +seed=1`` pass        1,322,961       4.0
-``+test=resets +seed=2`` pass        1,338,696       3.7
+``+test=workload``       pass          541,134       1.4
+``+test=passes``         pass          567,240       1.4
+``+test=stats``          pass          490,382       1.3
+``+test=lines``          pass        1,170,304       3.1
+``+test=refusals``       pass          912,208       2.3
+``+test=overrun``        pass          603,348       1.5
+``+test=resets +seed=1`` pass        1,342,334       3.5
+``+test=resets +seed=2`` pass        1,330,967       3.6
 ``+test=tap``            pass           52,411       0.1
-``+test=mbist``          pass           25,980       0.1
+``+test=bist_meet``      pass           64,509       0.2
+``+test=scale``          pass          658,206       1.7
+``+test=config``         pass          557,195       1.5
 ======================== ========= =========== ========== =====================
 
-The ten runs take 20.3 s together, within the 40 s that the bench is
-allowed. In the coverage run of the MBIST bench, made while the machine also
-ran a whole sign-off run, the same ten runs passed and took 31.6 s together.
+The twelve runs take 21.6 s together, within the 40 s that the bench is
+allowed. In the mutation run below the same twelve runs passed and took
+20.9 s together.
 
-The fault-injection run of section 2.1 was built apart with the same
-Verilator and the same models and run alone. It passed in 113,543 core
-cycles and took 0.4 to 0.6 s of wall time over five runs on the shared
-machine. Built by ``make bench-faults`` with the kit's SRAM models and the
-project's cell models, unoptimized, it passed in 2.3 s after a build of
-about 1.5 minutes (run 017).
+The fault-injection run of section 2.1 was built by ``make bench-faults``
+with the kit's SRAM models and the project's cell models, unoptimized, on
+the same RTL. It passed in 113,543 core cycles and 2.0 s after a build of
+about 1.3 minutes.
 
-The coverage check of the sign-off tool was run on the ten runs in the
-coverage run of the MBIST bench (signoff 1.6d, checks lock, design, bench and
-coverage). It gave 99.4% of the RTL lines (1,375 of 1,384) and 98.7% of the
-branches (597 of 605), the same as before the mbist run was added. The
-branches not reached are the scan multiplexers of ``adc_rx`` and
-``skiff_core``, the default arms of two state machines in ``fft_ctrl`` and
-``mbist_ctrl``, one more arm of ``mbist_ctrl``, a BIST read mismatch in
-``sram_port`` and the arm of ``baq_coder`` for a partial count of previous
-sums, which counts in steps of 12 never reach. The BIST read mismatch is
-reached only by the fault-injection run, which is not part of this check.
+The coverage and mutation checks of the sign-off tool were run once on the
+twelve runs (signoff 1.6d, checks lock, design, bench, coverage and
+mutants, four cores, 6.6 minutes). Coverage reached 99.4% of the RTL lines
+(1,392 of 1,401) and 98.7% of the branches (603 of 611). The branches not
+reached are the scan multiplexers of ``adc_rx`` and ``skiff_core``, the
+default arms of two state machines in ``fft_ctrl`` and ``mbist_ctrl``, one
+more arm of ``mbist_ctrl``, a BIST read mismatch in ``sram_port`` and the
+arm of ``baq_coder`` for a partial count of previous sums, which counts in
+steps of 12 never reach. The BIST read mismatch is reached only by the
+fault-injection run, which is not part of this check.
 
-The mutation run of the MBIST bench caught 29 of 30 mutants over all modules
-and 18 of 20 in control logic, against bars of 26 and 14. The run before it
-caught 28 of 30 and 16 of 20. Of its six survivors, the two run-length
-mutants of ``mbist_ctrl`` are now caught by the mbist run. The tool proved
-the ``fft_ctrl`` coding-flag mutant equivalent in this run and drew another
-control mutant in its place, which was caught. The mutants caught by the
-checks added in this and the previous round are listed below.
-
-============================================ =================================
-Mutant                                       Caught by
-============================================ =================================
-``adc_rx`` read-pointer synchronizer, first  stats run, ADC bursts: a sample
-stage of bit 0 without a clock               is dropped when the FIFO looks
-                                             full at seven entries
-``baq_coder`` threshold set valid flags not  resets run, ``rst_n`` while a
-cleared by ``rst_n``                         block is coded: the next block
-                                             waits for a stale set
-Core reset synchronizer, second stage        lines run, reset outputs monitor
-without asynchronous reset                   (``status_busy`` high after
-                                             ``rst_n`` falls)
-``mbist_ctrl`` clock gate clock inverted     mbist run: the sequencer steps on
-                                             the falling ``clk`` edge, so DONE
-                                             is set one cycle early and
-                                             MBIST_STATUS shows DONE in the
-                                             cycle before it is due
-``mbist_ctrl`` wait count in the run state   mbist run, the same sample: the
-                                             tail lasts one cycle in place of
-                                             four and DONE comes three cycles
-                                             early. The last-read case of the
-                                             fault-injection run also fails,
-                                             because the last compare is lost
-============================================ =================================
+The mutation check caught 29 of 30 mutants over all modules and 17 of 20 in
+control logic, against bars of 26 and 14. Two mutants of the first draw and
+one of the second were proved equivalent and one was set aside by the
+tool's rule for macro pins. The bist_meet run caught three mutants, the
+``mbist_ctrl`` clock gate clock inverted and the wait count of the run state
+in its run-length part, and the core reset synchronizer without
+asynchronous reset through its many ``rst_n`` pulses. The ``fft_ctrl``
+coding-flag mutant, which the tool proved equivalent in the run before,
+stayed undecided in this run and counts as a survivor, which gives one
+caught control mutant fewer than the 18 of 20 before.
 
 The survivors are listed below with the reason that reading the RTL gives.
-Two are equivalent at the ports, and one stands as a miss of the sign-off
+Three are equivalent at the ports, and one stands as a miss of the sign-off
 runs.
 
 ============================================ =================================
@@ -372,7 +432,9 @@ Survivor                                     Reason
 step                                         from the current sum and the
                                              statistics read register, which
                                              both hold their step 6 values
-                                             until the sum has been used. The
+                                             until the sum has been used,
+                                             also by the scale word, which
+                                             takes it at the store step. The
                                              next reads come at steps 1 and 2
                                              of the next BAQ block, and the
                                              statistics loop is idle while a
@@ -385,20 +447,23 @@ port B stuck at 1                            The macro output changes only at
                                              every functional or BIST read, so
                                              an extra load takes the value
                                              already held.
+``fft_ctrl`` coding flag set by the soft     Equivalent, proved by the tool in
+reset                                        the run before. The flag is read
+                                             only together with ``code_read``
+                                             or ``code_done``, which the coder
+                                             raises only after
+                                             ``code_start``, and
+                                             ``code_start`` comes in the
+                                             cycle in which the coding phase
+                                             sets the flag anyway.
 ============================================ =================================
-
-The ``fft_ctrl`` coding flag set by the soft reset, which the tool proved
-equivalent in this run, was listed before as an equivalent survivor. The
-flag is read only together with ``code_read`` or ``code_done``, which the
-coder raises only after ``code_start``, and ``code_start`` comes in the
-cycle in which the coding phase sets the flag anyway.
 
 4.1 Figures
 -----------
 
-The workload run printed the figures below. Every block whose registers were
-read, in the workload, passes, stats and overrun runs, gave the same phase
-counts.
+The workload run of the bench check above printed the figures below. Every
+block whose registers were read, in the workload, passes, stats and overrun
+runs, gave the same phase counts.
 
 =================== ============ ==========================================
 Figure              Value        Note
@@ -419,9 +484,12 @@ In the overrun run, 3 of the 6 blocks were coded (blocks 0, 2 and 4),
 OVERRUN_COUNT read 3 and the next line carried 12 previous sums in block 0
 and none in block 1.
 
-The mbist run read MBIST_STATUS 1000 (RUNNING) 10,252 ``clk`` cycles after
-the Update-DR rise of START and 0800 (DONE) 10,253 cycles after it, as
-section 8.2 of the specification gives.
+The bist_meet run read MBIST_STATUS 1000 (RUNNING) 10,252 ``clk`` cycles
+after the Update-DR rise of START and 0800 (DONE) 10,253 cycles after it, as
+section 8.2 of the specification gives. It found an SPI write taken four
+edges after its last SCLK rise, and all twelve meeting cases gave the
+outcomes of section 2.2. The scale run found 48 BAQ block pairs with equal
+code words and doubled scale words.
 
 4.2 Failure found
 -----------------
@@ -512,6 +580,42 @@ earlier on the copy with the short tail. Both still set FAIL bit 1, because
 the force then also reaches word 509. Six cycles before DONE is therefore
 the earliest start at which only the last compare fails.
 
+The checks added for the frame and MBIST start changes were seen to fail as
+listed below. Each fault is a copy of the present RTL or of the bench with
+one change, or a changed copy of case ``scale``, built with the Verilator
+command of the fault-injection run but without ``-DMBIST_FAULTS`` and kept
+outside the repository. The mbist run named in the tables above is now the
+last part of the bist_meet run.
+
+======================================== ========================================
+Fault                                    Failing check
+======================================== ========================================
+``mbist_ctrl`` of the frozen RTL, whose  bist_meet run, ENABLE set, writes in
+pending start refuses host writes        ``D``: WORD stayed 37 after the replica
+(DR-18)                                  1 word, CONTROL read 0x1 after the
+                                         write of 0x3
+Bench copy that takes ``D`` one edge     bist_meet run, five checks of the
+late                                     ``D - 1`` rows (BIST_RUNNING, CONTROL,
+                                         WORD, MBIST_STATUS, REFUSED)
+``baq_coder`` with HF and HI swapped in  overrun run: frames matched by block
+the configuration word                   (byte 7, expected 83, seen 38) and the
+                                         configuration word of the line after
+                                         the overrun (expected 42, seen 24)
+``baq_coder`` given the FFT_SCALE        config run: configuration words of
+register in place of the value latched   frames 0 and 4 (expected 0x28548c83,
+at the load                              seen 0x28548c93) and the link byte
+                                         comparison
+Case ``scale`` with one sample of line   scale run: 25 failed checks, for
+3 moved by 2, expected bytes written by  example block 1, BAQ block 0, sums
+the model from the changed samples       85,120 at 1x and 170,398 at 2x, with
+                                         no link byte failing
+======================================== ========================================
+
+The model tests added in this round (configuration words, exact scale
+words at 2x, frame mutants of the configuration latch, halving order,
+scale word sum and scale word index, and the frame words of a two-line
+run) each fail on their bad input in ``make model-test``.
+
 5. Readings of the specification
 ================================
 
@@ -548,7 +652,18 @@ precise.
   full while it holds none, and it must still take the sample.
 * SCLK may stay low for longer than four ``clk`` periods, because the
   specification gives only a minimum. The bench holds it low before the
-  last bit of one write to place a soft reset inside a frame.
+  last bit of a write to place a soft reset inside a frame, and to place a
+  write at a chosen edge in the bist_meet run.
+* The edge that takes a host write is found from ``status_busy``, which
+  the interface description places in a register beside its pad. The bench
+  takes that register to load BUSY one edge after the edge that sets
+  ENABLE, and takes every register and table write to be taken the same
+  number of edges after its last SCLK rise.
+* The Update-DR rise of section 8.2 is the TCK rise that leaves
+  Update-DR, the last rise of the scan, as in the DONE count.
+* A replica word written in ``D - 1`` while the chip is idle is taken, and
+  the start is taken in ``D`` as well, so neither is refused. The
+  specification states the outcome for ``D`` and for ENABLE writes only.
 
 6. Not covered
 ==============
@@ -559,9 +674,16 @@ The points below are not covered by these runs.
   four-state reset simulation of DR-6. The bench is written for them (it
   judges nothing before ``rst_n`` has acted and initializes its own
   variables), but they were not run.
-* FFT_SCALE and THRESHOLD writes within a line are checked only early in
-  the load of the block before (case ``retune``) and in the last block of a
-  line (refusals run), not in the last cycles before a load starts.
+* FFT_SCALE and THRESHOLD writes within a line are checked early in the
+  block before (cases ``retune`` and ``config``), about 250 cycles before a
+  load starts (case ``config``) and in the last block of a line (refusals
+  run), not in the last few cycles before a load starts.
+* The scale words at 2x are checked only for signals whose transform
+  rounds nothing, through the identity replica, and not in block 0 of a
+  line. Such a line gives its BAQ blocks at most three different sums, and
+  its blocks 1 and 2 carry the same samples.
+* An MBIST start is not met in ``D - 1`` to ``D + 1`` by a soft reset
+  request, by a CONTROL write that clears ENABLE or by a twiddle write.
 * BUTTERFLIES = 2 after the change to one butterfly, scan shift, and the
   bist mode at other clock rates. The bench holds ``test_mode`` and
   ``scan_en`` low and does not override parameters.
@@ -576,3 +698,17 @@ The points below are not covered by these runs.
 * The distance rule of statistics updates (DR-2, DR-13) is checked by the
   assertion in ``baq_stats`` and through the coded output, not by the bench
   directly.
+
+Skiff-BAQ is one flat level with no hardened block, so sign-off timing
+already reads the whole chip flat, and no separate flat timing across a
+hierarchy is run. On the layout of record (run 017, fifth ECO round) the
+whole sign-off run read timing in every mode and corner, the electrical
+limits, DRC with densities, LVS, IR drop, power, routing and antennas,
+gate-level simulation, equivalence, the RTL check and crossings, and the
+block-cycle goal was its only open item. The project's layout checks and
+its netlist simulations of scan, MBIST and reset also passed on that
+layout. Not run on it were the kit's antenna deck in its stricter form,
+which counts only diodes and is not part of sign-off for this flat chip
+(started on the GDS of run 017, it stopped at its 90-minute limit without
+a result), and the mutant copies of section 4.3 through ``make
+bench-faults`` other than the fail-flag copy.

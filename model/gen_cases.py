@@ -123,6 +123,7 @@ def level_line(length, line, seed):
 # ------------------------------------------------------------------------------
 
 THRESHOLD_RESET = 0x008C5428
+FFT_SCALE_RESET = 0x000003FF
 CHIRP_SELECT    = 0
 IDENTITY_SELECT = 1
 
@@ -183,6 +184,62 @@ def case_retune():
     return config, [length], samples, settings
 
 
+def case_config():
+    # Line 0 changes both settings at every block. rst_n follows it, so the
+    # 500-sample line 1 and block 0 of line 2 run with the reset values. The
+    # short line also clears the count that line 2 would read, as rst_n does.
+    lengths = [4 * VALID + 100, 500, 2 * VALID]
+    samples = []
+    for line, length in enumerate(lengths):
+        samples += echo_line(length, random_targets(length, 10, 80, 500, 80 + line), 50, 90 + line)
+    settings = [(0x000703FC, THRESHOLD_RESET), (0x000301FF, 0x00A06030),
+                (0x000F00FF, 0x00783C20), (0x001F007F, 0x00FF8010),
+                (FFT_SCALE_RESET, THRESHOLD_RESET), (0x000701FE, 0x00603C50)]
+    config = Config(4, *settings[0], CHIRP_SELECT)
+    return config, lengths, samples, settings
+
+
+# The scale case passes only signals whose transform uses the twiddles 1 and
+# -j alone, so every rounding is exact and doubling the samples doubles every
+# result. Such a signal repeats every four samples, plus spikes every
+# 32, 64, 128 and 256 samples at a quarter of that period. Block 0 of a line
+# starts with 256 zero samples, which breaks the pattern, so its results round.
+SCALE_LINES = [
+    ([40 - 24j, -100 + 60j, 160 + 8j, -8 - 200j], {32: 64 - 128j, 64: -192 + 64j,
+                                                   128: 320 + 256j, 256: -448 - 320j}),
+    ([-72 + 96j, 24 - 36j, -136 - 12j, 200 + 52j], {32: -128 + 192j, 64: 256 + 128j,
+                                                    128: -320 - 384j, 256: 512 - 192j}),
+]
+SCALE_BLOCKS = 3
+SCALE_GAP    = 400
+
+
+def exact_line(background, spikes, length, gain):
+    line = []
+    for t in range(length):
+        value = background[t % 4]
+        for period, spike in spikes.items():
+            if t % period == period // 4:
+                value += spike
+        line.append(gain * value)
+    return quantize(line)
+
+
+def case_scale():
+    # Scene 1 at 1x, a short line that clears the count of its parity, and
+    # scene 2 at 2x. Each scene's second line uses the first one's sums.
+    length = SCALE_BLOCKS * VALID
+    lengths = [length, length, SCALE_GAP, length, length]
+    samples = []
+    for gain in (1, 2):
+        for background, spikes in SCALE_LINES:
+            samples += exact_line(background, spikes, length, gain)
+        if gain == 1:
+            samples += [(0, 0)] * SCALE_GAP
+    config = Config(SCALE_BLOCKS, 0x000003FF, THRESHOLD_RESET, IDENTITY_SELECT)
+    return config, lengths, samples
+
+
 CASES = {
     "workload":   (case_workload,
                    "a 5-block chirp echo line cut by LINE_BLOCKS, then 2 blocks of a second "
@@ -205,23 +262,32 @@ CASES = {
     "retune":     (case_retune,
                    "a 3-block line of chirp echoes through the identity replica, whose "
                    "FFT_SCALE changes at block 1 and THRESHOLD at block 2"),
+    "config":     (case_config,
+                   "a 4-block line with new FFT_SCALE and THRESHOLD at every block, then "
+                   "after rst_n a line without a block and a 2-block line, whose block 0 "
+                   "runs with the reset values"),
+    "scale":      (case_scale,
+                   "two 3-block lines with exact transforms, a line without a block, and "
+                   "the same two lines at twice the amplitude"),
 }
 
 
-class RetunedChip(model.Chip):
-    """Chip whose FFT_SCALE and THRESHOLD are set anew for each block of a line."""
-
-    def __init__(self, twiddles, replicas, config, settings):
-        super().__init__(twiddles, replicas, config)
-        self.settings = settings
-
-    def process_block(self, line, block, words, trace=None):
-        fft_scale, threshold = self.settings[block]
-        base = self.config
-        self.config = Config(base.line_blocks, fft_scale, threshold, base.replica_select)
-        frame = super().process_block(line, block, words, trace)
-        self.config = base
-        return frame
+def check_scale(chip):
+    """Blocks 1 and on of scene 2 must code like scene 1 from twice its sums."""
+    half = len(chip.frames) // 2
+    for (_, block, first), (_, _, second) in zip(chip.frames[:half], chip.frames[half:]):
+        if block == 0:
+            continue
+        for j in range(model.BAQ_PER_BLOCK):
+            start = 4 * model.HEAD_WORDS + 4 * model.BAQ_WORDS * j
+            sums = [int.from_bytes(bytes(frame[start + 1:start + 4]), "big")
+                    for frame in (first, second)]
+            codes = [frame[start + 4:start + 4 * model.BAQ_WORDS] for frame in (first, second)]
+            if sums[1] != 2 * sums[0] or codes[0] != codes[1]:
+                raise ValueError(f"scale: block {block}, BAQ block {j} not exact at 2x "
+                                 f"(sums {sums[0]} and {sums[1]})")
+    if chip.engine.saturations:
+        raise ValueError(f"scale: {chip.engine.saturations} saturated results")
 
 
 # ------------------------------------------------------------------------------
@@ -248,7 +314,7 @@ Every case directory holds the files below, all read with `$readmemh`.
 | config.hex   | 4                  | LINE_BLOCKS, FFT_SCALE, THRESHOLD, REPLICA_SELECT        |
 | expect.hex   | one a byte         | link bytes of all frames in order, 2 hex digits          |
 | counts.hex   | 1                  | number of expected bytes, 8 hex digits                   |
-| retune.hex   | two a block        | FFT_SCALE and THRESHOLD of each block, case retune only  |
+| settings.hex | two a frame        | FFT_SCALE and THRESHOLD of each frame, retune and config |
 
 The twiddle table and both replicas are the same in every case, so a testbench
 can load them once and separate the cases with `rst_n`, which keeps them.
@@ -282,19 +348,32 @@ frames that are missing must match the OVERRUN_COUNT. For any other case, the
 stream for an observed set of dropped blocks is written by the model:
 
     python3 model/skiff_model.py tests/cases/workload --drop 0:2 --output FILE
+
+In `retune` and `config`, the setting of each frame after the first must be
+written while the block before it is in flight and before its own block is
+ready. In `config`, `rst_n` comes between line 0 and line 1 and the settings
+are not written again until block 1 of line 2, so block 0 of line 2 runs with
+the reset values. The chip numbers line 1 as line 0 after `rst_n`.
+
+In `scale`, lines 3 and 4 are lines 0 and 1 with every sample doubled. From
+block 1 on, every rounding of the transform is exact, so their frames carry
+the same code words as those of lines 0 and 1 and twice their sums. Block 0
+starts with the 256 zero samples of the overlap, so its results are rounded
+and its frames are not related in this way. The generator checks both points
+on the model.
 """
 
 
 def write_case(directory, name, build, text, tables):
     config, runs, samples, *settings = build()
+    settings = settings[0] if settings else None
     twiddle_words, replica_words = tables
     twiddles = model.unpack_pairs(twiddle_words)
     replicas = [model.unpack_pairs(words) for words in replica_words]
-    if settings:
-        chip = RetunedChip(twiddles, replicas, config, settings[0])
-    else:
-        chip = model.Chip(twiddles, replicas, config)
+    chip = model.Chip(twiddles, replicas, config, settings=settings)
     link = chip.run(samples, runs)
+    if name == "scale":
+        check_scale(chip)
 
     path = os.path.join(directory, name)
     os.makedirs(path, exist_ok=True)
@@ -307,8 +386,8 @@ def write_case(directory, name, build, text, tables):
     model.write_hex(os.path.join(path, "expect.hex"), link, 2)
     model.write_hex(os.path.join(path, "counts.hex"), [len(link)], 8)
     if settings:
-        model.write_hex(os.path.join(path, "retune.hex"),
-                        [word for pair in settings[0] for word in pair], 8)
+        model.write_hex(os.path.join(path, "settings.hex"),
+                        [word for pair in settings for word in pair], 8)
 
     print(f"{name:<11} {len(samples):6} samples {len(runs):2} runs {len(chip.frames):3} frames "
           f"{len(link):6} bytes {chip.engine.saturations:6} saturated")

@@ -17,8 +17,13 @@ BAQ_PER_BLOCK = 12
 MAX_BLOCKS    = 10
 ONE           = 1 << 14
 SYNC_BYTE     = 0xA5
-HEADER_BYTES  = 4
-FRAME_BYTES   = HEADER_BYTES + VALID * 6 // 8
+WORD_BYTES    = 4
+HEAD_WORDS    = 2
+CODE_WORDS    = BAQ_SIZE * 6 // 32
+BAQ_WORDS     = 1 + CODE_WORDS
+FRAME_WORDS   = HEAD_WORDS + BAQ_PER_BLOCK * BAQ_WORDS
+FRAME_BYTES   = FRAME_WORDS * WORD_BYTES
+SUM_LIMIT     = 1 << 24
 
 
 # ------------------------------------------------------------------------------
@@ -257,15 +262,43 @@ def header(line, block, replica, previous_used):
     return [SYNC_BYTE, line & 0xFF, (block & 0xF) << 4 | replica & 1, previous_used]
 
 
+def configuration(factors, forward_scale, inverse_scale):
+    halvings = bin(forward_scale & 0x3FF).count("1") << 4 | bin(inverse_scale & 0x3FF).count("1")
+    return [factors[0], factors[1], factors[2], halvings]
+
+
+def scale_word(j, total):
+    if not 0 <= total < SUM_LIMIT:
+        raise ValueError(f"sum {total} of BAQ block {j} does not fit 24 bits")
+    return [(j & 0xF) << 4, total >> 16, total >> 8 & 0xFF, total & 0xFF]
+
+
 def code_block(outputs, current, previous, factors):
-    """Codes of one block; previous[j] is None where no previous sum exists."""
-    codes = []
+    """Scale and code words of one block; previous[j] is None where no previous sum exists."""
+    data = []
     for j in range(BAQ_PER_BLOCK):
         total = 2 * current[j] if previous[j] is None else current[j] + previous[j]
         limits = thresholds(total, factors)
         start = OVERLAP + BAQ_SIZE * j
-        codes += [sample_code(value, limits) for value in outputs[start:start + BAQ_SIZE]]
-    return pack_codes(codes)
+        codes = [sample_code(value, limits) for value in outputs[start:start + BAQ_SIZE]]
+        data += scale_word(j, total) + pack_codes(codes)
+    return data
+
+
+def frame_words(frame):
+    return [int.from_bytes(bytes(frame[k:k + WORD_BYTES]), "big")
+            for k in range(0, len(frame), WORD_BYTES)]
+
+
+def word_name(offset):
+    """Name of the frame word that holds byte offset of a frame."""
+    word = offset // WORD_BYTES
+    if word == 0:
+        return "header"
+    if word == 1:
+        return "configuration"
+    j, index = divmod(word - HEAD_WORDS, BAQ_WORDS)
+    return f"scale {j}" if index == 0 else f"code {j}.{index - 1}"
 
 
 # ------------------------------------------------------------------------------
@@ -334,14 +367,23 @@ def load_words(words):
 
 class Chip:
 
-    def __init__(self, twiddles, replicas, config, engine_class=Engine):
+    def __init__(self, twiddles, replicas, config, engine_class=Engine, settings=None):
         self.engine = engine_class(twiddles)
         self.replicas = replicas
         self.config = config
+        self.settings = settings
         self.ring = Ring()
         self.stats = {}
         self.counts = [0, 0]
         self.frames = []
+
+    def block_config(self):
+        """FFT_SCALE and THRESHOLD latched for the next frame, where they change per frame."""
+        if not self.settings:
+            return self.config
+        fft_scale, threshold = self.settings[len(self.frames)]
+        base = self.config
+        return Config(base.line_blocks, fft_scale, threshold, base.replica_select)
 
     def start_line(self, line):
         self.counts[line & 1] = 0
@@ -355,7 +397,7 @@ class Chip:
         return b < self.counts[1 - parity]
 
     def process_block(self, line, block, words, trace=None):
-        config = self.config
+        config = self.block_config()
         parity = line & 1
         replica = config.replica_select
 
@@ -380,8 +422,9 @@ class Chip:
             b = BAQ_PER_BLOCK * block + j
             previous.append(self.stats[1 - parity, b] if self.has_previous(parity, b) else None)
         used = sum(total is not None for total in previous)
-        return header(line, block, replica, used) + code_block(outputs, current, previous,
-                                                               config.factors)
+        return (header(line, block, replica, used)
+                + configuration(config.factors, config.forward_scale, config.inverse_scale)
+                + code_block(outputs, current, previous, config.factors))
 
     def run(self, samples, runs, drops=(), trace=None):
         """Codes every line; drops holds (line, block) pairs lost to overrun."""
@@ -423,6 +466,15 @@ def read_case(directory):
     return twiddles, replicas, samples, runs, config
 
 
+def read_settings(directory):
+    """FFT_SCALE and THRESHOLD of each frame, or None where the case keeps config.hex."""
+    path = os.path.join(directory, "settings.hex")
+    if not os.path.exists(path):
+        return None
+    words = read_hex(path, 8)
+    return list(zip(words[0::2], words[1::2]))
+
+
 def write_dump(directory):
     os.makedirs(directory, exist_ok=True)
 
@@ -453,7 +505,7 @@ def main():
     arguments = parser.parse_args()
 
     twiddles, replicas, samples, runs, config = read_case(arguments.case)
-    chip = Chip(twiddles, replicas, config)
+    chip = Chip(twiddles, replicas, config, settings=read_settings(arguments.case))
     trace = write_dump(arguments.dump) if arguments.dump else None
     link = chip.run(samples, runs, set(arguments.drop), trace)
     print(f"{len(runs)} lines, {len(chip.frames)} frames, {len(link)} bytes, "
@@ -471,7 +523,8 @@ def main():
             first = next((k for k, pair in enumerate(zip(expected, link)) if pair[0] != pair[1]),
                          min(len(expected), len(link)))
             print(f"FAIL link bytes differ from expect.hex at byte {first} "
-                  f"(frame {first // FRAME_BYTES}, byte {first % FRAME_BYTES})")
+                  f"(frame {first // FRAME_BYTES}, byte {first % FRAME_BYTES}, "
+                  f"{word_name(first % FRAME_BYTES)} word)")
             return 1
         print("PASS link bytes equal expect.hex")
     return 0

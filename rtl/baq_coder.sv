@@ -17,6 +17,8 @@ module baq_coder (
   input  logic [7:0]   cfg_f1,
   input  logic [7:0]   cfg_f2,
   input  logic [7:0]   cfg_f3,
+  input  logic [9:0]   cfg_fwd_scale,
+  input  logic [9:0]   cfg_inv_scale,
   output logic         code_done,
 
   output logic         code_read,
@@ -40,8 +42,9 @@ module baq_coder (
   // cycle of the last feed.
   localparam int WAIT_CYCLES  = 14;
 
-  // Free words needed to issue a group. At most eight groups, or six words,
-  // lie between a read request and its buffer write.
+  // Free words needed to issue a group. At most eight groups, or six code
+  // words and one scale word, lie between a read request and its buffer
+  // write.
   localparam int SPACE_MARGIN = 12;
 
   localparam logic [7:0] SYNC_BYTE   = 8'hA5;
@@ -70,6 +73,7 @@ module baq_coder (
   logic [3:0] wait_count;
   logic       ready;
   logic       header_sent;
+  logic       config_sent;
   logic [6:0] block_base;
   logic [3:0] prev_used;
   logic [7:0] prev_excess;
@@ -149,6 +153,7 @@ module baq_coder (
   logic             set_valid [2];
   logic [3:0]       set_group [2];
   logic [2:0][17:0] set_bound [2];
+  logic [23:0]      set_sum [2];
   logic             set_free;
   logic             store;
   logic             release_set;
@@ -255,6 +260,7 @@ module baq_coder (
   always_ff @(posedge gated_clk) begin
     if (store) begin
       set_group[engine_block[0]] <= engine_block + 4'd4;
+      set_sum[engine_block[0]]   <= sum_total;
       for (int i = 0; i < 3; i++) begin
         set_bound[engine_block[0]][i] <= product[i][22:6] == 17'd0 ? 18'd0 : {product[i][22:6] - 17'd1, 1'b1};
       end
@@ -271,7 +277,7 @@ module baq_coder (
   logic       issue_done;
   logic       issue_ok;
 
-  assign issue_ok = ready & header_sent & ~issue_done & space_ok &
+  assign issue_ok = ready & config_sent & ~issue_done & space_ok &
                     set_valid[issue_group[4]] & (set_group[issue_group[4]] == issue_group[7:4]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -308,6 +314,7 @@ module baq_coder (
   logic [23:0] code_bits;
   logic [23:0] sample_codes;
   logic        return_slot;
+  logic        code_slot;
 
   // Data is taken only for reads still outstanding. A read issued just
   // before a soft reset can return after it and is dropped here.
@@ -365,6 +372,7 @@ module baq_coder (
   always_ff @(posedge gated_clk) begin
     if (data_accept) begin
       code_bits <= sample_codes;
+      code_slot <= return_slot;
     end
   end
 
@@ -373,10 +381,25 @@ module baq_coder (
   // ==========================================================================
 
   // Four groups of 24 bits make three words: a word leaves after the second,
-  // third and fourth group of every four.
+  // third and fourth group of every four. The first group of a BAQ block
+  // leaves its slot to the block's scale word.
   logic [1:0]  pack_phase;
   logic [7:0]  pack_count;
   logic [23:0] carry;
+  logic        scale_slot;
+  logic [3:0]  fwd_halvings;
+  logic [3:0]  inv_halvings;
+
+  assign scale_slot = pack_count[3:0] == 4'd0;
+
+  always_comb begin
+    fwd_halvings = '0;
+    inv_halvings = '0;
+    for (int i = 0; i < 10; i++) begin
+      fwd_halvings = fwd_halvings + 4'(cfg_fwd_scale[i]);
+      inv_halvings = inv_halvings + 4'(cfg_inv_scale[i]);
+    end
+  end
 
   assign last_word = code_valid & (pack_count == 8'd191);
 
@@ -385,11 +408,13 @@ module baq_coder (
       pack_phase  <= '0;
       pack_count  <= '0;
       header_sent <= 1'b0;
+      config_sent <= 1'b0;
       word_write  <= 1'b0;
     end else if (soft_reset || start) begin
       pack_phase  <= '0;
       pack_count  <= '0;
       header_sent <= 1'b0;
+      config_sent <= 1'b0;
       word_write  <= 1'b0;
     end else begin
       word_write <= 1'b0;
@@ -397,23 +422,33 @@ module baq_coder (
         header_sent <= 1'b1;
         word_write  <= 1'b1;
       end
+      if (header_sent && !config_sent) begin
+        config_sent <= 1'b1;
+        word_write  <= 1'b1;
+      end
       if (code_valid) begin
         pack_phase <= pack_phase + 2'd1;
         pack_count <= pack_count + 8'd1;
-        word_write <= pack_phase != 2'd0;
+        word_write <= pack_phase != 2'd0 || scale_slot;
       end
     end
   end
 
-  // Header word, then code words
+  // Header and configuration words, then scale and code words
   always_ff @(posedge gated_clk) begin
     if (ready && !header_sent) begin
       word_data <= {SYNC_BYTE, line_number, block_index, 3'b000, block_replica, 4'd0, prev_used};
+    end
+    if (header_sent && !config_sent) begin
+      word_data <= {cfg_f1, cfg_f2, cfg_f3, fwd_halvings, inv_halvings};
     end
     if (code_valid) begin
       case (pack_phase)
         2'd0: begin
           carry <= code_bits;
+          if (scale_slot) begin
+            word_data <= {pack_count[7:4], 4'd0, set_sum[code_slot]};
+          end
         end
         2'd1: begin
           word_data   <= {carry, code_bits[23:16]};

@@ -69,6 +69,8 @@ module fft_ctrl #(
   output logic [7:0]        block_f1,
   output logic [7:0]        block_f2,
   output logic [7:0]        block_f3,
+  output logic [9:0]        block_fwd_scale,
+  output logic [9:0]        block_inv_scale,
 
   output logic              engine_busy,
   output logic              overrun,
@@ -337,6 +339,9 @@ module fft_ctrl #(
   logic [9:0] fwd_scale;
   logic [9:0] inv_scale;
   logic       block_last;
+
+  assign block_fwd_scale = fwd_scale;
+  assign block_inv_scale = inv_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,8 +62,9 @@ module mbist_ctrl (
   // Start decision
   // The select bits are taken one cycle after the start edge, by when their
   // own synchronizers have settled on the value written with START.
-  // The request cycle already counts as running for the refusals in
-  // cfg_regs, so an ENABLE write and a start that meet are never both taken.
+  // Host writes are refused from the cycle in which a start is taken, so an
+  // ENABLE write and a start that meet are never both taken, and a start
+  // refused for a busy chip refuses no host write.
   logic chip_busy;
   logic pending;
   logic running;
@@ -106,7 +107,7 @@ module mbist_ctrl (
     end
   end
 
-  assign bist_running = pending | running;
+  assign bist_running = go | running;
 
   // The TAP synchronizes the run state, so it sees the register alone
   assign run_status = running;

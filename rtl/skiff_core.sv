@@ -301,6 +301,8 @@ module skiff_core #(
   logic [7:0]       block_f1;
   logic [7:0]       block_f2;
   logic [7:0]       block_f3;
+  logic [9:0]       block_fwd_scale;
+  logic [9:0]       block_inv_scale;
 
   fft_ctrl #(
     .BUTTERFLIES (BUTTERFLIES)
@@ -356,6 +358,8 @@ module skiff_core #(
     .block_f1          (block_f1),
     .block_f2          (block_f2),
     .block_f3          (block_f3),
+    .block_fwd_scale   (block_fwd_scale),
+    .block_inv_scale   (block_inv_scale),
     .engine_busy       (engine_busy),
     .overrun           (overrun),
     .line_done         (line_done),
@@ -516,6 +520,8 @@ module skiff_core #(
     .cfg_f1          (block_f1),
     .cfg_f2          (block_f2),
     .cfg_f3          (block_f3),
+    .cfg_fwd_scale   (block_fwd_scale),
+    .cfg_inv_scale   (block_inv_scale),
     .code_done       (code_done),
     .code_read       (code_read),
     .code_group      (code_group),

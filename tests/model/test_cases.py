@@ -13,16 +13,24 @@ from skiff_model import BAQ_PER_BLOCK, BAQ_SIZE, Chip, Engine, OVERLAP
 
 CASES = os.path.join(ROOT, "tests", "cases")
 NAMES = ["workload", "impulse", "stats", "lines", "stall", "saturation"]
+ALL_NAMES = NAMES + ["retune", "config", "scale"]
 
 
 def run_case(name, engine_class=Engine, chip_class=Chip, tables=None, trace=None, zero=False):
-    twiddles, replicas, samples, runs, config = model.read_case(os.path.join(CASES, name))
+    path = os.path.join(CASES, name)
+    twiddles, replicas, samples, runs, config = model.read_case(path)
     if zero:
         samples = [(0, 0)] * len(samples)
     if tables:
         twiddles, replicas = tables(twiddles, replicas)
-    chip = chip_class(twiddles, replicas, config, engine_class)
+    chip = chip_class(twiddles, replicas, config, engine_class, settings=model.read_settings(path))
     return chip.run(samples, runs, trace=trace), chip
+
+
+def codes_only(data):
+    """Code bytes of the BAQ part of a frame, without the scale words."""
+    size = 4 * model.BAQ_WORDS
+    return [byte for j in range(BAQ_PER_BLOCK) for byte in data[size * j + 4:size * (j + 1)]]
 
 
 def datapath_mutants(name):
@@ -48,7 +56,7 @@ def case_files(bad):
     tables = (model.pack_pairs(model.twiddle_table()),
               model.pack_pairs(model.identity_replica()))
     chirp = None
-    for name in NAMES:
+    for name in ALL_NAMES:
         path = os.path.join(CASES, name)
         twiddles = model.read_hex(os.path.join(path, "twiddle.hex"), 16, 256)
         replica0 = model.read_hex(os.path.join(path, "replica0.hex"), 16, 512)
@@ -60,7 +68,7 @@ def case_files(bad):
         link, chip = run_case(name)
         expected = model.read_hex(os.path.join(path, "expect.hex"), 2)
         if bad and name == "lines":
-            expected[4 + 9 * 580] ^= 0x04
+            expected[12 + 9 * model.FRAME_BYTES] ^= 0x04
         count = model.read_hex(os.path.join(path, "counts.hex"), 8, 1)[0]
         assert count == len(expected) == len(chip.frames) * model.FRAME_BYTES, f"{name}: byte count"
         assert link == expected, f"{name}: expect.hex differs from the model"
@@ -125,7 +133,7 @@ def stats_detects_wrong_updates(bad):
         model.read_hex(os.path.join(CASES, "stats", "config.hex"), 8, 4)).factors
     missed = []
     for number, (values, current, previous) in enumerate(block_records("stats", flat=bad)):
-        frame = model.code_block(values, current, previous, factors)
+        frame = codes_only(model.code_block(values, current, previous, factors))
         for j in range(BAQ_PER_BLOCK):
             start = OVERLAP + BAQ_SIZE * j
             partner = j + 8 if j < 4 else j - 8 if j >= 8 else j ^ 1
@@ -135,7 +143,7 @@ def stats_detects_wrong_updates(bad):
             for total in wrong:
                 changed = list(current)
                 changed[j] = total
-                if model.code_block(values, changed, previous, factors) == frame:
+                if codes_only(model.code_block(values, changed, previous, factors)) == frame:
                     missed.append((number, j, total))
     assert not missed, f"{len(missed)} wrong sums leave the frame unchanged, first {missed[:3]}"
 
@@ -176,6 +184,108 @@ COUNT_MUTANTS = {
 def lines_detect_count_mutants(bad):
     silent = undetected("stall" if bad else "lines", COUNT_MUTANTS)
     assert not silent, f"output unchanged by: {', '.join(silent)}"
+
+
+# ------------------------------------------------------------------------------
+# Configuration and scale words
+# ------------------------------------------------------------------------------
+
+@check
+def config_words(bad):
+    settings = model.read_settings(os.path.join(CASES, "config"))
+    _, chip = run_case("config")
+    latched = settings[1:] + settings[-1:] if bad else settings
+    words = []
+    for (line, block, frame), (fft_scale, threshold) in zip(chip.frames, latched):
+        config = model.Config(1, fft_scale, threshold)
+        expected = model.configuration(config.factors, config.forward_scale, config.inverse_scale)
+        assert frame[4:8] == expected, f"line {line} block {block}: configuration {frame[4:8]}"
+        words.append(bytes(frame[4:8]))
+    assert len(chip.frames) == len(settings) == 6
+    assert all(a != b for a, b in zip(words, words[1:])), "two frames in a row share a configuration"
+    assert words[4] == bytes([0x28, 0x54, 0x8C, 0xA0]), "reset values"
+
+
+@check
+def scale_exact_at_2x(bad):
+    _, chip = run_case("scale")
+    half = len(chip.frames) // 2
+    pairs = 0
+    for (_, block, first), (_, other, second) in zip(chip.frames[:half], chip.frames[half:]):
+        assert block == other
+        if block == 0 and not bad:
+            continue
+        size = 4 * model.BAQ_WORDS
+        for j in range(BAQ_PER_BLOCK):
+            start = 8 + size * j
+            low = int.from_bytes(bytes(first[start + 1:start + 4]), "big")
+            high = int.from_bytes(bytes(second[start + 1:start + 4]), "big")
+            assert high == 2 * low, f"block {block}, BAQ block {j}: sums {low} and {high}"
+            assert first[start + 4:start + size] == second[start + 4:start + size], \
+                f"block {block}, BAQ block {j}: codes differ at 2x"
+            pairs += 1
+        assert first[4:8] == second[4:8] and first[3] == second[3]
+    assert pairs == 48 and chip.engine.saturations == 0
+    levels = {code >> shift & 3 for byte in codes_only(chip.frames[1][2][8:])
+              for code in (byte,) for shift in (0, 3, 6)}
+    assert levels == {0, 1, 2, 3}, f"magnitude indices {levels}"
+
+
+class ConfigAtFrameEnd(Chip):
+
+    def process_block(self, line, block, words, trace=None):
+        frame = super().process_block(line, block, words, trace)
+        if self.settings and len(self.frames) + 1 < len(self.settings):
+            fft_scale, threshold = self.settings[len(self.frames) + 1]
+            config = model.Config(1, fft_scale, threshold)
+            frame[4:8] = model.configuration(config.factors, config.forward_scale,
+                                             config.inverse_scale)
+        return frame
+
+
+class HalvingsSwapped(Chip):
+
+    def process_block(self, line, block, words, trace=None):
+        frame = super().process_block(line, block, words, trace)
+        frame[7] = (frame[7] & 0xF) << 4 | frame[7] >> 4
+        return frame
+
+
+class ScaleFromOwnSum(Chip):
+
+    def process_block(self, line, block, words, trace=None):
+        frame = super().process_block(line, block, words, trace)
+        parity = line & 1
+        for j in range(BAQ_PER_BLOCK):
+            start = 8 + 4 * model.BAQ_WORDS * j
+            frame[start:start + 4] = model.scale_word(j, 2 * self.stats[parity, 12 * block + j])
+        return frame
+
+
+class ScaleIndexFromBlock(Chip):
+
+    def process_block(self, line, block, words, trace=None):
+        frame = super().process_block(line, block, words, trace)
+        for j in range(BAQ_PER_BLOCK):
+            frame[8 + 4 * model.BAQ_WORDS * j] = (block & 0xF) << 4
+        return frame
+
+
+FRAME_MUTANTS = {
+    "configuration latched at the frame end": dict(chip_class=ConfigAtFrameEnd),
+    "halving counts swapped":                 dict(chip_class=HalvingsSwapped),
+    "scale word from the own sum alone":      dict(chip_class=ScaleFromOwnSum),
+    "scale word index from the block":        dict(chip_class=ScaleIndexFromBlock),
+}
+
+
+@check
+def config_and_scale_detect_frame_mutants(bad):
+    names = ["impulse"] if bad else ["config", "scale"]
+    silent = set(FRAME_MUTANTS)
+    for name in names:
+        silent &= set(undetected(name, FRAME_MUTANTS))
+    assert not silent, f"output unchanged by: {', '.join(sorted(silent))}"
 
 
 @check

@@ -170,17 +170,51 @@ def threshold_codes(bad):
 def frame_bytes(bad):
     assert model.header(0x1A3, 9, 1, 12) == [0xA5, 0xA3, 0x91, 0x0C]
     assert model.header(2, 0, 0, 0) == [0xA5, 0x02, 0x00, 0x00]
+    assert model.configuration([40, 84, 140], 0x3FC, 0x007) == [0x28, 0x54, 0x8C, 0x83]
+    assert model.configuration([255, 0, 1], 0x3FF, 0x3FF) == [0xFF, 0x00, 0x01, 0xAA]
+    assert model.scale_word(11, 0x812345) == [0xB0, 0x81, 0x23, 0x45]
 
     codes = [0x3F, 0x00, 0x2A, 0x15]
     packed = model.pack_codes(codes[::-1] if bad else codes)
     assert packed == [0xFC, 0x0A, 0x95], f"packed {[hex(b) for b in packed]}"
 
     outputs = [(0, 0)] * 256 + [(-100, 100)] * VALID
-    frame = model.code_block(outputs, [12800] * 12, [None] * 12, [40, 84, 140])
-    assert frame == [0xA6, 0x9A, 0x69] * 192, "block coded from twice its own sums"
-    frame = model.code_block(outputs, [12800] * 12, [38400] * 12, [40, 84, 140])
-    assert frame == [0x82, 0x08, 0x20] * 192, "block coded with previous sums"
-    assert len(frame) + 4 == model.FRAME_BYTES == 580
+    data = model.code_block(outputs, [12800] * 12, [None] * 12, [40, 84, 140])
+    assert data == [word for j in range(12)
+                    for word in model.scale_word(j, 25600) + [0xA6, 0x9A, 0x69] * 16], \
+        "block coded from twice its own sums"
+    data = model.code_block(outputs, [12800] * 12, [38400] * 12, [40, 84, 140])
+    assert data == [word for j in range(12)
+                    for word in model.scale_word(j, 51200) + [0x82, 0x08, 0x20] * 16], \
+        "block coded with previous sums"
+    assert len(data) + 8 == model.FRAME_BYTES == 632 and model.FRAME_WORDS == 158
+
+
+@check
+def frame_words(bad):
+    chip = model.Chip(model.twiddle_table(), [model.identity_replica()] * 2,
+                      model.Config(2, 0x000703FC, 0x00A06030))
+    samples = [(t % 37 * 40 - 700, 500 - t % 23 * 45) for t in range(4 * VALID)]
+    sums = {}
+    chip.run(samples, [2 * VALID, 2 * VALID],
+             trace=lambda line, block, name, values: sums.__setitem__((line, block), values)
+             if name == "stats" else None)
+    for line, block, frame in chip.frames:
+        words = model.frame_words(frame)
+        if bad:
+            words = words[:1] + words[2:] + words[1:2]
+        assert len(words) == model.FRAME_WORDS
+        assert words[0] >> 24 == 0xA5 and words[0] >> 8 & 0xFF == block << 4
+        assert words[1] == 0x3060A083, f"configuration word {words[1]:08x}"
+        previous = words[0] & 0xFF
+        for j in range(12):
+            scale = words[2 + 13 * j]
+            own = sums[line, block][j]
+            other = sums.get((line - 1, block), [0] * 12)[j] if previous else own
+            assert scale >> 24 == j << 4, f"line {line} block {block}: scale word {j} is {scale:08x}"
+            assert scale & 0xFFFFFF == own + other, f"line {line} block {block}: sum of BAQ block {j}"
+    assert [frame[3] for _, _, frame in chip.frames] == [0, 0, 12, 12]
+    assert model.word_name(8) == "scale 0" and model.word_name(631) == "code 11.11"
 
 
 # ------------------------------------------------------------------------------
