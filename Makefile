@@ -18,7 +18,7 @@ PLACE_ODB   := $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
 .PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
-.PHONY: check-pads check-tm2 layout-checks signoff layout-png
+.PHONY: check-pads check-tm2 layout-checks signoff release layout-png
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -164,11 +164,17 @@ layout-checks: $(FINAL_GDS)
 	status=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run signoff/skiff_baq.toml --out build/signoff-full || status=1; \
+	for check in views views-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/skiff_baq.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(LAYOUT_CHECKS) $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+release: $(FINAL_GDS)
+	signoff run signoff/skiff_baq.toml --release --out build/signoff-release
 
 # ----------------------------------------------------------------------------
 # Views

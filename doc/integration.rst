@@ -1,66 +1,658 @@
-=================
-Integration notes
-=================
+=====================
+Skiff-BAQ integration
+=====================
 
-1. Start-up
+1. Device
+=========
+
+Skiff-BAQ range-compresses the ADC samples of one SAR receive channel, codes
+them with a block-adaptive quantizer and sends them over an 8-bit
+forwarded-clock link. The host loads the configuration and tables over SPI,
+and a JTAG TAP runs the memory BIST. The chip is one flat level in IHP
+SG13G2, 2,411 by 2,411 um with 68 pads, and its core clock ``clk`` runs at
+115 MHz (8.695 ns). The northeast corner of the core is left to an analog
+monitor group with four pads.
+
+The pads are shared out as below. The order on each side is given in the
+physical design (Skiff-BAQ physical design, section 2), and the ports in
+the interface description (Skiff-BAQ interface, section 1).
+
+================= ====================================== ===== ============
+Group             Pads                                   Count Side
+================= ====================================== ===== ============
+ADC               ``adc_clk``, ``adc_valid``,            14    west
+                  ``adc_data[11:0]``
+Link              ``link_clk``, ``link_valid``,          10    east
+                  ``link_data[7:0]``
+Clock and reset   ``clk``, ``rst_n``                     2     south
+SPI               ``spi_sclk``, ``spi_cs_n``,            4     south
+                  ``spi_mosi``, ``spi_miso``
+JTAG              ``jtag_tck``, ``jtag_tms``,            5     south
+                  ``jtag_tdi``, ``jtag_tdo``,
+                  ``jtag_trst_n``
+Status            ``status_irq``, ``status_busy``,       3     north
+                  ``status_error``
+Test              ``test_mode``, ``scan_en``             2     north
+Analog monitor    ``mon_dose``, ``mon_temp``,            4     north, east
+                  ``mon_ref``, ``mon_bias``
+Core supply       ``vdd_*``, ``vss_*``                   10    every side
+I/O supply        ``iovdd_*``, ``iovss_*``               14    every side
+================= ====================================== ===== ============
+
+2. Supplies
 ===========
 
-After power-up the macros hold random data, so the host must load the tables
+The core runs from VDD and VSS and the pad ring from IOVDD and IOVSS. The
+supply pads are listed below. The suffix of each name gives its side
+(``s``, ``w``, ``e``, ``n``) and its place on that side.
+
+====== ===================== ======================================================= =====
+Net    Pad cell              Pads                                                    Count
+====== ===================== ======================================================= =====
+VDD    ``sg13g2_IOPadVdd``   ``vdd_s0``, ``vdd_s1``, ``vdd_w0``, ``vdd_e0``,         5
+                             ``vdd_n0``
+VSS    ``sg13g2_IOPadVss``   ``vss_s0``, ``vss_s1``, ``vss_w0``, ``vss_e0``,         5
+                             ``vss_n0``
+IOVDD  ``sg13g2_IOPadIOVdd`` ``iovdd_s0``, ``iovdd_s1``, ``iovdd_w0``,               7
+                             ``iovdd_w1``, ``iovdd_e0``, ``iovdd_e1``,
+                             ``iovdd_n0``
+IOVSS  ``sg13g2_IOPadIOVss`` ``iovss_s0``, ``iovss_s1``, ``iovss_w0``,               7
+                             ``iovss_w1``, ``iovss_e0``, ``iovss_e1``,
+                             ``iovss_n0``
+====== ===================== ======================================================= =====
+
+The ten core supply pads feed a core ring that follows the L-shaped core
+and a mesh of TopMetal1 and TopMetal2 straps (Skiff-BAQ physical design,
+section 5). The core supply pairs of the north and east sides stand next to
+the analog corner, so the ring around it is fed from both sides. The I/O
+supply pads join the pad ring's own rails, and the pair ``iovdd_e1`` and
+``iovss_e1`` stands beside the analog corner.
+
+Sign-off reads the three corners below, with the supplies and temperatures
+of the kit's libraries.
+
+========= ======= ======= ===========
+Corner    VDD     IOVDD   Temperature
+========= ======= ======= ===========
+slow      1.08 V  3.0 V   125 C
+typical   1.20 V  3.3 V   25 C
+fast      1.32 V  3.6 V   -40 C
+========= ======= ======= ===========
+
+The power and IR drop below were measured by the whole sign-off run on the
+final layout of run 017. The power is read over the butterfly passes of a
+steady-state block of the testbench's workload run (block 2 of the first
+line, 100.3 us), with the ADC at the rated 6 Msample/s.
+
+================== ============== ========== =====
+Figure             Value          Limit      Run
+================== ============== ========== =====
+Workload power     104.90 mW      none       017
+IR drop            0.52% (6.3 mV) 1.6%       017
+================== ============== ========== =====
+
+3. Board timing
+===============
+
+3.1 Pads and clocks
+-------------------
+
+Every digital input has an ``sg13g2_IOPadIn`` pad and every output an
+``sg13g2_IOPadOut16mA`` pad. The constraints drive each input from an
+``sg13g2_buf_4``, load each output with 10 pF and derate every delay by
+0.95 and 1.05. The 10 pF lies above the output pads' Liberty capacitance
+limit (0.66 to 2.63 pF), although their delay tables reach it, so sign-off
+holds the output pad pins to their delay tables. Every budget in this
+section is taken at the pins.
+
+The clocks are the following.
+
+============ ============================ ====================== ===================================
+Clock        Period                       Uncertainty, setup     Source
+                                          and hold
+============ ============================ ====================== ===================================
+``clk``      8.695 ns (115 MHz), 40.0 ns  0.261 ns and 0.05 ns   board
+             in scan shift                (1.2 ns setup in
+                                          shift)
+``adc_clk``  83.33 ns or more             2.5 ns and 0.05 ns     ADC, forwarded with the samples
+``jtag_tck`` 100 ns or more               3.0 ns and 0.05 ns     probe, may stop between accesses
+``link_clk`` 34.78 ns (``clk`` / 4),      1.044 ns and 0.05 ns   output, forwarded with the link
+             160 ns in scan shift         (4.8 ns setup in
+                                          shift)
+============ ============================ ====================== ===================================
+
+``adc_clk`` and ``jtag_tck`` are asynchronous to ``clk``.
+
+3.2 ADC interface
+-----------------
+
+The ADC sends I and Q in two's complement on ``adc_data[11:0]`` with its
+forwarded clock ``adc_clk``. I and ``adc_valid`` are captured on the falling
+edge of ``adc_clk`` and Q on the next rising edge, so each edge captures
+what the edge before it launched. The interface is timed for the ADC's
+fastest forwarded clock of 12 MHz (83.33 ns), although one butterfly
+sustains only 6 Msample/s (``adc_clk`` up to 6 MHz). The budgets below hold
+for both edges of ``adc_clk`` and count from the edge that launches the
+data.
+
+=========================================================== ==========
+Parameter                                                   Value
+=========================================================== ==========
+``adc_clk`` period                                          83.33 ns
+                                                            or more
+``adc_data`` and ``adc_valid`` valid after the launching    16.0 ns
+edge, at the latest
+``adc_data`` and ``adc_valid`` changed after the launching  2.0 ns
+edge, at the earliest
+Setup uncertainty of ``adc_clk``                            2.5 ns
+Hold uncertainty of ``adc_clk``                             0.05 ns
+=========================================================== ==========
+
+The constraints take ``adc_clk`` with a duty cycle of 50%, so each half
+period lasts 41.67 ns at 12 MHz. The data are then stable at the pins from
+25.7 ns before each capturing edge to 2.0 ns after it, and the chip's setup
+check keeps 2.5 ns of that window for clock uncertainty. Because the budget
+counts from the launching edge, a slower ``adc_clk`` only widens the
+window. Samples faster than 6 Msample/s make blocks overrun the ring
+(section 5).
+
+3.3 Output link
+---------------
+
+The link sends one byte per ``link_clk`` period on ``link_data[7:0]`` with
+``link_valid``. ``link_clk`` is ``clk`` divided by 4, high for two core
+cycles and low for two, and it runs whenever the chip is out of reset.
+``link_data`` and ``link_valid`` change only at the core edge one cycle
+after ``link_clk`` rises, and the receiver samples them on the rising edge
+of ``link_clk``. ``link_data`` is zero while ``link_valid`` is low. The
+margins at the rising edge of ``link_clk`` are these.
+
+================================================ ========= =========================================
+Figure                                           Value     Origin
+================================================ ========= =========================================
+Setup, nominal                                   26.1 ns   three core cycles, before pad and board
+                                                           effects
+Hold, nominal                                    8.7 ns    one core cycle, before pad and board
+                                                           effects
+Setup at the pins, held by sign-off              15.0 ns   maximum output delay
+Hold at the pins, held by sign-off               0.0 ns    minimum output delay
+Setup uncertainty of ``link_clk``                1.044 ns
+================================================ ========= =========================================
+
+The receiver's setup time and the board skew between ``link_clk`` and the
+data lines must fit in 15.0 ns. A receiver that needs hold time relies on
+the nominal 8.7 ns less the skew between the ``link_clk`` and data pads,
+which the constraints bound only at 0.0 ns.
+
+3.4 SPI
+-------
+
+The SPI slave samples ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` on
+``clk`` through two-stage synchronizers. It uses mode 0 (SCLK low at rest,
+MOSI sampled on the rising edge), most significant bit first. The limits
+below follow from the oversampling and are counted in ``clk`` periods.
+
+=============================================== ============================================
+Parameter                                       Value
+=============================================== ============================================
+SCLK high time                                  at least 4 ``clk`` periods (34.8 ns)
+SCLK low time                                   at least 4 ``clk`` periods (34.8 ns)
+SCLK frequency                                  up to 14.3 MHz
+``spi_cs_n`` high between frames                at least 4 ``clk`` periods
+``spi_miso`` change                             at the 4th to 6th rising ``clk`` edge after
+                                                a rising edge at the ``spi_sclk`` pin
+First data bit of a read                        after the 8th rising SCLK edge of the frame
+Path from an SPI input pin to its synchronizer  at most 8.695 ns, no hold check
+Path from the ``spi_miso`` register to its pin  at most 8.695 ns, no hold check
+=============================================== ============================================
+
+The host samples ``spi_miso`` on the rising edge of SCLK. At the fastest
+SCLK, eight ``clk`` periods from one rising edge to the next, ``spi_miso``
+reaches its pin within seven periods of the rising edge that moved it. It
+is therefore settled one ``clk`` period before the next rising edge, less
+the input pad delay of ``spi_sclk``, and it holds for more than three
+periods after that edge. ``spi_miso`` is zero outside the data words of a
+read.
+
+3.5 Status outputs
+------------------
+
+``status_irq``, ``status_busy`` and ``status_error`` come from registers
+beside their pads, as does ``spi_miso``. The host reads them asynchronously
+and must synchronize them. The path from each register to its pin is
+bounded to one core period (8.695 ns), without the clock tree and without a
+hold check. The bound is set for two reasons. The host sees every change of a
+status bit at the pin within one core period of its register. For
+``spi_miso`` the bound is the one ``clk`` period that is left before the
+next rising SCLK edge at the fastest SCLK (section 3.4).
+
+3.6 JTAG
+--------
+
+The TAP samples TDI and TMS on the rising edge of TCK and changes TDO on
+the falling edge. The probe must launch TDI and TMS on the falling edge and
+sample TDO on the next falling edge. A probe that samples TDO on the rising
+edge is not supported, because the TDO budget runs from one falling edge to
+the next. TCK runs at up to 10 MHz and may be stopped between accesses. The
+budgets below count from the falling edge of TCK.
+
+=============================================================== ==========
+Parameter                                                       Value
+=============================================================== ==========
+TCK period                                                      100 ns or
+                                                                more
+``jtag_tdi`` and ``jtag_tms`` valid after the falling edge, at  40.0 ns
+the latest
+``jtag_tdi`` and ``jtag_tms`` changed after the falling edge,   0.0 ns
+at the earliest
+Probe setup and board delay of ``jtag_tdo`` before the next     45.0 ns
+falling edge, at most
+``jtag_tdo`` hold after the next falling edge                   0.0 ns
+Setup uncertainty of TCK                                        3.0 ns
+=============================================================== ==========
+
+The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not
+offered and the board's interconnect cannot be tested through it.
+
+3.7 Resets and test pins
+------------------------
+
+``rst_n``, ``jtag_trst_n`` and the SPI inputs are asynchronous. Their paths
+from the pin to the first register are bounded to one core period
+(8.695 ns) and take no hold check. ``test_mode`` and ``scan_en`` are low in
+operation. The tester changes them with ``clk`` stopped or a shift period
+(40 ns) ahead of the next ``clk`` edge.
+
+4. Resets and start-up
+======================
+
+4.1 Resets
+----------
+
+Three resets are defined. ``rst_n`` and ``jtag_trst_n`` assert
+asynchronously and release synchronously in their own domain. The soft
+reset is a synchronous clear in ``clk``, started by a register write. Their
+minimum lengths and releases are these.
+
+=============== ===================================== ============================================
+Reset           Minimum length                        Release
+=============== ===================================== ============================================
+``rst_n``       4 ``clk`` periods with ``clk``        ``clk`` domain after 2 ``clk`` edges, ADC
+                running. ``adc_clk`` and              domain on its second rising ``adc_clk``
+                ``jtag_tck`` need not run.            edge, TAP at once
+``jtag_trst_n`` 50 ns                                 TAP at once
+Soft reset      exactly 4 ``clk`` cycles from the     after the 4 cycles, with no wait needed
+                write of CONTROL.SOFT_RESET, timed    by the host
+                by the chip
+=============== ===================================== ============================================
+
+``rst_n`` clears the core and ADC domains, the configuration, the TAP and
+the MBIST engine. ``jtag_trst_n`` clears only the TAP and its data
+registers. The TAP stays in Test-Logic-Reset while either reset is low, so
+a board that holds ``jtag_trst_n`` high still gets a known TAP from
+``rst_n``. The soft reset clears the datapath, the sequencer, the line
+state, the statistics counts, the output buffer and the link. It keeps the
+configuration, the tables, the ADC FIFO pointers, the TAP and the MBIST
+engine.
+
+The resets are sequenced as follows.
+
+- ``adc_clk`` may be stopped through ``rst_n`` and start after it.
+- An SPI frame whose ``spi_cs_n`` falls before the ``clk`` domain has left
+  reset is ignored up to the next falling edge of ``spi_cs_n``. A frame
+  that starts in the first cycle after the release is taken.
+- ADC samples are discarded until the ADC domain has left reset and
+  ``adc_valid`` has been seen low and then high, so a line is never entered
+  in its middle.
+- No reset writes the macros. Their contents are undefined after power-up
+  and after a BIST run.
+- In scan shift ``rst_n`` is held high, because test mode bypasses both
+  reset synchronizers.
+
+4.2 Start-up
+------------
+
+After power-up the macros hold random data, so the host loads the tables
 before the first line. The order below brings the chip into operation.
 
 1. Hold ``rst_n`` low for at least four ``clk`` periods with ``clk``
    running. ``adc_clk`` and ``jtag_tck`` may be stopped. Keep
    ``test_mode`` and ``scan_en`` low.
-2. Optionally run the memory BIST through the TAP (section 3). A BIST run
+2. Optionally read ID over SPI (0x5B40_0001) and IDCODE over the TAP
+   (0x15B4_0001).
+3. Optionally run the memory BIST through the TAP (section 8). A BIST run
    leaves every macro's contents undefined, so it comes before the loads.
-3. Write TABLE_ADDR with TARGET 0 and WORD 0, then 256 table words (512
+4. Write TABLE_ADDR with TARGET 0 and WORD 0, then 256 table words (512
    TABLE_DATA writes) of twiddles. One SPI frame can carry them all.
-4. Load replica 0, and replica 1 if it is used, in the same way (TARGET 1
+5. Load replica 0, and replica 1 if it is used, in the same way (TARGET 1
    or 2, 512 words each).
-5. Write LINE_BLOCKS, FFT_SCALE, THRESHOLD and IRQ_ENABLE, then CONTROL with
+6. Write LINE_BLOCKS, FFT_SCALE, THRESHOLD and IRQ_ENABLE, then CONTROL with
    ENABLE and the wanted REPLICA_SELECT.
-6. Start the ADC. The first line begins at the next rise of ``adc_valid``.
+7. Start the ADC. The first line begins at the next rise of ``adc_valid``.
 
 At SCLK of 14.3 MHz, loading the twiddle table and one replica takes about
 3.5 ms.
 
-2. Operation
+5. Operation
 ============
 
 A second replica can be loaded while lines run, into the replica that
-neither the running line nor REPLICA_SELECT names. Setting REPLICA_SELECT
-afterwards takes it into use from the next line. Every other table write
-while the chip is busy is refused with REFUSED set, and is best avoided by
-waiting for ``status_busy`` to fall after clearing ENABLE.
+neither the running line, the block in flight nor REPLICA_SELECT names.
+Setting REPLICA_SELECT afterwards takes it into use from the next line.
+Every other table write while the chip is busy is refused with REFUSED
+set. To avoid refusals, the host clears ENABLE and waits for
+``status_busy`` to fall before it writes a table. The chip is busy while
+ENABLE is set, while a block is in flight and while the link has bytes to
+send. FFT_SCALE and THRESHOLD take effect at the next block load, and
+LINE_BLOCKS and REPLICA_SELECT at the next line.
 
-``status_error`` reports refused requests and ring overruns. An overrun means
-that a block arrived while the previous one was still being processed, which
-happens when the ADC runs faster than 12 Msample/s (6 Msample/s with one
-butterfly) or when the link receiver cannot take the frames. OVERRUN_COUNT
-gives the number of dropped blocks, and each frame header carries its line
-number and block index, so the receiver sees the gap.
+Each processed block sends one frame of 158 32-bit words (632 bytes), which
+takes 2,528 core cycles (about 22.0 us) on the link. The frame starts with
+the header word and a configuration word. The configuration word holds the
+THRESHOLD fractions F1 to F3 and the forward and inverse FFT halvings that
+were latched when the block's load started. Each of the 12 BAQ blocks
+follows as one scale word, which holds the 24-bit sum S that set its
+thresholds, and its 12 code words. A receiver can therefore restore the
+level of every BAQ block from the frame alone. The format is given in the
+specification (Skiff-BAQ range compressor and coder, section 4.3).
 
-The soft reset (CONTROL.SOFT_RESET) clears the datapath and the link within
-four cycles and keeps configuration and tables. Processing resumes at the
-next line start.
+``status_error`` reports refused requests and ring overruns. An overrun
+means that a block became ready while the previous one was still being
+processed, which happens when the ADC runs faster than the rated
+6 Msample/s. At that rate a block brings its 768 samples in 14,720 core
+cycles, and the worst block of the workload run took 12,260 (run 017). A
+dropped block sends no frame. OVERRUN_COUNT gives the number of dropped
+blocks, and each frame header carries its line number and block index, so
+the receiver sees the gap.
 
-3. Test access
+The soft reset (CONTROL.SOFT_RESET) clears the datapath and the link in
+four cycles and keeps configuration and tables. The same write also sets
+ENABLE and REPLICA_SELECT, so the host writes them with the values it
+wants. Processing resumes at the next line start.
+
+6. Analog corner
+================
+
+The northeast corner of the core is a notch of 512.64 by 514.08 um, from
+(1,546.08, 1,546.02) um in die coordinates, kept free of rows, cells and
+signal wiring for the analog monitor group. Its four pads are
+``sg13g2_IOPadAnalog`` cells that stand beside the notch, as listed below.
+The spans are measured along the side from the die's southwest corner, and
+the pads of a span are spread evenly over it.
+
+============ ====== ================== ===========================================
+Pad          Side   Span               Order in the span
+============ ====== ================== ===========================================
+``mon_dose`` north  1,513 to 2,042 um  first of two
+``mon_temp`` north  1,513 to 2,042 um  second of two
+``mon_ref``  east   1,512 to 2,042 um  third of four, after ``iovdd_e1`` and
+                                       ``iovss_e1``
+``mon_bias`` east   1,512 to 2,042 um  fourth of four
+============ ====== ================== ===========================================
+
+The digital core neither drives nor reads these pads. Their pad pins lead
+only into the reserved corner, and the constraints give them neither board
+drive nor load.
+
+7. Scan
+=======
+
+The scan description is the STIL file ``build/views/skiff_baq_scan.stil``,
+which ``make scan-description`` writes from the final database. Every
+register of the ``clk`` and ``adc_clk`` domains is on one of eight chains,
+except the first stage of each synchronizer and the spare cells. The TAP is
+not scanned, so test control never depends on the chains. In shift the
+``adc_clk`` registers take ``clk`` through test multiplexers, and every
+scanned register shifts on the rising edge of ``clk``.
+
+The test setup is as follows.
+
+==================== ==========================================================
+Pin                  State in scan shift
+==================== ==========================================================
+``test_mode``        high
+``scan_en``          high
+``rst_n``            high
+``jtag_trst_n``      low, which holds the TAP in Test-Logic-Reset
+``clk``              25 MHz (40 ns)
+``adc_data[7:0]``    scan in, chain *n* on ``adc_data[n]``, driven half a
+                     period ahead of the rising ``clk`` edge
+``link_data[7:0]``   scan out, chain *n* on ``link_data[n]``, strobed half a
+                     period after the rising ``clk`` edge
+==================== ==========================================================
+
+The description declares the test and scan pins with their directions.
+For each chain its ScanStructures entry gives the scan input and output,
+ScanLength and the ScanCells by netlist instance name, in shift order from
+scan-in to scan-out. A ``!`` before a cell marks an inversion on the path
+into that cell, and ScanInversion gives the inversion from scan-in to
+scan-out. The waveform table ``shift`` has a period of 40 ns, in which
+``clk`` falls at 0 ns and rises at 20 ns, inputs change at 0 ns and outputs
+are strobed at 10 ns. The macro ``test_setup`` sets the pins above, and the
+procedure ``load_unload`` gives one ``clk`` pulse for each shift. A bit
+applied to a scan input appears on its scan output after ScanLength pulses.
+``make sim-scan`` reads the description and checks the final netlist
+against it, cell by cell.
+
+The chains are listed below from the scan description.
+
+.. chain table: filled from the scan description
+
+On the final netlist of run 017 the eight chains shifted a 0011 pattern and
+a walking one unchanged at 25 MHz.
+
+8. Memory BIST
 ==============
 
-The TAP needs TDI and TMS launched on the falling edge of TCK, and TDO
-sampled on the next falling edge. A probe that samples TDO on the rising edge
-is not supported, because it leaves 2 ns for the output pad. To run the
-memory BIST, shift MBIST_CTRL with the macro select and START at 0, then
-with START at 1, and poll MBIST_STATUS until DONE is set. DONE is set
-10,253 core cycles after the TCK rise that updates START (Skiff-BAQ range
-compressor and coder, section 8.2). A start while the chip is busy is
-refused.
+8.1 Test access port
+--------------------
 
-4. Board
-========
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``4'b0101`` at Capture-IR and holds IDCODE after reset and in
+Test-Logic-Reset. Instructions and data registers are shifted least
+significant bit first. The instruction codes are these.
 
-Every output has a 16 mA pad and is timed into 10 pF. The link receiver
-samples ``link_data`` and ``link_valid`` on the rising edge of ``link_clk``.
-The status outputs and ``spi_miso`` are asynchronous to the host, which must
-synchronize them. The analog pads ``mon_dose``, ``mon_temp``, ``mon_ref``
-and ``mon_bias`` lead only into the reserved northeast corner of the core.
+============== ================ ========================
+Code           Instruction      Data register length
+============== ================ ========================
+0x1            IDCODE           32
+0x8            MBIST_CTRL       12
+0x9            MBIST_STATUS     16
+0xF            BYPASS           1
+every other    BYPASS           1
+============== ================ ========================
+
+The data registers hold the fields below.
+
+============== ======= ============================================================
+Register       Bits    Field
+============== ======= ============================================================
+IDCODE         [31:28] version, 0x1
+               [27:12] part, 0x5B40
+               [11:1]  manufacturer, 0x000
+               [0]     1 (the register reads 0x15B4_0001)
+MBIST_CTRL     [10:0]  SELECT, one bit a macro (section 8.2)
+               [11]    START
+MBIST_STATUS   [10:0]  FAIL, one bit a macro, valid once DONE is set
+               [11]    DONE
+               [12]    RUNNING
+               [13]    REFUSED
+               [15:14] zero
+BYPASS         [0]     captures 0
+============== ======= ============================================================
+
+MBIST_CTRL is loaded at Update-DR and cleared by either reset and in
+Test-Logic-Reset. MBIST_STATUS is captured at Capture-DR and ignores what
+is shifted in. Its bits cross from ``clk`` into the TCK domain through two
+register stages, so a capture shows the engine as it stood a few TCK
+periods earlier.
+
+8.2 Macro select
+----------------
+
+Bit *n* of SELECT chooses the macro below, and bit *n* of FAIL reports it.
+With one butterfly, bits 4 and 5 have no macro and their FAIL bits read
+zero.
+
+=== =============================================== ===================================
+Bit Macro instance                                  Macro
+=== =============================================== ===================================
+0   ``u_core.u_input_ring.u_ring0.u_macro``         ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+1   ``u_core.u_input_ring.u_ring1.u_macro``         ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+2   ``u_core.u_bank_array.g_banks.u_bank0.u_macro`` ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+3   ``u_core.u_bank_array.g_banks.u_bank1.u_macro`` ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+4   none
+5   none
+6   ``u_core.u_replica_store.u_replica0.u_macro``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+7   ``u_core.u_replica_store.u_replica1.u_macro``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+8   ``u_core.u_twiddle_table.u_twiddle.u_macro``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+9   ``u_core.u_baq_stats.u_stats.u_macro``          ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+10  ``u_core.u_out_buffer.u_outbuf.u_macro``        ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+=== =============================================== ===================================
+
+8.3 Procedure
+-------------
+
+The engine runs March C- on every selected macro in parallel, in two passes
+over 512 addresses (Skiff-BAQ range compressor and coder, section 8.2). It
+runs in the bist mode, with ``test_mode`` and ``scan_en`` low and ``clk``
+at 115 MHz. A run goes as follows.
+
+1. Clear ENABLE and wait for ``status_busy`` to fall. A start while the
+   chip is busy is refused.
+2. Shift the instruction MBIST_CTRL (0x8). Shift MBIST_CTRL with the wanted
+   SELECT and START at 0, through Update-DR.
+3. Shift MBIST_CTRL again with the same SELECT and START at 1. The TCK
+   rise in Update-DR of this scan starts the run.
+4. Wait for the run. Its length is fixed and does not depend on the
+   selected macros.
+5. Shift the instruction MBIST_STATUS (0x9) and scan its 16 bits. Repeat
+   the scan until DONE is set, then read RUNNING, REFUSED and FAIL.
+
+The engine starts only on a rising edge of START that it sees after its
+own reset, which is why START is written low first. The run length is made
+up of the parts below, counted in rising ``clk`` edges from the TCK rise
+in Update-DR.
+
+=========== ====== ============================================================
+Part        Edges  Content
+=========== ====== ============================================================
+Start       4      two synchronizer stages, the start request, and the edge
+                   that takes the start and sets RUNNING
+Lead-in     2      fail flags cleared, macro ports handed to BIST
+Accesses    10,240 2 passes x 10 operations x 512 addresses
+Tail        4      the last read passes to the compare
+Exit        2      macro ports handed back
+Done        1      DONE set with the FAIL bits, RUNNING cleared
+=========== ====== ============================================================
+
+A run lasts exactly 10,249 ``clk`` cycles from the edge that takes the
+start to the edge that sets DONE. DONE rises on the 10,253rd rising ``clk``
+edge after the Update-DR rise, which is 89.15 us at 115 MHz. On the frozen
+RTL of run 017 the testbench read MBIST_STATUS as 0x1000 (RUNNING)
+10,252 cycles after the Update-DR rise and as 0x0800 (DONE) 10,253 cycles
+after it.
+
+While the BIST runs, BUSY and ``status_busy`` stay low and BIST_RUNNING in
+STATUS is set. A table or replica write, or a CONTROL write that sets
+ENABLE, is then refused with REFUSED set. A host write that meets an MBIST
+start is refused only if that start is taken or the BIST is already
+running. The outcome in each cycle is given in the specification
+(Skiff-BAQ range compressor and coder, section 6.2).
+
+8.4 Result
+----------
+
+The values of MBIST_STATUS mean the following.
+
+======================= ========================================================
+MBIST_STATUS            Meaning
+======================= ========================================================
+0x0000                  no run since reset
+0x1000                  run in progress
+0x0800                  run complete, every selected macro passed (the expected
+                        result)
+0x0800 and FAIL bit *n* the macro of bit *n* read back wrong data
+REFUSED (bit 13) set    the last start was refused because the chip was busy.
+                        REFUSED is set in STATUS as well, and DONE and FAIL
+                        keep the result of the run before.
+======================= ========================================================
+
+DONE, REFUSED and the FAIL bits are cleared by the next start that is
+taken. On the final netlist of run 017 a run with all 11 select bits set
+passed, and a stuck bit in the twiddle macro set FAIL bit 8 alone.
+
+8.5 After a run
+---------------
+
+A BIST run leaves the contents of every macro undefined. The twiddle table
+and each replica in use must be loaded again (section 4.2, steps 4 and 5)
+before ENABLE is set. The statistics counts survive a BIST run, while the
+sums they point to in the statistics macro do not, so a run after lines
+have been processed is followed by a soft reset (CONTROL with SOFT_RESET
+and ENABLE at 0). Without it the first line after the run takes the
+previous line's sums from the overwritten macro.
+
+9. Hand-off views
+=================
+
+The views of the final database are listed below, each with its file.
+``make views`` writes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - View
+     - File in ``build/views/``
+     - Target
+     - Basis and limits
+   * - Layout with pad ring, seal ring and fill
+     - ``skiff_baq.gds``
+     - ``views``
+     - Macros are the kit's own layouts
+   * - Abstract
+     - ``skiff_baq.lef``
+     - ``views``
+     - Signal pins are Metal5 strips at each pad cell's outer edge, where
+       the flow pins the ports. Supply pins are the TopMetal2 bond pads
+   * - Netlists
+     - ``skiff_baq.v`` (no supplies, no physical-only cells),
+       ``skiff_baq_pg.v`` (supplies and every instance)
+     - ``views``
+     - Macros and pads are black boxes
+   * - Timing models, functional mode
+     - ``skiff_baq_slow_1p08V_125C.lib``, ``skiff_baq_typ_1p20V_25C.lib``,
+       ``skiff_baq_fast_1p32V_m40C.lib``
+     - ``views``
+     - Written one corner a session from ``skiff_baq_func_model.sdc``
+       (``func.sdc`` without the board's drive and load). SRAM timing is
+       the kit's abstract Liberty, whose fast view is at -55 C. The
+       analog pads carry no arcs, and ``link_clk`` has no usable arc, so
+       the link is timed from ``clk``
+   * - Parasitics
+     - ``skiff_baq_<corner>.spef``
+     - ``views``
+     - Typical is the nominal extraction. Slow and fast scale capacitance
+       by 1.12 and 0.88. No parasitics inside the macros
+   * - Constraints as signed off
+     - ``skiff_baq_func.sdc``, ``skiff_baq_shift.sdc``,
+       ``skiff_baq_bist.sdc``
+     - ``views``
+     - Copies of the constraints of each mode
+   * - Scan description
+     - ``skiff_baq_scan.stil``
+     - ``scan-description``
+     - Section 7
+   * - Pinout
+     - ``skiff_baq_pinout.csv``
+     - ``pinout``
+     - Committed as ``doc/pinout/skiff_baq_pinout.csv``; the target fails
+       where the committed copy differs
+
+``make views-check`` holds the views to each other. It checks that every
+file is present and not empty, and that the LEF, each Liberty file, the
+netlist and the pinout give the same ports with the same directions and
+widths. The supply pads of the pinout are compared with the LEF's power
+pins and the netlist with supplies. ``make signoff`` builds the views and
+runs the check.

@@ -91,12 +91,30 @@ set clock_edits [expr {[llength $crowded] + $slow_clock}]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set violators [sta::redirect_string_end]
-set design_misses [regexp -all {VIOLATED} $violators]
+
+# The output pads' outside pins drive the board load beyond their Liberty
+# limit and are held to the pads' tables at sign-off, so misses there alone
+# start no repair. A fanout line has no slack column. Every miss line must
+# be read, or the round stops.
+set miss_lines [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+(?:\s+[-0-9.e]+)?\s+\(VIOLATED\)} $violators]
+if {[llength $miss_lines] / 2 != [regexp -all {VIOLATED} $violators]} {
+  foreach line [split $violators "\n"] {
+    if {[string match *VIOLATED* $line] && ![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+(?:\s+[-0-9.e]+)?\s+\(VIOLATED\)} $line]} {
+      puts "Unread: $line"
+    }
+  }
+  utl::error FLW 977 "ECO: [regexp -all {VIOLATED} $violators] misses reported, [expr {[llength $miss_lines] / 2}] read."
+}
+set design_misses 0
+set pad_misses 0
+foreach {line pin_name} $miss_lines {
+  if {[string match u_pad_*/pad $pin_name]} { incr pad_misses } else { incr design_misses }
+}
 
 # Drivers behind a slew or capacitance miss on a signal net. Output pads
 # are left out, because their outside pin is held to the pad's tables.
 set weak_drivers {}
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $violators] {
+foreach {line pin_name} $miss_lines {
   if {[string match u_pad_* $pin_name]} continue
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
   if {$pin eq ""} { set pin [get_pins -quiet $pin_name] }
@@ -108,8 +126,8 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e
     if {[$iterm isOutputSignal] && [lsearch -exact $weak_drivers $iterm] < 0} { lappend weak_drivers $iterm }
   }
 }
-utl::info FLW 975 [format "ECO: %d slew, capacitance and fanout misses, %d crowded clock drivers, worst clock slew %.0f ps." \
-  $design_misses [llength $crowded] [expr {1000 * $worst_slew}]]
+utl::info FLW 975 [format "ECO: %d slew, capacitance and fanout misses and %d on output pad pins, %d crowded clock drivers, worst clock slew %.0f ps." \
+  $design_misses $pad_misses [llength $crowded] [expr {1000 * $worst_slew}]]
 
 if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
   set before {}
@@ -244,7 +262,7 @@ if {$setup_miss || $hold_miss || $clock_edits || $design_misses} {
 
   detailed_route {*}$route_args
 } else {
-  utl::info FLW 972 "ECO: no setup or hold miss on the routed database."
+  utl::info FLW 972 "ECO: no miss to repair on the routed database, no cell moved and no net routed again."
 }
 
 # ----------------------------------------------------------------------------
