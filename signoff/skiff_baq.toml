@@ -108,8 +108,9 @@ reason = "SPI pins oversampled on clk through sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray"]
-reason = "Gray pointers of the ADC FIFO; synthesis merges the top bit of the binary write pointer into the equal Gray bit"
+from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray",
+          "u_core.u_adc_rx.read_binary[3]", "u_core.u_adc_rx.write_binary[3]"]
+reason = "Gray pointers of the ADC FIFO; the top Gray bit equals the top binary bit, and synthesis keeps one register for both under the binary name"
 
 [[crossing]]
 scheme = "qualified"
