@@ -29,3 +29,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017,whole sign-off of ECO round 5,0.223,,0.022,,0,623323
 018,rebuild ECO round 5,0.184,0.000,0.023,0,0,624282
 018,sign-off timing of rebuild,0.184,,0.023,,,624282
+019,ECO round 5,0.134,0.000,0.021,0,0,630225
+019,whole sign-off of ECO round 5,0.134,,0.021,,0,630225
