@@ -190,7 +190,7 @@ its state.
        is set for the other.
      - Bench run ``bist_meet``: ENABLE writes at the three offsets with
        ENABLE clear, checking CONTROL, RUNNING and both REFUSED bits
-       (run 019).
+       (sign-off bench of run 020). Closed.
    * - DR-18
      - ENABLE is set and a line runs. A TAP start is pending in the cycle
        of a CONTROL write that changes the replica select. The start is
@@ -204,7 +204,7 @@ its state.
        after freeze.
      - Bench run ``bist_meet`` with ENABLE set: the CONTROL and replica
        writes at the three offsets are taken and the start is refused
-       (run 019).
+       (sign-off bench of run 020). Closed.
    * - DR-19
      - THRESHOLD is rewritten while block 3 is in flight, so block 4 codes
        with new fractions that a receiver cannot see. An FFT_SCALE change
@@ -218,7 +218,8 @@ its state.
      - Bench runs ``config`` (THRESHOLD and FFT_SCALE changed between
        blocks, every configuration word against the model) and ``scale``
        (scenes at 1x and 2x amplitude), and every frame of every run
-       checked word for word against the model (run 019).
+       checked word for word against the model (sign-off bench of run 020).
+       Closed.
 
 2. Review of the changes after freeze
 =====================================

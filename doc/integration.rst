@@ -80,15 +80,15 @@ fast      1.32 V  3.6 V   -40 C
 ========= ======= ======= ===========
 
 The power and IR drop below were measured by the whole sign-off run on the
-final layout of run 017. The power is read over the butterfly passes of a
+final layout of run 020. The power is read over the butterfly passes of a
 steady-state block of the testbench's workload run (block 2 of the first
 line, 100.3 us), with the ADC at the rated 6 Msample/s.
 
 ================== ============== ========== =====
 Figure             Value          Limit      Run
 ================== ============== ========== =====
-Workload power     104.90 mW      none       017
-IR drop            0.52% (6.3 mV) 1.6%       017
+Workload power     104.68 mW      none       020
+IR drop            0.45% (5.4 mV) 1.6%       020
 ================== ============== ========== =====
 
 3. Board timing
@@ -360,7 +360,7 @@ specification (Skiff-BAQ range compressor and coder, section 4.3).
 means that a block became ready while the previous one was still being
 processed, which happens when the ADC runs faster than the rated
 6 Msample/s. At that rate a block brings its 768 samples in 14,720 core
-cycles, and the worst block of the workload run took 12,260 (run 017). A
+cycles, and the worst block of the workload run took 12,260 (run 020). A
 dropped block sends no frame. OVERRUN_COUNT gives the number of dropped
 blocks, and each frame header carries its line number and block index, so
 the receiver sees the gap.
@@ -434,12 +434,24 @@ applied to a scan input appears on its scan output after ScanLength pulses.
 ``make sim-scan`` reads the description and checks the final netlist
 against it, cell by cell.
 
-The chains are listed below from the scan description.
+The chains of the final layout (run 020) are listed below from the scan
+description.
 
-.. chain table: filled from the scan description
+======== ==================== =================== ======
+Chain    Scan-in              Scan-out            Length
+======== ==================== =================== ======
+chain0   ``adc_data[0]``      ``link_data[0]``       592
+chain1   ``adc_data[1]``      ``link_data[1]``       593
+chain2   ``adc_data[2]``      ``link_data[2]``       592
+chain3   ``adc_data[3]``      ``link_data[3]``       593
+chain4   ``adc_data[4]``      ``link_data[4]``       593
+chain5   ``adc_data[5]``      ``link_data[5]``       592
+chain6   ``adc_data[6]``      ``link_data[6]``       593
+chain7   ``adc_data[7]``      ``link_data[7]``       593
+======== ==================== =================== ======
 
-On the final netlist of run 017 the eight chains shifted a 0011 pattern and
-a walking one unchanged at 25 MHz.
+On the final netlist of run 020 the eight chains shifted a 0011 pattern and
+a walking one through every described cell at 25 MHz.
 
 8. Memory BIST
 ==============
@@ -579,7 +591,7 @@ REFUSED (bit 13) set    the last start was refused because the chip was busy.
 ======================= ========================================================
 
 DONE, REFUSED and the FAIL bits are cleared by the next start that is
-taken. On the final netlist of run 017 a run with all 11 select bits set
+taken. On the final netlist of run 020 a run with all 11 select bits set
 passed, and a stuck bit in the twiddle macro set FAIL bit 8 alone.
 
 8.5 After a run

@@ -112,6 +112,12 @@ ring's I/O rails, and leaves the span below the notch to the link. Clocks
 enter between core supply pads: ``clk`` between ``vdd_s0`` and ``vss_s0``
 and ``adc_clk`` between ``vss_w0`` and ``vdd_w0``.
 
+The pinout of all 68 pads, with the pad number around the die, side, port
+or supply, pad cell, direction, drive, supply group and bond pad centre, is
+``doc/pinout/skiff_baq_pinout.csv``. It is generated from the final database
+by ``doc/pinout/generate_pinout.tcl``, and ``make pinout`` fails where the
+committed copy differs from a new one.
+
 3. Macros
 =========
 
@@ -443,60 +449,57 @@ the lowest window of the die to 26.0% (run 017).
 10. Results
 ===========
 
-The figures below follow the frozen RTL of run 017 from placement to the
-final database. Setup is read at the slow corner and hold at the fast
-corner, at 8.695 ns with the flow constraints from the clock tree on.
-Placement used ideal clocks, and the tree and global route the parasitics
-estimated from placement and from the global routes. From detailed routing
-on, the flow's extraction is read with the capacitance at 1.12 times
-nominal at the slow corner and 0.88 times at the fast corner, which are
-the corners that sign-off extracts.
+The figures below follow the RTL of run 020 (the frozen RTL with the two
+changes after freeze) from placement to the final database. Setup is read
+at the slow corner and hold at the fast corner, at 8.695 ns with the flow
+constraints from the clock tree on. Placement used ideal clocks, and the
+tree and global route the parasitics estimated from placement and from
+the global routes. From detailed routing on, the flow's extraction is read
+with the capacitance at 1.12 times nominal at the slow corner and 0.88
+times at the fast corner, which are the corners that sign-off extracts.
 
 ================================ ========== ========== ========== ========== ========== ========== ==========
-Figure                           Placed     Clock tree Global     Routed     ECO 2      ECO 3      ECO 5
+Figure                           Placed     Clock tree Global     Routed     ECO 1      ECO 3      ECO 5
                                                        route
 ================================ ========== ========== ========== ========== ========== ========== ==========
-Setup WNS (ns)                   -0.013     +0.134     +0.050     -2.475     -0.162     +0.215     +0.223
-Setup TNS (ns)                   -0.044     0.000      0.000      -17.462    -0.340     0.000      0.000
-Hold WNS (ns)                    -0.645     +0.051                -0.030     +0.022     +0.022     +0.022
+Setup WNS (ns)                   -0.009     +0.183     -0.149     -0.630     +0.104     +0.134     +0.134
+Setup TNS (ns)                   -0.038     0.000                 -5.120     0.000      0.000      0.000
+Hold WNS (ns)                    -0.643     +0.013     +0.051     -0.036     +0.021     +0.021     +0.021
 Router violations                                                 0          0          0          0
-Cell area (um2)                  556,261                                                622,978    623,323
-Utilization                      46.8%                                                  52.4%      52.4%
+Cell area (um2)                                                                                    630,225
+Utilization                                                                                        53.0%
 ================================ ========== ========== ========== ========== ========== ========== ==========
 
 The estimate of global routing gives long nets about half the capacitance
-that the extraction finds, so the routed database missed setup by 2.475 ns
-on the BIST compare of the replica stores, where single-drive gates drive
-70 to 200 fF. The ECO rounds repair on the extraction, and each round reads
-the parasitics that the round before extracted after routing its changes.
-The fourth and fifth rounds give a buffer to each driver that the first
-three left over a slew or capacitance limit.
+that the extraction finds, so the routed database missed setup by 0.630 ns.
+The first ECO round gave a buffer to each of the 29 drivers over a slew,
+capacitance or fanout limit, split two crowded clock drivers and repaired
+timing on the extraction. The third to fifth rounds repair setup to a margin
+of 0.15 ns and moved the worst slack from +0.104 to +0.134 ns. A round whose
+only misses are the output pad pins, which sign-off holds to their tables,
+leaves the database as it is.
 
-The whole sign-off runs on the databases of the third and fifth rounds read
-the figures below (run 017). The DRC check, densities included, LVS, the IR
-drop, the clock checks and every timing check passed on both.
+The whole sign-off run of run 020 read the figures below on the final
+database. The DRC check, densities included, LVS, the IR drop, the clock
+checks and every timing check passed.
 
-==================================== ================== ==================
-Figure                               Sign-off, ECO 3    Sign-off, ECO 5
-==================================== ================== ==================
-Setup WNS, slow (ns)                 +0.215             +0.223
-Hold WNS, fast (ns)                  +0.022             +0.022
-Clock slew, typical (ps)             94.9               94.9
-Clock latency, mean (ns)             2.535              2.534
-Workload power (mW)                  104.91             104.90
-IR drop                              0.52% (6.3 mV)     0.52% (6.3 mV)
-Wire length (m)                      2.44               2.44
-Slew misses, slow                    3 nets, up to      0
-                                     2.98 ns against
-                                     2.51 ns
-Capacitance misses, slow             6 nets, up to      0
-                                     395 fF against
-                                     300 fF
-==================================== ================== ==================
+==================================== ==================
+Figure                               Sign-off, run 020
+==================================== ==================
+Setup WNS, slow (ns)                 +0.134
+Hold WNS, fast (ns)                  +0.021
+Clock slew, typical (ps)             84.3
+Clock latency, mean (ns)             2.532
+Workload power (mW)                  104.68
+IR drop                              0.45% (5.4 mV)
+Wire length (m)                      2.54
+Slew and capacitance misses          0
+==================================== ==================
 
-The previous builds (runs 007 to 015, on RTL before the freeze) missed
-setup at sign-off by 0.60 to 0.69 ns, because their ECO repaired on the
-nominal extraction and sign-off reads the slow corner at 1.12 times that
+The frozen RTL gave +0.223 ns of setup and 104.90 mW on its final database
+(run 017). The builds before the freeze (runs 007 to 015) missed setup at
+sign-off by 0.60 to 0.69 ns, because their ECO repaired on the nominal
+extraction and sign-off reads the slow corner at 1.12 times that
 capacitance.
 
 11. Checks

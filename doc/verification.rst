@@ -668,12 +668,11 @@ precise.
 6. Not covered
 ==============
 
-The points below are not covered by these runs.
+The points below are not covered by these runs. The bench on the
+synthesized and final netlists is run by the sign-off command's gate-level
+check, and the four-state reset simulation of DR-6 by ``make sim-reset``
+(run 020), so neither is listed here.
 
-* Gate-level runs on the synthesized and final netlists, and the
-  four-state reset simulation of DR-6. The bench is written for them (it
-  judges nothing before ``rst_n`` has acted and initializes its own
-  variables), but they were not run.
 * FFT_SCALE and THRESHOLD writes within a line are checked early in the
   block before (cases ``retune`` and ``config``), about 250 cycles before a
   load starts (case ``config``) and in the last block of a line (refusals
@@ -701,14 +700,14 @@ The points below are not covered by these runs.
 
 Skiff-BAQ is one flat level with no hardened block, so sign-off timing
 already reads the whole chip flat, and no separate flat timing across a
-hierarchy is run. On the layout of record (run 017, fifth ECO round) the
-whole sign-off run read timing in every mode and corner, the electrical
-limits, DRC with densities, LVS, IR drop, power, routing and antennas,
-gate-level simulation, equivalence, the RTL check and crossings, and the
-block-cycle goal was its only open item. The project's layout checks and
-its netlist simulations of scan, MBIST and reset also passed on that
-layout. Not run on it were the kit's antenna deck in its stricter form,
-which counts only diodes and is not part of sign-off for this flat chip
-(started on the GDS of run 017, it stopped at its 90-minute limit without
-a result), and the mutant copies of section 4.3 through ``make
-bench-faults`` other than the fail-flag copy.
+hierarchy is run. On the layout of record (run 020, a clean-checkout
+``make signoff``) the whole sign-off run read timing in every mode and
+corner, the electrical limits, DRC with densities, LVS, IR drop, power,
+routing and antennas, gate-level simulation, equivalence, the RTL check,
+crossings, the goals, bench, coverage and mutants, and gave SIGNOFF PASS.
+The project's views check, layout checks and netlist simulations of scan,
+MBIST and reset also passed on that layout. The kit's antenna deck in its
+stricter form, which counts only diodes, is not part of sign-off for this
+flat chip. It ran on the GDS of run 019, whose layout equals that of run
+020, and found no marker. Not run on the final netlist were the mutant
+copies of section 4.3, which ``make bench-faults`` builds from the RTL.

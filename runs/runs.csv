@@ -31,3 +31,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 018,sign-off timing of rebuild,0.184,,0.023,,,624282
 019,ECO round 5,0.134,0.000,0.021,0,0,630225
 019,whole sign-off of ECO round 5,0.134,,0.021,,0,630225
+020,clean-checkout ECO round 5,0.134,0.000,0.021,0,0,630225
+020,whole sign-off with record,0.134,,0.021,,0,630225

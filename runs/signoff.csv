@@ -9,17 +9,17 @@ skiff_baq,bench_multiply_cycles,1036
 skiff_baq,bench_pass_latency,12
 skiff_baq,bench_power_from_ns,3.86461e+06
 skiff_baq,bench_power_to_ns,3.96486e+06
-skiff_baq,cell_area_um2,623323
+skiff_baq,cell_area_um2,630225
 skiff_baq,core_area_um2,2.91877e+06
 skiff_baq,die_area_um2,5.81292e+06
-skiff_baq,excepted_endpoints,2950
+skiff_baq,excepted_endpoints,2922
 skiff_baq,exceptions,47
-skiff_baq,hold_slack_ns,0.02182
+skiff_baq,hold_slack_ns,0.021498
 skiff_baq,max_delays_ns,8.695
 skiff_baq,multicycles,6
 skiff_baq,period_ns,8.695
-skiff_baq,power_mw,104.897
-skiff_baq,setup_slack_ns,0.222793
-skiff_baq,synth_cells,29875
-skiff_baq,timed_endpoints,26166
-skiff_baq,wire_length_um,2.44275e+06
+skiff_baq,power_mw,104.682
+skiff_baq,setup_slack_ns,0.133769
+skiff_baq,synth_cells,30286
+skiff_baq,timed_endpoints,26358
+skiff_baq,wire_length_um,2.53718e+06
