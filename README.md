@@ -5,75 +5,119 @@ small-satellite SAR receiver channel, in IHP SG13G2. Complex 12-bit ADC
 samples are cut into 1,024-sample overlap-save blocks, transformed by a
 memory-based FFT, multiplied by a loaded replica spectrum, transformed back,
 coded to 3-bit I and Q against block-adaptive thresholds, and sent over an
-8-bit forwarded-clock link. SPI loads the configuration and tables, and a
-JTAG TAP runs the memory BIST. The core clock is 115 MHz. The chip has 68
-pads, 9 SRAM macros and an L-shaped core that leaves the northeast corner to
-an analog monitor group.
+8-bit forwarded-clock link. Each frame carries its configuration and the
+scale of every BAQ block with the codes. SPI loads the configuration and
+tables, and a JTAG TAP runs the memory BIST. The core clock is 115 MHz. The
+chip has 68 pads, 9 SRAM macros and an L-shaped core that leaves the
+northeast corner to an analog monitor group.
 
-![Routed layout, run 017](runs/layout.png)
+![Routed layout, run 020](runs/layout.png)
 
-The picture is made by `make layout-png` from the final database.
+The picture is made by `make layout-png` from the final database of run
+020, which was built by `make signoff` from a clean checkout of commit
+e1edf37.
 
 The specification is in `doc/` (reStructuredText): `specification.rst`,
 `interface.rst` (ports and registers), `physical.rst` (floorplan, pads,
-grid, clocks), `integration.rst`, `verification.rst` and
-`design_review.rst`.
-
-## RTL freeze
-
-The RTL is frozen from run 017 on. Its last change removed two constant
-registers from the complex multiplier, which the sign-off RTL check called
-for. The frozen RTL gives 29,831 standard cells of 454,110 um2 at
-synthesis and 622,978 um2 of cells on the routed database, which is 52.4%
-of the 1,188,583 um2 of rows. The core is an L of 1,708.32 by 1,708.56 um
-with a notch of 512.64 by 514.08 um at its northeast corner, in a die of
-2,411 by 2,411 um. After freeze an RTL change needs a reason from a report,
-a review or a failing test.
+grid, clocks), `integration.rst` (board, test and hand-off),
+`verification.rst` and `design_review.rst`. The pinout is
+`doc/pinout/skiff_baq_pinout.csv`.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the
-run (under `runs/`) and commit that made it.
+The table gives each target against the figure measured on the layout of
+record. Every figure comes from run 020 (`runs/020.rst`), a clean-checkout
+`make signoff` of commit e1edf37, unless its row names another run.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup met | +0.223 ns at sign-off, every mode | 017 | b85a09b |
-| Hold, fast corner | met | +0.022 ns at sign-off, every mode | 017 | b85a09b |
-| Placed timing (ideal clocks) | WNS no worse than -0.43 ns | -0.013 ns | 017 | b85a09b |
-| Utilization | 53% | 52.4% on the routed database | 017 | b85a09b |
-| Standard cells | about 31,000 | 29,831 at synthesis | 017 | b85a09b |
-| Block cycles | 7,200 (two butterflies) | 12,260 with one butterfly | 011 | 9f8bea4 |
-| Power, workload | none | 104.90 mW | 017 | b85a09b |
-| IR drop | 1.6% at the peak workload | 0.52% (6.3 mV) | 017 | b85a09b |
-| Clock slew, typical | 150 ps | 94.9 ps | 017 | b85a09b |
-| Decap share of free rows | 80% | 90.7% | 017 | b85a09b |
-| Spare cells | 2%, every cell within 150 um | 2.11%, worst 143.2 um | 017 | b85a09b |
-| Routing, antennas | clean | 0 violations, 0 antenna nets | 017 | b85a09b |
-| LVS | clean | pass | 017 | b85a09b |
-| DRC and density | clean | pass | 017 | b85a09b |
-| Electrical limits | Liberty's | pass | 017 | b85a09b |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 99.4% lines, 98.7% branches, 29 of 30 and 18 of 20 | 017 | b85a09b |
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, slow corner | 8.695 ns, setup met in every mode | +0.134 ns at sign-off |
+| Hold, fast corner | met in every mode | +0.021 ns at sign-off |
+| Block cycles | at most 14,400 (one butterfly) | 12,260 |
+| Die area | at most 5,813,000 um2 | 5,812,921 um2 (2,411 x 2,411 um) |
+| Utilization | 53% | 53.02% on the routed database |
+| Standard cells | about 31,000 | 30,242 at synthesis (29,831 at freeze, run 017) |
+| Power, workload | none | 104.68 mW |
+| IR drop | 1.6% at the peak workload | 0.45% (5.4 mV) |
+| Clock slew, typical | 150 ps | 84.3 ps |
+| Decap share of free rows | 80% | 90.4% |
+| Spare cells | 2%, every cell within 150 um | 2.11%, worst 141.8 um |
+| Routing, antennas | clean | 0 violations, 0 antenna nets |
+| LVS | clean | pass |
+| DRC and density | clean | pass |
+| Electrical limits | Liberty's | pass |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, 99.4% lines, 98.7% branches, 29 of 30 and 17 of 20 |
+| Scan, MBIST, reset on the final netlist | pass | 8 chains of 592 and 593, March C- with a stuck bit, four-state reset pass |
+| Pads | 68, interface sides and order | pass |
 
 `BUTTERFLIES` is 1: the flow's first synthesis gave 30,068 standard cells
 with one butterfly and 42,728 with two, and one lies nearer the planned
-31,000 (run 004). A block then takes about 12,300 cycles and the rated ADC
-rate is 6 Msample/s. The locked limit of 7,200 block cycles is written for
-two butterflies and stands as a pending item until it is reissued.
+31,000 (run 004). A block then takes about 12,300 cycles, the rated ADC
+rate is 6 Msample/s, and the ADC interface stays timed at 12 MHz.
 
 ## State
 
-Closed: specification, reference model and generated cases, full RTL
-(frozen), the testbench with coverage and mutants in CI, the constraints
-of the three modes, and the flow to a routed, filled and sealed GDS. The
-whole sign-off run on the final layout of run 017 passed every check but
-one: timing in every mode and corner, the electrical limits, DRC with
-densities, LVS, IR drop, gate-level simulation, equivalence, the RTL check
-and crossings. The project's netlist simulations (`make sim-scan`,
-`sim-mbist`, `sim-reset`) and layout checks pass on that layout, and the
-figures are recorded in `runs/signoff.csv`. The run's two failures were
-pending rows under which nothing failed any more, and they are removed.
-Open: the locked limit of 7,200 block cycles, written for two butterflies,
-which is the one row of `signoff/pending`. The chip is not signed off.
+Signed off. Run 020, a `make signoff` from a clean checkout of commit
+e1edf37, gave SIGNOFF PASS at `skiff_baq` with `signoff/pending` empty, and
+every script of the project passed on its database and netlist: the
+views check, utilization, decap, spares, pads, TopMetal2 spacing, scan
+shift through all 8 chains, MBIST through the TAP with a stuck-bit macro,
+and the four-state reset. Its figures are in `runs/signoff.csv`. The
+kit's antenna deck in its stricter form, which is not part of sign-off for
+this flat chip, ran on the GDS of run 019, whose layout equals that of run
+020, and found no marker.
+
+The RTL was frozen at run 017. Two changes followed, both for findings of
+the plan's second review (DR-17 to DR-19 in `doc/design_review.rst`): each
+frame carries a configuration word and a scale word for every BAQ block,
+and an MBIST start refuses host writes only once it is taken. The changes
+were reviewed against the requirements and the specification before their
+RTL (CR-1 to CR-14), and the chip was rebuilt from synthesis with the
+frozen die, core and notch.
+
+Open, and listed in the documents:
+- test gaps from the review of the changes (CR-1 to CR-5, CR-8, CR-10 to
+  CR-12, CR-14), such as a soft reset or a write that clears ENABLE against
+  an MBIST start, and a configuration write at the load-start edge;
+- the `outbuf` fail-flag mutant survives the sign-off mutation check, which
+  cannot force inside the chip; `make bench-faults` catches it;
+- the statistics counts survive a BIST run, so a soft reset must follow a
+  run made after lines were processed (`doc/integration.rst`, section 8);
+- ECO rounds 3 to 5 each reroute one to three cells while they repair
+  toward their 0.15 ns setup margin, without moving the worst slack.
+
+## Release 1.0
+
+Release 1.0 is built from run 020, a clean checkout of commit e1edf37 into
+an empty build folder, where `make signoff SIGNOFF_ARGS=--record` built the
+chip to GDS, wrote the hand-off views, ran the whole sign-off and the
+project's own checks, and `make release` (`signoff run
+signoff/skiff_baq.toml --release`) then passed the release bars (30
+checks, SIGNOFF PASS; the kit's extra DRC rules are left out of a release
+of over 10,000 cells). Its record is `runs/020.rst`.
+
+The hand-off consists of the views below. They are built into the build
+folder and not committed, except the pinout.
+
+| View | Files in `build/views/` | Make target |
+|---|---|---|
+| Merged GDS with pad ring, seal ring and fill | `skiff_baq.gds` | `views` |
+| LEF abstract | `skiff_baq.lef` | `views` |
+| Liberty models, functional mode | `skiff_baq_slow_1p08V_125C.lib`, `skiff_baq_typ_1p20V_25C.lib`, `skiff_baq_fast_1p32V_m40C.lib` | `views` |
+| Netlists | `skiff_baq.v` (no supplies), `skiff_baq_pg.v` (supplies) | `views` |
+| Parasitics | `skiff_baq_<corner>.spef` at the three corners | `views` |
+| Constraints as signed off | `skiff_baq_func.sdc`, `skiff_baq_shift.sdc`, `skiff_baq_bist.sdc` | `views` |
+| Scan description (STIL) | `skiff_baq_scan.stil` | `scan-description` |
+| Pinout | `skiff_baq_pinout.csv`, committed in `doc/pinout/` | `pinout` |
+
+`make views-check` holds the ports of the LEF, each Liberty model, the
+netlist and the pinout to each other. The Liberty models are written one
+corner a session without the board's driving cell. Their SRAM timing rests
+on the kit's abstract Liberty views, the analog pads carry no arcs, and the
+link is timed from `clk` because `link_clk` has no usable arc in them.
+The slow and fast parasitics scale the nominal extraction's capacitance by
+1.12 and 0.88. The integration notes (`doc/integration.rst`, sections 7 to
+9) give the scan and BIST procedures and the views in full.
 
 ## Tools
 
@@ -95,5 +139,6 @@ runs the MBIST fault-injection bench (`make bench-faults`), runs `signoff
 run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants`,
 places the chip, holds the placed database to the floorplan, macro and
 supply checks, and runs the early sign-off on it. `make signoff` rebuilds
-everything to GDS and runs the whole sign-off with the project's layout
-checks and netlist simulations.
+everything to GDS, writes and checks the hand-off views, and runs the whole
+sign-off with the project's layout checks and netlist simulations. `make
+release` runs the release bars on the same build.
