@@ -19,7 +19,8 @@ Port               Dir    Edge  Function
                                 scan inputs on bits 7:0 in shift mode
 ``adc_valid``      in     W     sample qualifier, taken on the falling edge
 ``link_clk``       out    E     forwarded clock, ``clk`` divided by 4
-``link_data[7:0]`` out    E     link bytes; scan outputs in shift mode
+``link_data[7:0]`` out    E     link bytes, one frame of 632 bytes a block;
+                                scan outputs in shift mode
 ``link_valid``     out    E     byte qualifier
 ``spi_sclk``       in     S     SPI clock, mode 0
 ``spi_cs_n``       in     S     SPI chip select, active low
@@ -44,6 +45,13 @@ Port               Dir    Edge  Function
 The status outputs and ``spi_miso`` come from registers beside their pads.
 They are read asynchronously by the host, which sees every change within one
 core period of its register.
+
+Each processed block sends one frame on the link: a header word, a
+configuration word with the THRESHOLD fractions and the FFT halvings that
+the block was processed with, and for each of its twelve BAQ blocks a scale
+word with the sum ``S`` of its thresholds followed by 12 code words. The
+158 words are sent most significant byte first while ``link_valid`` stays
+high (specification, sections 4.3 and 5).
 
 2. Configuration registers
 ==========================
@@ -85,7 +93,8 @@ CONTROL
     lets the block in flight finish and its frame leave, and no new block
     is taken. Writing SOFT_RESET with 1 starts the soft reset
     (specification, section 7.2). A CONTROL write that sets ENABLE while
-    BIST runs is refused as a whole.
+    BIST runs, or in the cycle in which an MBIST start is taken, is refused
+    as a whole (specification, section 6.2).
 
 LINE_BLOCKS
     A write of 0 or of 11 to 15 is refused.
@@ -156,8 +165,10 @@ Code    Instruction     Length Data register
 ======= =============== ====== ==============================================
 
 MBIST_CTRL is updated at Update-DR. A run starts on a rising edge of START
-that the engine sees after its own reset, if the chip is not busy. Else it
-is refused, and REFUSED is set in MBIST_STATUS and STATUS. MBIST_STATUS is
+that the engine sees after its own reset, if the chip is not busy and BIST
+is not running. Else it is refused, REFUSED is set in MBIST_STATUS and
+STATUS, and no host write is refused for it. REFUSED in MBIST_STATUS clears
+at the next start that is taken. MBIST_STATUS is
 captured at Capture-DR. FAIL bits are valid once DONE is set and are
 cleared at the next start. Bits of the macro select and of FAIL follow this
 order: ``ring0``, ``ring1``, ``bank0`` to ``bank3``, ``replica0``,
