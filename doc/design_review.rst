@@ -248,9 +248,12 @@ specification text, and none changed the RTL beyond the planned change.
        what a BIST run refuses (table and replica writes and ENABLE set),
        up to the cycle that ends with the edge setting DONE. This is what
        ``cfg_regs`` does.
-     - Bench run ``bist_meet`` covers ENABLE, CONTROL and replica writes.
-       Writes of other registers in ``D`` and in the last cycle of a run
-       are not tested. Open as a test gap.
+     - Bench run ``bist_meet``: a CONTROL write of REPLICA_SELECT, a
+       THRESHOLD write and a CONTROL write with SOFT_RESET in ``D - 1``,
+       ``D`` and ``D + 1`` are taken beside the taken start with REFUSED
+       clear, and the run ends at the DONE edge of section 8.2. A replica
+       word in the last cycle of a run is refused and one in the first
+       cycle with DONE set is taken. Closed.
    * - CR-2
      - The per-cycle table was headed "ENABLE clear" only, and the text
        said a start with ENABLE set is refused even where a write at the
@@ -259,8 +262,11 @@ specification text, and none changed the RTL beyond the planned change.
      - Section 6.2 now decides on the state during ``D``, heads the table
        with an otherwise idle chip, and states the outcomes of a write
        that clears ENABLE and of a busy block or link.
-     - The clearing write is not among the bench's cases. Open as a test
-       gap.
+     - Bench run ``bist_meet`` with ENABLE set: a CONTROL write that
+       clears ENABLE at the end of ``D - 1`` lets the start be taken, and
+       at the end of ``D`` or ``D + 1`` it is taken while the start is
+       refused (REFUSED in MBIST_STATUS, and in STATUS one cycle later as
+       seen on ``status_error``). Closed.
    * - CR-3
      - A table or replica write at ``D - 1`` is taken and so is the
        start, and the write must reach the macro before BIST owns it.
@@ -273,13 +279,18 @@ specification text, and none changed the RTL beyond the planned change.
      - minor
      - Section 8.2: a soft reset neither stops nor disturbs a run, and a
        start during it is decided on the busy state.
-     - Not tested. Open.
+     - Bench run ``bist_meet``: a soft reset in ``D - 1``, ``D`` and
+       ``D + 1`` beside a taken start; the start is taken and the run ends
+       at its DONE edge. A start decided during a soft reset while a block
+       is in flight is not tested. Open as a test gap.
    * - CR-5
      - A start while BIST runs was undefined.
      - minor
      - Section 6.2: it is refused and the run goes on unchanged, as
        ``mbist_ctrl`` does.
-     - Not tested. Open.
+     - Bench run ``bist_meet``: a second START edge during a run is
+       refused (REFUSED in MBIST_STATUS and STATUS), and the run ends at
+       its DONE edge with no FAIL bit. Closed.
    * - CR-6
      - How the two REFUSED bits clear was not stated.
      - minor
@@ -297,7 +308,9 @@ specification text, and none changed the RTL beyond the planned change.
      - ``jtag_trst_n`` during the start part had no stated outcome.
      - minor
      - Section 8.2 states it.
-     - Not tested. Open.
+     - Bench run ``bist_meet``: ``jtag_trst_n`` after the start is taken
+       leaves the run to end at its DONE edge. A pulse within the start
+       part with the chip idle is not tested. Open.
    * - CR-9
      - The claim that levels can be compared from the frame alone was too
        broad: replica reloads and saturation are not shown, and a sum

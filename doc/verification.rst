@@ -181,11 +181,17 @@ Run                      Content                                               F
                          select bit set and refused SPI writes while it
                          runs, START held high, and a start while busy.
 ``+test=bist_meet``      An MBIST start met by an SPI write taken in           DR-17, DR-18,
-                         ``D - 1``, ``D`` or ``D + 1``: ENABLE set and a       section 8.2 of
-                         replica 1 word with ENABLE clear, a replica select    the
-                         change and a replica 1 word with ENABLE set.          specification
-                         CONTROL, WORD, BIST_RUNNING, RUNNING and both
-                         REFUSED bits against the table of section 6.2. Then
+                         ``D - 1``, ``D`` or ``D + 1``: ENABLE set and a       CR-1, CR-2,
+                         replica 1 word with ENABLE clear, a replica select    CR-4, CR-5,
+                         change, a replica 1 word and ENABLE cleared with      CR-8, section
+                         ENABLE set, and with ENABLE clear a replica select    8.2 of the
+                         change, a THRESHOLD write and a soft reset. CONTROL,  specification
+                         THRESHOLD, WORD, BIST_RUNNING, RUNNING and both
+                         REFUSED bits against section 6.2. Every start taken
+                         beside a write that it leaves alone runs to DONE,
+                         held to its edge by a replica word in the last or
+                         first cycle and an MBIST_STATUS sample. A second
+                         START edge and ``jtag_trst_n`` during a run. Then
                          two BIST runs with MBIST_STATUS sampled in the cycle
                          before DONE is due and in the cycle of DONE.
 ``+test=scale``          Case ``scale``: two lines at 1x and the same lines    DR-19
@@ -262,15 +268,16 @@ its block was ready fails the run.
 
 The bist_meet run first finds the edge that takes an SPI write. It writes
 ENABLE and counts the edges from the last SCLK rise to the rise of
-``status_busy``, less one for the output register. Each of the twelve
-cases then starts with ``rst_n``, loads MBIST_CTRL with START clear, and
-starts an SPI write and, a fixed number of cycles later, the scan that sets
-START. The last SCLK rise is held back so that the write is taken by the
-edge that ends ``D - 1``, ``D`` or ``D + 1``, where ``D`` ends with the
-fourth ``clk`` edge after the Update-DR rise. The bench checks that the
-rise came in the predicted cycle, away from a ``clk`` edge, and that the
-write was taken at the intended edge. The expected outcomes, from section
-6.2 of the specification, are the following.
+``status_busy``, less one for the output register. Each of the 24 cases
+then starts with ``rst_n``, loads MBIST_CTRL with START clear, and starts
+an SPI write and, a fixed number of cycles later, the scan that sets START.
+The last SCLK rise is held back so that the write is taken by the edge that
+ends ``D - 1``, ``D`` or ``D + 1``, where ``D`` ends with the fourth ``clk``
+edge after the Update-DR rise. The bench checks that the rise came in the
+predicted cycle, away from a ``clk`` edge, and that the write was taken at
+the intended edge. Every write is placed in each of the three cycles, and
+the expected outcomes, from section 6.2 of the specification, are the
+following.
 
 ================================ ========= ======= ======= ======== ========
 Write                            Cycle     Write   RUNNING REFUSED  REFUSED
@@ -282,13 +289,39 @@ Replica 1 word, ENABLE clear     D - 1     yes     1       0        0
 Replica 1 word, ENABLE clear     D, D + 1  no      1       1        0
 CONTROL = 0x3, ENABLE set        all three yes     0       1        1
 Replica 1 word, ENABLE set       all three yes     0       1        1
+CONTROL = 0x0, ENABLE set        D - 1     yes     1       0        0
+CONTROL = 0x0, ENABLE set        D, D + 1  yes     0       1        1
+CONTROL = 0x2, ENABLE clear      all three yes     1       0        0
+THRESHOLD, ENABLE clear          all three yes     1       0        0
+CONTROL = 0x6, ENABLE clear      all three yes     1       0        0
 ================================ ========= ======= ======= ======== ========
 
-A CONTROL write is seen as taken in CONTROL and a replica word in WORD of
-TABLE_ADDR. RUNNING is read both as BIST_RUNNING in STATUS and through the
-TAP. The start of the last case runs to its end and DONE is checked. After
-one more ``rst_n`` the run ends with the two BIST runs whose MBIST_STATUS is
-sampled in the cycle before DONE is due and in the cycle of DONE.
+A CONTROL write is seen as taken in CONTROL, a THRESHOLD write in
+THRESHOLD and a replica word in WORD of TABLE_ADDR. The soft reset (0x6)
+also sets REPLICA_SELECT, because the soft reset itself leaves no trace at
+the ports of an idle chip. RUNNING is read both as BIST_RUNNING in STATUS
+and through the TAP. Where only the start is refused, ``status_error`` must
+rise exactly three edges after the edge that ends ``D``, which places
+REFUSED in STATUS one cycle after REFUSED in MBIST_STATUS. Where nothing is
+refused it must stay low.
+
+Each start taken in the last four rows runs to its end, and the bench holds
+its DONE edge to the 10,253rd ``clk`` edge after the Update-DR rise from
+both sides. With the write in ``D`` a replica 1 word is placed in the last
+cycle of the run, which must refuse it, and MBIST_STATUS is sampled in the
+next cycle, which must show DONE. With the write in ``D - 1`` or ``D + 1``
+the word is placed in the first cycle with DONE set, which must take it,
+and MBIST_STATUS is sampled in the cycle before, which must show RUNNING.
+MBIST_STATUS then reads DONE with no FAIL bit and REFUSED clear.
+
+The start of the last case (ENABLE written in ``D + 1``) also runs to its
+end. STATUS is cleared, MBIST_CTRL is loaded with START clear and then set
+again, and the second rising edge of START must be refused, with REFUSED in
+STATUS and RUNNING and REFUSED in MBIST_STATUS. ``jtag_trst_n`` is then
+pulsed for 50 ns, and the run must still end at its edge as above, with
+MBIST_STATUS reading DONE and REFUSED and no FAIL bit. After one more
+``rst_n`` the run ends with the two BIST runs whose MBIST_STATUS is sampled
+in the cycle before DONE is due and in the cycle of DONE.
 
 3. Checked limits
 =================
@@ -611,6 +644,43 @@ the model from the changed samples       85,120 at 1x and 170,398 at 2x, with
                                          no link byte failing
 ======================================== ========================================
 
+The checks added to the bist_meet run for the meeting cases of the design
+review of the changes (CR-1, CR-2, CR-4, CR-5 and CR-8) were seen to fail
+as listed below. Each fault is a change of the present RTL, switched on by
+a plusarg in one copy of ``mbist_ctrl``, ``cfg_regs`` and ``skiff_core``
+kept outside the repository, and built with the Verilator command of the
+fault-injection run without ``-DMBIST_FAULTS``. The same build passed with
+no fault switched on.
+
+======================================== ========================================
+Fault                                    Failing check
+======================================== ========================================
+The start decided on ENABLE of the cycle bist_meet run, ENABLE cleared in
+before ``D``                             ``D - 1``: BIST_RUNNING, REFUSED,
+                                         MBIST_STATUS 2000 where 1000 is due
+CONTROL and THRESHOLD writes refused     bist_meet run, writes in ``D`` and
+while a start is taken or BIST runs      ``D + 1``: CONTROL read 0x0 after 0x2
+                                         and 0x6, THRESHOLD kept its reset value
+BIST_RUNNING held one cycle past DONE    bist_meet run, replica word in the
+                                         first cycle with DONE refused (WORD
+                                         stayed 37)
+BIST_RUNNING dropped in the last cycle   bist_meet run, replica word in the
+of the run                               last cycle before DONE taken
+REFUSED of a refused start reaching      bist_meet run, nine cases with only
+STATUS one cycle late                    the start refused: ``status_error``
+                                         rose one cycle after the expected one
+A start while BIST runs not refused      bist_meet run, second START edge:
+                                         REFUSED clear in STATUS and
+                                         MBIST_STATUS
+The engine reset by the soft reset       bist_meet run, soft reset in every
+                                         cycle: BIST_RUNNING and RUNNING clear,
+                                         no DONE
+======================================== ========================================
+
+No fault was built in which ``jtag_trst_n`` stops a run. The check that
+would catch one is the DONE edge of the run, which the faults above make
+fail.
+
 The model tests added in this round (configuration words, exact scale
 words at 2x, frame mutants of the configuration latch, halving order,
 scale word sum and scale word index, and the frame words of a two-line
@@ -659,6 +729,8 @@ precise.
   takes that register to load BUSY one edge after the edge that sets
   ENABLE, and takes every register and table write to be taken the same
   number of edges after its last SCLK rise.
+* ``status_error`` is taken to load from REFUSED in STATUS one edge
+  later, as ``status_busy`` does from BUSY.
 * The Update-DR rise of section 8.2 is the TCK rise that leaves
   Update-DR, the last rise of the scan, as in the DONE count.
 * A replica word written in ``D - 1`` while the chip is idle is taken, and
@@ -681,8 +753,18 @@ check, and the four-state reset simulation of DR-6 by ``make sim-reset``
   rounds nothing, through the identity replica, and not in block 0 of a
   line. Such a line gives its BAQ blocks at most three different sums, and
   its blocks 1 and 2 carry the same samples.
-* An MBIST start is not met in ``D - 1`` to ``D + 1`` by a soft reset
-  request, by a CONTROL write that clears ENABLE or by a twiddle write.
+* An MBIST start is not met in ``D - 1`` to ``D + 1`` by a twiddle write,
+  an FFT_SCALE or LINE_BLOCKS write, or while a block is in flight or the
+  link sends. The effect of a soft reset taken beside a start is not seen
+  at the ports of an idle chip, so only the CONTROL write that carries it
+  is checked.
+* The cycle in which REFUSED is set in MBIST_STATUS by a refused start is
+  not sampled. It is taken from the edge that ends ``D``, and only the
+  cycle of REFUSED in STATUS is checked, through ``status_error``.
+* A second START edge is given once, about 2,000 ``clk`` cycles into a run,
+  and ``jtag_trst_n`` is pulsed during a run only after its start was
+  taken. Within the start part it is swept only while the chip is busy
+  (resets runs), where the start is refused anyway.
 * BUTTERFLIES = 2 after the change to one butterfly, scan shift, and the
   bist mode at other clock rates. The bench holds ``test_mode`` and
   ``scan_en`` low and does not override parameters.
