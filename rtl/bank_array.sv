@@ -162,28 +162,32 @@ module bank_array #(
       .clk, .rst_n,
       .a_en(a_en[0]), .a_we(a_we[0]), .a_addr(a_addr[0][7:0]), .a_wdata(store_data[0]), .a_rdata(a_rdata[0]),
       .b_en(b_en[0]), .b_we(1'b0), .b_addr(b_addr[0][7:0]), .b_wdata(32'h0), .b_rdata(b_rdata[0]),
-      .bist_cmd, .bist_select(bist_select[0]), .bist_fail(bist_fail[0])
+      .bist_cmd, .bist_select(bist_select[0]), .bist_fail(bist_fail[0]),
+      .bist_active()
     );
 
     sram_2p_256x32 u_bank1 (
       .clk, .rst_n,
       .a_en(a_en[1]), .a_we(a_we[1]), .a_addr(a_addr[1][7:0]), .a_wdata(store_data[1]), .a_rdata(a_rdata[1]),
       .b_en(b_en[1]), .b_we(1'b0), .b_addr(b_addr[1][7:0]), .b_wdata(32'h0), .b_rdata(b_rdata[1]),
-      .bist_cmd, .bist_select(bist_select[1]), .bist_fail(bist_fail[1])
+      .bist_cmd, .bist_select(bist_select[1]), .bist_fail(bist_fail[1]),
+      .bist_active()
     );
 
     sram_2p_256x32 u_bank2 (
       .clk, .rst_n,
       .a_en(a_en[2]), .a_we(a_we[2]), .a_addr(a_addr[2][7:0]), .a_wdata(store_data[2]), .a_rdata(a_rdata[2]),
       .b_en(b_en[2]), .b_we(1'b0), .b_addr(b_addr[2][7:0]), .b_wdata(32'h0), .b_rdata(b_rdata[2]),
-      .bist_cmd, .bist_select(bist_select[2]), .bist_fail(bist_fail[2])
+      .bist_cmd, .bist_select(bist_select[2]), .bist_fail(bist_fail[2]),
+      .bist_active()
     );
 
     sram_2p_256x32 u_bank3 (
       .clk, .rst_n,
       .a_en(a_en[3]), .a_we(a_we[3]), .a_addr(a_addr[3][7:0]), .a_wdata(store_data[3]), .a_rdata(a_rdata[3]),
       .b_en(b_en[3]), .b_we(1'b0), .b_addr(b_addr[3][7:0]), .b_wdata(32'h0), .b_rdata(b_rdata[3]),
-      .bist_cmd, .bist_select(bist_select[3]), .bist_fail(bist_fail[3])
+      .bist_cmd, .bist_select(bist_select[3]), .bist_fail(bist_fail[3]),
+      .bist_active()
     );
   end else begin : g_banks
     sram_2p_512x32 u_bank0 (

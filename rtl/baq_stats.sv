@@ -34,22 +34,36 @@ module baq_stats (
   logic       block_parity;
   logic [6:0] block_base;
   logic [6:0] count [2];
+  logic       stats_bist;
+  logic       count_clear;
+
+  // A BIST run on the statistics macro overwrites the sums that the counts
+  // point into, so the counts clear while the port wrapper's BIST enable
+  // is set, as they do on a soft reset.
+  assign count_clear = soft_reset | stats_bist;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_parity <= 1'b0;
+      block_base   <= '0;
+    end else if (soft_reset) begin
+      block_parity <= 1'b0;
+      block_base   <= '0;
+    end else if (block_start) begin
+      block_parity <= line_parity;
+      block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
+    end
+  end
 
   // The other parity's count is taken at the load start, because the next
   // line can start, and clear that count, while this block is still coded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_parity <= 1'b0;
-      block_base   <= '0;
-      prev_count   <= '0;
-    end else if (soft_reset) begin
-      block_parity <= 1'b0;
-      block_base   <= '0;
-      prev_count   <= '0;
+      prev_count <= '0;
+    end else if (count_clear) begin
+      prev_count <= '0;
     end else if (block_start) begin
-      block_parity <= line_parity;
-      block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
-      prev_count   <= count[!line_parity];
+      prev_count <= count[!line_parity];
     end
   end
 
@@ -58,7 +72,7 @@ module baq_stats (
     if (!rst_n) begin
       count[0] <= '0;
       count[1] <= '0;
-    end else if (soft_reset) begin
+    end else if (count_clear) begin
       count[0] <= '0;
       count[1] <= '0;
     end else begin
@@ -332,7 +346,8 @@ module baq_stats (
     .b_rdata     (read_word),
     .bist_cmd    (bist_cmd),
     .bist_select (bist_select),
-    .bist_fail   (bist_fail)
+    .bist_fail   (bist_fail),
+    .bist_active (stats_bist)
   );
 
   // ==========================================================================

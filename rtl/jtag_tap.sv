@@ -43,7 +43,7 @@ module jtag_tap (
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_CAPTURE      = 4'b0101;
 
-  localparam logic [31:0] IDCODE = 32'h15B4_0001;
+  localparam logic [31:0] IDCODE = 32'h25B4_0001;
 
   // Reset
   // Either reset clears the TAP, so a board that leaves TRST high and TCK

@@ -93,7 +93,8 @@ module out_buffer (
     .b_rdata     (word_out),
     .bist_cmd    (bist_cmd),
     .bist_select (bist_select),
-    .bist_fail   (bist_fail)
+    .bist_fail   (bist_fail),
+    .bist_active ()
   );
 
   // ==========================================================================

@@ -21,7 +21,8 @@ module sram_2p_256x32 (
 
   input  logic [15:0] bist_cmd,
   input  logic        bist_select,
-  output logic        bist_fail
+  output logic        bist_fail,
+  output logic        bist_active
 );
 
   // Port registers
@@ -50,7 +51,8 @@ module sram_2p_256x32 (
     .macro_dout(b_dout)
   );
 
-  assign bist_fail = a_fail | b_fail;
+  assign bist_fail   = a_fail | b_fail;
+  assign bist_active = a_bist_en;
 
   // Macro
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
