@@ -4,6 +4,7 @@
 # ============================================================================
 
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_WORK   := $(CURDIR)/build/flow
@@ -19,6 +20,7 @@ PLACE_ODB   := $(RESULTS)/3_place.odb
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
 .PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
 .PHONY: check-pads check-tm2 layout-checks signoff release layout-png
+.PHONY: check-spares-bad check-xor-bad
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -28,8 +30,20 @@ synth: $(SYNTH_ODB)
 floorplan: $(FLOOR_ODB)
 place: $(PLACE_ODB)
 
-$(SYNTH_ODB): $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl flow/abc.script
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+# The layout is built on the release 1.0 sources, which eco/release-1.1.patch
+# gives back from rtl/ when applied in reverse to a copy. Their digests are
+# checked before synthesis.
+BASE_RTL := $(CURDIR)/build/rtl-1.0
+
+$(SYNTH_ODB): eco/release-1.1.patch eco/rtl-1.0.sha256 constraints/func.sdc flow/config.mk flow/synth.tcl \
+              flow/abc.script
+	rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)/rtl
+	cp $(RTL_FILES) $(BASE_RTL)/rtl/
+	cd $(BASE_RTL) && patch -R -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/release-1.1.patch
+	cd $(BASE_RTL)/rtl && sha256sum --quiet --strict -c $(CURDIR)/eco/rtl-1.0.sha256
+	test $$(ls $(BASE_RTL)/rtl | wc -l) -eq $$(wc -l < eco/rtl-1.0.sha256)
+	$(ORFS) VERILOG_FILES="$(sort $(addprefix $(BASE_RTL)/,$(RTL_FILES)))" \
+	  do-yosys-canonicalize do-yosys do-1_synth
 
 # Macros are placed by the floorplan hook, so the flow's own macro placer
 # step is replaced by a copy of the floorplan.
@@ -136,20 +150,55 @@ early: $(PLACE_ODB)
 path-report: $(PLACE_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl
 
-check-utilization: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_utilization.tcl
+# The layout checks read the signed-off layout, which is release 1.1.
+include mk/eco.mk
 
-check-decap: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_decap.tcl
+SIGNED_ODB := $(ECO_ODB)
+SIGNED_GDS := $(ECO_GDS)
 
-check-spares: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_spares.tcl
+check-utilization: $(SIGNED_ODB)
+	CHECK_ODB=$(SIGNED_ODB) openroad -no_splash -exit scripts/check_utilization.tcl
 
-check-pads: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_pads.tcl
+check-decap: $(SIGNED_ODB)
+	CHECK_ODB=$(SIGNED_ODB) openroad -no_splash -exit scripts/check_decap.tcl
 
-check-tm2: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/check_tm2.py $(FINAL_GDS)
+check-spares: $(SIGNED_ODB)
+	CHECK_ODB=$(SIGNED_ODB) openroad -no_splash -exit scripts/check_spares.tcl
+
+check-pads: $(SIGNED_ODB)
+	CHECK_ODB=$(SIGNED_ODB) openroad -no_splash -exit scripts/check_pads.tcl
+
+check-tm2: $(SIGNED_GDS)
+	$(PYTHON_EXE) scripts/check_tm2.py $(SIGNED_GDS)
+
+# The spare check must fail on a copy of the final database in which every
+# gate of group 07 drives a net, and the XOR on a copy of the GDS with one
+# Activ fill square moved by one grid step (5 nm). The layout is read but is
+# no prerequisite, so that make does not rebuild it for a test.
+SPARES_TEST := build/check-spares-bad
+XOR_TEST    := build/check-xor-bad
+
+check-spares-bad:
+	rm -rf $(SPARES_TEST) && mkdir -p $(SPARES_TEST)
+	SPARE_SOURCE_ODB=$(FINAL_ODB) SPARE_GROUP=07 SPARE_USED_ODB=$(SPARES_TEST)/group_07_used.odb \
+	  openroad -no_splash -exit scripts/use_spare_group.tcl
+	! CHECK_ODB=$(SPARES_TEST)/group_07_used.odb openroad -no_splash -exit scripts/check_spares.tcl \
+	  > $(SPARES_TEST)/check.log
+	cat $(SPARES_TEST)/check.log
+	grep -E '^FAIL +spare_groups .* emptied: 07$$' $(SPARES_TEST)/check.log
+	@echo "SPARES CHECK FAILS ON THE EMPTIED GROUP"
+
+check-xor-bad:
+	rm -rf $(XOR_TEST) && mkdir -p $(XOR_TEST)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  fill = layout.top_cell().shapes(layout.layer(1, 22)); square = next(iter(fill.each())); \
+	  square.transform(db.Trans(db.Vector(5, 0))); layout.write(sys.argv[2])' \
+	  $(FINAL_GDS) $(XOR_TEST)/activ_fill_moved.gds
+	! $(PYTHON_EXE) scripts/check_xor.py $(FINAL_GDS) $(XOR_TEST)/activ_fill_moved.gds > $(XOR_TEST)/check.log
+	cat $(XOR_TEST)/check.log
+	grep -E '^FAIL +gds:1/22 ' $(XOR_TEST)/check.log
+	test $$(grep -cE '^FAIL +gds:' $(XOR_TEST)/check.log) -eq 1
+	@echo "XOR CHECK FAILS ON THE MOVED FILL SQUARE ALONE"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -157,24 +206,24 @@ check-tm2: $(FINAL_GDS)
 
 # The simulations on the final netlist are targets of their own, named here.
 # A missing one fails the run like a failing one.
-LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2
+LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2 check-xor
 NETLIST_CHECKS := sim-scan sim-mbist sim-reset
 
-layout-checks: $(FINAL_GDS)
+layout-checks: $(SIGNED_GDS)
 	status=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS)
+signoff: $(SIGNED_GDS) $(SYNTH_11)
 	status=0; \
 	for check in views views-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/skiff_baq.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/skiff_baq_1_1.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(LAYOUT_CHECKS) $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-release: $(FINAL_GDS)
-	signoff run signoff/skiff_baq.toml --release --out build/signoff-release
+release: $(SIGNED_GDS) $(SYNTH_11)
+	signoff run signoff/skiff_baq_1_1.toml --release --out build/signoff-release
 
 # ----------------------------------------------------------------------------
 # Views
@@ -259,25 +308,37 @@ formal:
 	cd tests/formal && sby -f -d $(CURDIR)/build/formal/stats_schedule stats_schedule.sby
 	cd tests/formal && sby -f -d $(CURDIR)/build/formal/cmul_top_bit cmul_top_bit.sby
 
-layout-png: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) PICTURE=$(CURDIR)/runs/layout.png \
+layout-png: $(SIGNED_ODB)
+	CHECK_ODB=$(SIGNED_ODB) PICTURE=$(CURDIR)/runs/layout.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Gate-level simulation
 # ----------------------------------------------------------------------------
 
-.PHONY: sim-scan sim-mbist sim-reset
+.PHONY: sim-scan sim-mbist sim-mbist-bad sim-reset
 
-NETSIM ?= $(RESULTS)/6_final.odb
+NETSIM ?= $(SIGNED_ODB)
 
 include mk/scan.mk
 
 sim-scan: $(SCAN_DESCRIPTION)
 	tclsh scripts/sim/scan_shift.tcl $(NETSIM) $(SCAN_DESCRIPTION)
 
+MBIST_WORK ?= build/netsim-mbist
+
 sim-mbist:
-	tclsh scripts/sim/mbist_tap.tcl $(NETSIM)
+	tclsh scripts/sim/mbist_tap.tcl $(NETSIM) $(MBIST_WORK)
+
+# sim-mbist-bad passes only when mbist_tap.tcl -bad fails on both of its runs,
+# each for its own reason.
+sim-mbist-bad:
+	mkdir -p $(MBIST_WORK)/bad
+	tclsh scripts/sim/mbist_tap.tcl -bad $(NETSIM) $(MBIST_WORK)/bad > $(MBIST_WORK)/bad/mbist.log; \
+	  status=$$?; cat $(MBIST_WORK)/bad/mbist.log; test $$status -eq 1 && \
+	  grep -q '^MBIST:   ring0_for_ring1: .*stuck bit reported in u_core.u_input_ring.u_ring0.u_macro .*FAIL 001 where 002 is expected' \
+	    $(MBIST_WORK)/bad/mbist.log && \
+	  grep -q '^MBIST:   twiddle_unplanted: .*no stuck bit reported; FAIL 000 where 100 is expected' $(MBIST_WORK)/bad/mbist.log
 
 sim-reset:
 	tclsh scripts/sim/four_state_reset.tcl $(NETSIM)

@@ -40,10 +40,10 @@ index bab34ee..bae5783 100644
    end else begin : g_banks
      sram_2p_512x32 u_bank0 (
 diff --git a/rtl/baq_stats.sv b/rtl/baq_stats.sv
-index 3839675..b57b9b8 100644
+index 3839675..90a6057 100644
 --- a/rtl/baq_stats.sv
 +++ b/rtl/baq_stats.sv
-@@ -34,22 +34,36 @@ module baq_stats (
+@@ -34,6 +34,13 @@ module baq_stats (
    logic       block_parity;
    logic [6:0] block_base;
    logic [6:0] count [2];
@@ -55,37 +55,30 @@ index 3839675..b57b9b8 100644
 +  // is set, as they do on a soft reset.
 +  assign count_clear = soft_reset | stats_bist;
  
--  // The other parity's count is taken at the load start, because the next
--  // line can start, and clear that count, while this block is still coded.
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   // The other parity's count is taken at the load start, because the next
+   // line can start, and clear that count, while this block is still coded.
+@@ -46,10 +53,16 @@ module baq_stats (
        block_parity <= 1'b0;
        block_base   <= '0;
--      prev_count   <= '0;
-     end else if (soft_reset) begin
-       block_parity <= 1'b0;
-       block_base   <= '0;
--      prev_count   <= '0;
-     end else if (block_start) begin
-       block_parity <= line_parity;
-       block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
+       prev_count   <= '0;
+-    end else if (block_start) begin
+-      block_parity <= line_parity;
+-      block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
 -      prev_count   <= count[!line_parity];
-+    end
-+  end
-+
-+  // The other parity's count is taken at the load start, because the next
-+  // line can start, and clear that count, while this block is still coded.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      prev_count <= '0;
-+    end else if (count_clear) begin
-+      prev_count <= '0;
-+    end else if (block_start) begin
-+      prev_count <= count[!line_parity];
++    end else begin
++      if (block_start) begin
++        block_parity <= line_parity;
++        block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
++      end
++      if (count_clear) begin
++        prev_count <= '0;
++      end else if (block_start) begin
++        prev_count <= count[!line_parity];
++      end
      end
    end
  
-@@ -58,7 +72,7 @@ module baq_stats (
+@@ -58,7 +71,7 @@ module baq_stats (
      if (!rst_n) begin
        count[0] <= '0;
        count[1] <= '0;
@@ -94,7 +87,7 @@ index 3839675..b57b9b8 100644
        count[0] <= '0;
        count[1] <= '0;
      end else begin
-@@ -332,7 +346,8 @@ module baq_stats (
+@@ -332,7 +345,8 @@ module baq_stats (
      .b_rdata     (read_word),
      .bist_cmd    (bist_cmd),
      .bist_select (bist_select),

@@ -8,7 +8,11 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = skiff_baq
 export DESIGN_NICKNAME = skiff_baq
-export NUM_CORES      ?= 8
+
+# Runs repeat exactly only at a fixed thread count, so neither the
+# environment nor the command line can change it.
+override NUM_CORES := 8
+export NUM_CORES
 
 # ----------------------------------------------------------------------------
 # Kit views

@@ -19,13 +19,13 @@ views: scan-description pinout $(VIEW_FILES)
 # Layout, abstract and netlists
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/skiff_baq.gds: $(FINAL_GDS)
+$(VIEWS)/skiff_baq.gds: $(SIGNED_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/skiff_baq.lef $(VIEWS)/skiff_baq.v $(VIEWS)/skiff_baq_pg.v &: $(FINAL_ODB) scripts/views/abstract.tcl
+$(VIEWS)/skiff_baq.lef $(VIEWS)/skiff_baq.v $(VIEWS)/skiff_baq_pg.v &: $(SIGNED_ODB) scripts/views/abstract.tcl
 	mkdir -p $(VIEWS)/logs
-	VIEW_ODB=$(FINAL_ODB) VIEWS=$(VIEWS) $(VIEW_TCL) -log $(VIEWS)/logs/skiff_baq_abstract.log \
+	VIEW_ODB=$(SIGNED_ODB) VIEWS=$(VIEWS) $(VIEW_TCL) -log $(VIEWS)/logs/skiff_baq_abstract.log \
 	  scripts/views/abstract.tcl
 
 # ----------------------------------------------------------------------------
@@ -39,11 +39,11 @@ VIEW_EXTRACT := $(CURDIR)/$(VIEWS)/extract
 VIEW_RCX     := $(VIEW_EXTRACT)/results/ihp-sg13g2/skiff_baq/base
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/skiff_baq_$(corner).spef)
 
-$(VIEW_SPEFS) &: $(FINAL_ODB) flow/extract.tcl flow/corner_spef.tcl
+$(VIEW_SPEFS) &: $(SIGNED_ODB) flow/extract.tcl flow/corner_spef.tcl
 	rm -rf $(VIEW_EXTRACT) && mkdir -p $(VIEW_RCX)
-	ln -s $(FINAL_ODB) $(VIEW_RCX)/6_final.odb
+	ln -s $(SIGNED_ODB) $(VIEW_RCX)/6_final.odb
 	ln -s $(RESULTS)/5_1_grt.sdc $(VIEW_RCX)/5_1_grt.sdc
-	$(ORFS) WORK_HOME=$(VIEW_EXTRACT) NUM_CORES=4 RUN_LOG_NAME_STEM=extract \
+	$(ORFS) WORK_HOME=$(VIEW_EXTRACT) RUN_LOG_NAME_STEM=extract \
 	  run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=6_final
 	mv $(VIEW_RCX)/6_final.slow.spef $(VIEWS)/skiff_baq_slow_1p08V_125C.spef
 	mv $(VIEW_RCX)/6_final.spef $(VIEWS)/skiff_baq_typ_1p20V_25C.spef
@@ -64,11 +64,11 @@ $(VIEWS)/skiff_baq_func_model.sdc: constraints/func.sdc
 	grep -v -E '^\s*(set_driving_cell|set_load)\s' $< > $@
 	! cmp -s $< $@
 
-$(VIEWS)/skiff_baq_%.lib: $(VIEWS)/skiff_baq_%.spef $(VIEWS)/skiff_baq_func_model.sdc $(FINAL_ODB) \
+$(VIEWS)/skiff_baq_%.lib: $(VIEWS)/skiff_baq_%.spef $(VIEWS)/skiff_baq_func_model.sdc $(SIGNED_ODB) \
                           scripts/views/timing_model.tcl scripts/views/corner_libs.py signoff/skiff_baq.toml
 	mkdir -p $(VIEWS)/logs
 	libs=$$(python3 scripts/views/corner_libs.py $*) && \
-	VIEW_LIBS="$$libs" VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(VIEWS)/skiff_baq_func_model.sdc VIEW_SPEF=$< \
+	VIEW_LIBS="$$libs" VIEW_ODB=$(SIGNED_ODB) VIEW_SDC=$(VIEWS)/skiff_baq_func_model.sdc VIEW_SPEF=$< \
 	  VIEW_CORNER=$* VIEW_LIB=$@ $(VIEW_TCL) -log $(VIEWS)/logs/skiff_baq_$*.log \
 	  scripts/views/timing_model.tcl
 
@@ -79,15 +79,15 @@ $(VIEWS)/skiff_baq_%.lib: $(VIEWS)/skiff_baq_%.spef $(VIEWS)/skiff_baq_func_mode
 # The pinout is generated afresh on every call, and the committed copy in
 # the documents must equal it.
 PINOUT     := doc/pinout/skiff_baq_pinout.csv
-PINOUT_RUN := PINOUT_ODB=$(FINAL_ODB) PINOUT_CSV=$(VIEWS)/skiff_baq_pinout.csv \
+PINOUT_RUN := PINOUT_ODB=$(SIGNED_ODB) PINOUT_CSV=$(VIEWS)/skiff_baq_pinout.csv \
               $(VIEW_TCL) doc/pinout/generate_pinout.tcl
 
-pinout: $(FINAL_ODB)
+pinout: $(SIGNED_ODB)
 	mkdir -p $(VIEWS)
 	$(PINOUT_RUN)
 	diff $(PINOUT) $(VIEWS)/skiff_baq_pinout.csv
 
-pinout-update: $(FINAL_ODB)
+pinout-update: $(SIGNED_ODB)
 	mkdir -p $(VIEWS)
 	$(PINOUT_RUN)
 	cp $(VIEWS)/skiff_baq_pinout.csv $(PINOUT)

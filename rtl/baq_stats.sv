@@ -42,28 +42,27 @@ module baq_stats (
   // is set, as they do on a soft reset.
   assign count_clear = soft_reset | stats_bist;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      block_parity <= 1'b0;
-      block_base   <= '0;
-    end else if (soft_reset) begin
-      block_parity <= 1'b0;
-      block_base   <= '0;
-    end else if (block_start) begin
-      block_parity <= line_parity;
-      block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
-    end
-  end
-
   // The other parity's count is taken at the load start, because the next
   // line can start, and clear that count, while this block is still coded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_count <= '0;
-    end else if (count_clear) begin
-      prev_count <= '0;
-    end else if (block_start) begin
-      prev_count <= count[!line_parity];
+      block_parity <= 1'b0;
+      block_base   <= '0;
+      prev_count   <= '0;
+    end else if (soft_reset) begin
+      block_parity <= 1'b0;
+      block_base   <= '0;
+      prev_count   <= '0;
+    end else begin
+      if (block_start) begin
+        block_parity <= line_parity;
+        block_base   <= {block_index, 3'b000} + {1'b0, block_index, 2'b00};
+      end
+      if (count_clear) begin
+        prev_count <= '0;
+      end else if (block_start) begin
+        prev_count <= count[!line_parity];
+      end
     end
   end
 

@@ -73,6 +73,9 @@ module mbist_tap_tb;
 `include "mbist_annotate.svh"
   end
 
+  // Stuck bit of this run
+`include "mbist_plant.svh"
+
   longint cycle = 0;
 
   always @(posedge clk) cycle++;

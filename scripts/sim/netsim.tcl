@@ -449,3 +449,96 @@ proc netsim::simulate {name files options seconds {plusargs {}}} {
   set image [compile $name $files $options]
   return [collect $name [launch $image $seconds $plusargs] $seconds]
 }
+
+# ----------------------------------------------------------------------------
+# Parallel jobs
+# ----------------------------------------------------------------------------
+
+# A queued job is a command with a time limit, the cores it takes and a
+# callback, which is called with the exit code and the output once the job
+# ends and may queue more jobs. Jobs start in queue order while their cores
+# fit within job_cores.
+namespace eval netsim {
+  variable job_cores 8
+  variable job_queue {}
+  variable job_running {}
+}
+
+proc netsim::queue {seconds cores command callback} {
+  variable job_queue
+  lappend job_queue [list $seconds $cores $command $callback]
+}
+
+proc netsim::job_start {} {
+  variable job_cores
+  variable job_queue
+  variable job_running
+  variable job_output
+  variable job_taken
+  while {[llength $job_queue] > 0} {
+    lassign [lindex $job_queue 0] seconds cores command callback
+    set busy 0
+    foreach channel $job_running {
+      incr busy $job_taken($channel)
+    }
+    if {$busy + $cores > $job_cores} break
+
+    set job_queue [lrange $job_queue 1 end]
+    set channel [open "|[list [tool timeout] $seconds {*}$command] 2>@1" r]
+    fconfigure $channel -blocking 0
+    set job_output($channel) ""
+    set job_taken($channel) $cores
+    lappend job_running $channel
+    fileevent $channel readable [list netsim::job_read $channel $callback]
+  }
+}
+
+proc netsim::job_read {channel callback} {
+  variable job_running
+  variable job_output
+  variable job_taken
+  append job_output($channel) [read $channel]
+  if {![eof $channel]} return
+
+  fconfigure $channel -blocking 1
+  set code 0
+  if {[catch {close $channel} message options]} {
+    set error_code [dict get $options -errorcode]
+    if {[lindex $error_code 0] eq "CHILDSTATUS"} {
+      set code [lindex $error_code 2]
+    } else {
+      set code -1
+      append job_output($channel) "\n$message"
+    }
+  }
+  set output $job_output($channel)
+  unset job_output($channel) job_taken($channel)
+  set job_running [lsearch -all -inline -not -exact $job_running $channel]
+  if {[catch {{*}$callback $code $output} message]} {
+    job_stop
+    fail "job callback failed: $message"
+  }
+  job_start
+}
+
+# Ends the running jobs through their own timeout processes, which pass the
+# signal on to the tool.
+proc netsim::job_stop {} {
+  variable job_running
+  variable job_queue
+  set job_queue {}
+  foreach channel $job_running {
+    foreach process [pid $channel] {
+      catch {exec kill $process}
+    }
+  }
+  set job_running {}
+}
+
+proc netsim::drain {} {
+  variable job_running
+  job_start
+  while {[llength $job_running] > 0} {
+    vwait netsim::job_running
+  }
+}

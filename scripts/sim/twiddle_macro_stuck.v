@@ -6,11 +6,12 @@
 // Behaviour of the kit macro as its datasheet gives it: the BIST port takes
 // over while A_BIST_EN is high, writes follow the bit mask, a read with
 // write enable returns the written word, and A_DOUT settles 1 ns after the
-// clock. Bit STUCK_BIT of word STUCK_ADDRESS reads STUCK_VALUE whatever is
-// written.
+// clock. With PLANTED set, bit STUCK_BIT of word STUCK_ADDRESS reads
+// STUCK_VALUE whatever is written, and the instance reports itself.
 `timescale 1ns/1ps
 
 module RM_IHPSG13_1P_256x64_c2_bm_bist #(
+  parameter       PLANTED       = 0,
   parameter [7:0] STUCK_ADDRESS = 8'h5A,
   parameter       STUCK_BIT     = 37,
   parameter       STUCK_VALUE   = 1'b1
@@ -51,10 +52,15 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist #(
   function [63:0] stored(input [7:0] where, input [63:0] value);
     begin
       stored = value;
-      if (where == STUCK_ADDRESS)
+      if (PLANTED && where == STUCK_ADDRESS)
         stored[STUCK_BIT] = STUCK_VALUE;
     end
   endfunction
+
+  initial begin
+    if (PLANTED)
+      $display("STUCK %m: word %0d bit %0d reads %0d", STUCK_ADDRESS, STUCK_BIT, STUCK_VALUE);
+  end
 
   always @(posedge clock) begin
     if (enable && write) begin

@@ -1,0 +1,65 @@
+# ============================================================================
+# check_base.py
+# Rebuilt release 1.0 base against its reference digests
+# ============================================================================
+
+# Usage: $PYTHON_EXE scripts/check_base.py REFERENCE 6_final.def 6_final.v 6_final.gds
+import hashlib
+import os
+import subprocess
+import sys
+
+if len(sys.argv) != 5:
+    print("FAIL  base           usage: check_base.py REFERENCE DEF NETLIST GDS")
+    sys.exit(1)
+reference_file, def_file, netlist_file, gds_file = sys.argv[1:]
+
+reference = {}
+try:
+    with open(reference_file) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            kind, name, value = line.split()
+            if kind != "sha256":
+                raise ValueError(line)
+            reference[name] = value
+except (OSError, ValueError) as error:
+    print(f"FAIL  base           reference {reference_file} cannot be read: {error}")
+    sys.exit(1)
+if "6_final.def" not in reference or "6_final.v" not in reference or "gds:base_layers" not in reference:
+    print(f"FAIL  base           reference {reference_file} lacks the DEF, netlist or GDS digest")
+    sys.exit(1)
+
+measured = {}
+for name, path in (("6_final.def", def_file), ("6_final.v", netlist_file)):
+    try:
+        with open(path, "rb") as data:
+            measured[name] = hashlib.sha256(data.read()).hexdigest()
+    except OSError as error:
+        print(f"FAIL  base           {path} cannot be read: {error}")
+        sys.exit(1)
+
+script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "gds_layer_digest.py")
+run = subprocess.run([sys.executable, script, gds_file], capture_output=True, text=True)
+if run.returncode != 0:
+    print(f"FAIL  base           layer digest of {gds_file} failed: {run.stderr.strip()}")
+    sys.exit(1)
+for line in run.stdout.splitlines():
+    kind, name, value = line.split()
+    measured[name] = value
+
+failed = 0
+for name in sorted(set(reference) | set(measured)):
+    expected = reference.get(name)
+    seen = measured.get(name)
+    if expected == seen:
+        print(f"PASS  {name:<14} {seen}")
+    else:
+        failed += 1
+        print(f"FAIL  {name:<14} {seen or 'missing'} where the reference has {expected or 'nothing'}")
+
+total = len(set(reference) | set(measured))
+status = "FAIL" if failed else "PASS"
+print(f"{status}  base           {total - failed} of {total} digests equal the release 1.0 reference")
+sys.exit(1 if failed else 0)
