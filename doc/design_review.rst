@@ -273,7 +273,13 @@ specification text, and none changed the RTL beyond the planned change.
      - minor
      - Section 6.2 states it. The write reaches the macro at the edge
        that hands the ports to BIST, and the run overwrites it.
-     - Not tested by a bench run. Open.
+     - Bench run ``bist_meet``: a twiddle word with every bit set, at
+       address 0, in ``D - 1``, ``D`` and ``D + 1`` beside a start on
+       every macro. In ``D - 1`` both are taken and the run ends at its
+       DONE edge with no FAIL bit, which the word would set had it reached
+       the macro after the run's first write of that address. In ``D``
+       and ``D + 1`` the word is refused and the start taken (release 1.1
+       bench check). Closed.
    * - CR-4
      - The outcome of a soft reset near ``D`` was not stated.
      - minor
@@ -281,8 +287,12 @@ specification text, and none changed the RTL beyond the planned change.
        start during it is decided on the busy state.
      - Bench run ``bist_meet``: a soft reset in ``D - 1``, ``D`` and
        ``D + 1`` beside a taken start; the start is taken and the run ends
-       at its DONE edge. A start decided during a soft reset while a block
-       is in flight is not tested. Open as a test gap.
+       at its DONE edge. With a block in flight and ENABLE clear, a soft
+       reset taken at the end of ``D - 5`` to ``D``: the start is taken
+       where BUSY was clear in ``D`` (soft reset taken at the end of
+       ``D - 5`` to ``D - 2``) and refused where it was set (``D - 1`` and
+       ``D``), and every taken run ends at its DONE edge (release 1.1
+       bench check). Closed.
    * - CR-5
      - A start while BIST runs was undefined.
      - minor
@@ -309,8 +319,14 @@ specification text, and none changed the RTL beyond the planned change.
      - minor
      - Section 8.2 states it.
      - Bench run ``bist_meet``: ``jtag_trst_n`` after the start is taken
-       leaves the run to end at its DONE edge. A pulse within the start
-       part with the chip idle is not tested. Open.
+       leaves the run to end at its DONE edge. Bench run ``stats``:
+       ``jtag_trst_n`` at four places in the start part with the chip
+       idle. Before the first ``clk`` edge after Update-DR no run starts.
+       Between the first and second edges a run starts with SELECT
+       already cleared. It leaves out the statistics macro that SELECT
+       named and ends with DONE and no FAIL bit. From the second edge on
+       the statistics macro is in the run (release 1.1 bench check).
+       Section 8.2 states no outcome for SELECT. Open.
    * - CR-9
      - The claim that levels can be compared from the frame alone was too
        broad: replica reloads and saturation are not shown, and a sum
@@ -324,20 +340,32 @@ specification text, and none changed the RTL beyond the planned change.
        stated block.
      - minor
      - Section 3.1 states it.
-     - Not tested at that edge. Open.
+     - Bench run ``config``: a THRESHOLD and an FFT_SCALE write taken at
+       the load-start edge of a block show in the configuration word of
+       the next block's frame, and writes taken one edge earlier in that
+       of the block being loaded. The bench finds the edge from
+       BLOCK_CYCLES and ``status_irq`` (release 1.1 bench check). Closed.
    * - CR-11
      - The buffer-full stall and the 12-word space gate are never reached
        in operation, so mutants of them cannot be caught.
      - minor
      - Section 4.3 states that the buffer holds at most one frame and that
        the gate is a safeguard.
-     - No occupancy check in the bench. Open.
+     - A bench monitor in every run requires every run of ``link_valid``
+       to hold exactly one frame, which a buffer holding words of two
+       frames would exceed (release 1.1 bench check). The stall and the
+       space gate are still never reached, so their mutants cannot be
+       caught. Closed for the occupancy, open for the gate.
    * - CR-12
      - A frame cut by a reset was not described for the receiver.
      - minor
      - Section 5 states that ``link_valid`` stays high through a frame and
        that a shorter run of ``link_valid`` is an incomplete frame.
-     - Not tested by a bench run. Open.
+     - Bench runs ``resets``: ``rst_n`` in a frame, and a soft reset and
+       ``rst_n`` while a block is coded. ``link_valid`` stays high through
+       each byte of the cut frame and falls at the reset, so its run holds
+       exactly the bytes sent before the reset. Every other frame of every
+       run holds 632 bytes (release 1.1 bench check). Closed.
    * - CR-13
      - A section was referenced that did not exist, and the clock table
        lost "or more" on ``adc_clk``.
@@ -350,6 +378,13 @@ specification text, and none changed the RTL beyond the planned change.
        run would take previous sums from entries that the run overwrote.
        Found by reading the RTL for the integration notes.
      - minor
-     - Section 6.2 and the integration notes call for a soft reset after a
-       BIST run, which clears the counts. The design is not changed.
-     - Not tested. Open.
+     - Release 1.1 (commit c41a81a) clears the counts and the
+       previous-line count, as a soft reset does, while the BIST enable of
+       the port A wrapper of the statistics macro is set. A run that
+       leaves the statistics macro out keeps the counts.
+     - Bench run ``stats``, case ``bist``: BIST runs between lines with no
+       soft reset, with the statistics macro (the next line has no
+       previous sums) and without it (the next line is coded against the
+       sums of the line before), every byte against the model (release
+       1.1 bench check). The same run fails on the release 1.0 RTL (run
+       record "Bench on the release 1.0 RTL"). Closed.

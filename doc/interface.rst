@@ -157,7 +157,7 @@ these.
 ======= =============== ====== ==============================================
 Code    Instruction     Length Data register
 ======= =============== ====== ==============================================
-0x1     IDCODE          32     0x15B4_0001 (version 1, part 0x5B40)
+0x1     IDCODE          32     0x25B4_0001 (version 2, part 0x5B40)
 0x8     MBIST_CTRL      12     [10:0] macro select, [11] START
 0x9     MBIST_STATUS    16     [10:0] FAIL, [11] DONE, [12] RUNNING,
                                [13] REFUSED, [15:14] zero

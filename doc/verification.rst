@@ -86,6 +86,12 @@ Link phase     ``link_clk`` is high for two core cycles and low for two.
 Link bytes     A byte is taken at each rise of ``link_clk`` with
                ``link_valid`` high and compared in order with the expected
                bytes. A byte with none expected fails.
+Frame runs     Every run of ``link_valid`` holds exactly 632 bytes, one
+               frame. A longer run fails, because the output buffer must
+               then have held words of two frames. A shorter run must end
+               at ``rst_n`` or within 20 cycles of the last SCLK rise of a
+               write that sets SOFT_RESET, and it is counted as a cut
+               frame.
 SPI            ``spi_miso`` changes four to six ``clk`` edges after a rising
                SCLK edge while chip select is low. It is zero during the
                command byte, during write words and from eight cycles after
@@ -106,7 +112,8 @@ Watchdog       30 ms of simulated time (``+watchdog_us`` changes it).
 Each case holds the twiddle table, both replicas, the ADC samples with their
 run lengths, the configuration and the expected link bytes. Cases
 ``retune`` and ``config`` also hold the FFT_SCALE and THRESHOLD of each
-frame. The tables are
+frame, and case ``bist`` holds the MBIST select of a BIST run made before
+each line, which the model applies to its statistics counts. The tables are
 the same in every case. A run loads each table it needs once over SPI and
 writes only the words that differ from what it last wrote, because table
 loading dominates the run time.
@@ -139,10 +146,16 @@ Run                      Content                                               F
                          every block. Then case ``retune`` after a soft
                          reset, with FFT_SCALE and THRESHOLD written early in
                          the load of blocks 0 and 1 for the next block.
-``+test=stats``          Case ``stats``: two 2-block lines whose BAQ block     DR-2, DR-13
-                         levels differ from entries b + 1 and b + 8 and from
+``+test=stats``          Case ``stats``: two 2-block lines whose BAQ block     DR-2, DR-13,
+                         levels differ from entries b + 1 and b + 8 and from   CR-8, CR-14
                          the other line. Every byte. Each line carries four
                          ADC bursts that the 8-entry FIFO must hold whole.
+                         Then case ``bist``, whose lines are separated by
+                         BIST runs with and without the statistics macro
+                         and no soft reset, and ``jtag_trst_n`` at four
+                         places in the start part of a start on an idle
+                         chip, each followed by a line that shows whether
+                         the statistics macro was in the run.
 ``+test=lines``          Case ``lines`` (lines of 3, 10, 1 cut, 0 and 2        DR-5, DR-16
                          blocks), then case ``stats`` after a soft reset
                          with stale entries of both parities. ENABLE set in
@@ -161,7 +174,7 @@ Run                      Content                                               F
                          the statistics count of the next line. Case           specification
                          ``saturation``.
 ``+test=resets +seed=1`` ``rst_n`` alone from the start with TCK and           DR-6, DR-11,
-``+test=resets +seed=2`` ``adc_clk`` stopped. A soft reset in a butterfly      DR-14, DR-15
+``+test=resets +seed=2`` ``adc_clk`` stopped. A soft reset in a butterfly      DR-14, DR-15,
                          pass, ``rst_n`` in a frame, ``jtag_trst_n`` in
                          traffic and in a TAP shift, and both together, each
                          followed at once by an SPI frame, a TAP access and
@@ -169,10 +182,12 @@ Run                      Content                                               F
                          over the end of an SPI word and the Update-DR
                          crossing, of ``rst_n`` over an ADC FIFO write
                          (offsets 0 to 4 with seed 1, 5 to 9 with seed 2,
-                         random with a higher seed), and soft resets at
+                         random with a higher seed), and soft resets at        CR-12
                          random points of a run. A soft reset and then
                          ``rst_n`` while a block is coded (8 to 40 bytes into
-                         its frame), each followed by a 2-block line.
+                         its frame), each followed by a 2-block line. Each
+                         frame cut by a reset must end at the byte where the
+                         reset came.
 ``+test=tap``            IDCODE, IR capture, BYPASS and every unlisted         DR-3, DR-6
                          instruction, scans through Pause and empty scans,
                          Test-Logic-Reset under either reset. Register reset
@@ -181,30 +196,36 @@ Run                      Content                                               F
                          select bit set and refused SPI writes while it
                          runs, START held high, and a start while busy.
 ``+test=bist_meet``      An MBIST start met by an SPI write taken in           DR-17, DR-18,
-                         ``D - 1``, ``D`` or ``D + 1``: ENABLE set and a       CR-1, CR-2,
-                         replica 1 word with ENABLE clear, a replica select    CR-4, CR-5,
-                         change, a replica 1 word and ENABLE cleared with      CR-8, section
-                         ENABLE set, and with ENABLE clear a replica select    8.2 of the
-                         change, a THRESHOLD write and a soft reset. CONTROL,  specification
-                         THRESHOLD, WORD, BIST_RUNNING, RUNNING and both
-                         REFUSED bits against section 6.2. Every start taken
-                         beside a write that it leaves alone runs to DONE,
-                         held to its edge by a replica word in the last or
-                         first cycle and an MBIST_STATUS sample. A second
-                         START edge and ``jtag_trst_n`` during a run. Then
-                         two BIST runs with MBIST_STATUS sampled in the cycle
-                         before DONE is due and in the cycle of DONE.
+                         ``D - 1``, ``D`` or ``D + 1``: ENABLE set, a          CR-1 to CR-5,
+                         replica 1 word and a twiddle word with ENABLE         CR-8, section
+                         clear, a replica select change, a replica 1 word      8.2 of the
+                         and ENABLE cleared with ENABLE set, and with ENABLE   specification
+                         clear a replica select change, a THRESHOLD write
+                         and a soft reset. CONTROL, THRESHOLD, WORD,
+                         BIST_RUNNING, RUNNING and both REFUSED bits against
+                         section 6.2. Every start taken beside a write that
+                         it leaves alone runs to DONE, held to its edge by a
+                         replica word in the last or first cycle and an
+                         MBIST_STATUS sample. A second START edge and
+                         ``jtag_trst_n`` during a run. Then two BIST runs
+                         with MBIST_STATUS sampled in the cycle before DONE
+                         is due and in the cycle of DONE. Last, starts
+                         decided during a soft reset with a block in flight.
 ``+test=scale``          Case ``scale``: two lines at 1x and the same lines    DR-19
                          at 2x. Every byte, and from block 1 on equal code
                          words and exactly doubled scale words.
-``+test=config``         Case ``config``: FFT_SCALE and THRESHOLD new for      DR-19
+``+test=config``         Case ``config``: FFT_SCALE and THRESHOLD new for      DR-19, CR-10
                          every block, written early in the block before or
                          just before the load, and ``rst_n`` between frames.
                          Every byte, and each configuration word against the
-                         values standing at its block's load.
+                         values standing at its block's load. Then the same
+                         frames with writes taken at the load-start edge
+                         and one edge before it.
 ======================== ===================================================== ==================
 
-The three runs at the end are described in section 2.2.
+The three runs at the end are described in section 2.2, and the cases that
+follow case ``stats`` in the stats run in section 2.3. The frame-run monitor
+of section 1.2 answers CR-11 in every run.
 
 2.1 Fault-injection run
 -----------------------
@@ -239,6 +260,16 @@ because word 510 reads 0 in bit 0 and the force starts after word 509 has
 been taken. Its compare is the last of the run, so a tail that ends early
 loses it.
 
+``make sim-mbist`` runs the same BIST through the TAP on the final netlist
+with Icarus Verilog, once with the kit's macro models and once for each of
+the 9 macros with one stuck bit in that macro alone. The stuck models follow
+the behaviour of the kit's models and datasheets, and the parameters of each
+run set the stuck bit in the chosen instance only. A run passes when DONE is
+set with no FAIL bit, or with the FAIL bit of the faulty macro alone. Any
+other compile or run message, a missing macro or a time-out fails the check.
+``make sim-mbist-bad`` shows it failing on a stuck bit in ``ring0`` with
+FAIL bit 1 expected and on a run with no stuck bit planted.
+
 2.2 Frame and MBIST start runs
 ------------------------------
 
@@ -268,7 +299,7 @@ its block was ready fails the run.
 
 The bist_meet run first finds the edge that takes an SPI write. It writes
 ENABLE and counts the edges from the last SCLK rise to the rise of
-``status_busy``, less one for the output register. Each of the 24 cases
+``status_busy``, less one for the output register. Each of the 27 cases
 then starts with ``rst_n``, loads MBIST_CTRL with START clear, and starts
 an SPI write and, a fixed number of cycles later, the scan that sets START.
 The last SCLK rise is held back so that the write is taken by the edge that
@@ -294,10 +325,12 @@ CONTROL = 0x0, ENABLE set        D, D + 1  yes     0       1        1
 CONTROL = 0x2, ENABLE clear      all three yes     1       0        0
 THRESHOLD, ENABLE clear          all three yes     1       0        0
 CONTROL = 0x6, ENABLE clear      all three yes     1       0        0
+Twiddle word, ENABLE clear       D - 1     yes     1       0        0
+Twiddle word, ENABLE clear       D, D + 1  no      1       1        0
 ================================ ========= ======= ======= ======== ========
 
 A CONTROL write is seen as taken in CONTROL, a THRESHOLD write in
-THRESHOLD and a replica word in WORD of TABLE_ADDR. The soft reset (0x6)
+THRESHOLD and a table word in WORD of TABLE_ADDR. The soft reset (0x6)
 also sets REPLICA_SELECT, because the soft reset itself leaves no trace at
 the ports of an idle chip. RUNNING is read both as BIST_RUNNING in STATUS
 and through the TAP. Where only the start is refused, ``status_error`` must
@@ -305,14 +338,20 @@ rise exactly three edges after the edge that ends ``D``, which places
 REFUSED in STATUS one cycle after REFUSED in MBIST_STATUS. Where nothing is
 refused it must stay low.
 
-Each start taken in the last four rows runs to its end, and the bench holds
-its DONE edge to the 10,253rd ``clk`` edge after the Update-DR rise from
-both sides. With the write in ``D`` a replica 1 word is placed in the last
+Each start taken beside a CONTROL write of 0x0, 0x2 or 0x6, a THRESHOLD
+write or a twiddle word runs to its end, and the bench holds its DONE edge
+to the 10,253rd ``clk`` edge after the Update-DR rise from both sides. With the write in ``D`` a replica 1 word is placed in the last
 cycle of the run, which must refuse it, and MBIST_STATUS is sampled in the
 next cycle, which must show DONE. With the write in ``D - 1`` or ``D + 1``
 the word is placed in the first cycle with DONE set, which must take it,
 and MBIST_STATUS is sampled in the cycle before, which must show RUNNING.
 MBIST_STATUS then reads DONE with no FAIL bit and REFUSED clear.
+
+The twiddle word goes to address 0 with every bit set, beside a start on
+every macro. The run writes address 0 first and reads it back 512 accesses
+later, so a word that reached the macro after the run had begun would set
+FAIL bit 8. The REFUSED bit of a refused twiddle word is cleared before the
+end of the run is checked.
 
 The start of the last case (ENABLE written in ``D + 1``) also runs to its
 end. STATUS is cleared, MBIST_CTRL is loaded with START clear and then set
@@ -322,6 +361,70 @@ pulsed for 50 ns, and the run must still end at its edge as above, with
 MBIST_STATUS reading DONE and REFUSED and no FAIL bit. After one more
 ``rst_n`` the run ends with the two BIST runs whose MBIST_STATUS is sampled
 in the cycle before DONE is due and in the cycle of DONE.
+
+Six more cases meet a start with a soft reset while a block is in flight.
+Each starts with ``rst_n``, sets LINE_BLOCKS to 1 and ENABLE, sends a
+1-block line, clears ENABLE about 300 cycles after the block's last sample
+and loads MBIST_CTRL with START clear. A CONTROL write of 0x4 is then taken
+at the edge that ends ``D - 5`` to ``D``, so that ``D`` lies inside the
+four cycles of the soft reset for ``D - 4`` to ``D - 1``. The start must be
+taken exactly when BUSY was clear in ``D``, as ``status_busy`` shows it in
+``D + 1``. A start that is taken must set BIST_RUNNING and RUNNING and run
+to its DONE edge, held from both sides as above, and one that is refused
+must set REFUSED in STATUS and MBIST_STATUS. CONTROL must read 0 and BUSY
+clear, and the block, which the soft reset ends before it is coded, must
+send no byte.
+
+The config run ends with the frames of case ``config`` played again with
+writes at the load-start edge. That edge is not seen at the ports, so the
+bench finds it first. The ADC source is parked and each line is launched at
+a falling ``clk`` edge, so every launched line has the same phase against
+``clk`` and its blocks load at the same edges counted from the launch. A
+1-block and a 2-block line are played with LINE_DONE enabled in
+IRQ_ENABLE, and the load-start edge of each line's last block is taken as
+the rise of ``status_irq`` less three edges and less BLOCK_CYCLES (section
+5). After ``rst_n``, line 0 of the case is played with THRESHOLD of frame 1
+taken at the load-start edge of block 0 and FFT_SCALE of frame 1 one edge
+before the load of block 1. After another ``rst_n``, line 2 is played with
+FFT_SCALE of frame 5 at the load-start edge of block 0 and THRESHOLD one
+edge before the load of block 1. Every byte and each configuration word
+are compared with the model's frames 0 to 5. A write at the load-start
+edge must reach the next block and one taken an edge earlier the block being
+loaded, so a bench edge or a chip latch that is one edge off fails one of
+the two.
+
+2.3 Statistics counts and TAP reset
+-----------------------------------
+
+The stats run goes on after case ``stats`` with ``rst_n`` and case
+``bist``. Lines 0 and 1 are played, ENABLE is cleared, and BIST runs on the
+ring, working bank, statistics and output buffer macros (select 0x60F).
+ENABLE is set again without a soft reset and line 2 is played. The same
+follows with select 0x40F, which leaves the statistics macro out, before
+line 3. Each run must show RUNNING in its last cycle and DONE with no FAIL
+bit after it. Every byte is compared with the model, which clears the
+counts for a run on the statistics macro. Line 2 repeats the samples of
+line 1, so the two differ only through the previous sums (12 for each
+block of line 1, none for line 2), and line 3 is coded against the sums of
+line 2. The tables stay out of both runs, so they need not be loaded
+again. Each line starts once the frames of the line before have left, so
+the 14,520-cycle gap of section 1.1 is not needed.
+
+The ``jtag_trst_n`` sweep follows. Each of its four places starts with
+``rst_n`` and block 0 of line 0 of case ``bist`` as a 1-block line, clears
+ENABLE and loads MBIST_CTRL with select 0x60F and START clear. The scan
+that sets START then runs, and ``jtag_trst_n`` falls for 50 ns at place 0
+between the Update-DR rise and the next ``clk`` edge, or at place ``k`` (1
+to 3) in the middle of the cycle after edge ``k``, counted as in section
+8.2 of the specification, so place 3 lies in ``D``. Where STATUS then shows
+BIST_RUNNING, MBIST_STATUS must show RUNNING in the last cycle of the run
+and DONE with no FAIL bit and REFUSED clear after it, and otherwise it must
+read zero. ENABLE is set and block 0 of line 1 is played. Its frame must
+equal the model's frame of line 1 (12 previous sums, counts kept) or of
+line 2 (none, the statistics macro was in the run), and a frame with no
+previous sums after no run fails. The bench prints which it saw. No outcome
+for SELECT is stated, so a run taken with the statistics macro left out is
+reported and does not fail the run.
 
 3. Checked limits
 =================
@@ -357,6 +460,13 @@ Scale words at 2x    exactly 2 S       with equal code words, blocks 1 and 2
                                        of each line, scale run
 MBIST run, polled    9,740 to 10,765   10,253 ± 5% in the tap run, which polls
                                        MBIST_STATUS once a scan
+Frame run            exactly 632 bytes one run of ``link_valid`` a frame
+                                       (specification, sections 4.3 and 5),
+                                       fewer only when cut by a reset, every
+                                       run
+Configuration latch  the load-start    a write at that edge to the next block,
+                     edge              one edge earlier to the block loaded
+                                       (section 3.1), config run
 ==================== ================= =========================================
 
 A turnaround is allowed 16 cycles. The schedule gives about 12, the
@@ -381,63 +491,81 @@ forward pass and closes before the inverse pass ends.
 4. Results
 ==========
 
-The runs below were made on the RTL with one butterfly and the two changes
-after freeze of the specification, section 9.1 (frame words and MBIST start
-refusals), by the bench check of the sign-off tool (signoff 1.6d, checks
-lock, design and bench, four cores), with Verilator 5.046 and the tool's
-models of the kit cells, pads and macros. Every run was started with
+The runs below were made on the release 1.1 RTL (commit c41a81a) with one
+butterfly by the release 1.1 bench check, ``signoff run
+signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants --out
+build/signoff-bench-1.1`` (signoff 1.6d), with Verilator 5.046 and the
+tool's models of the kit cells, pads and macros. Every run was started with
 ``+period_ns=8.695``. The wall time is the one that each run reports, with
-four runs in parallel on one machine. The sign-off tool allows twelve runs,
-so the exact BIST run length of the former mbist run is checked at the end
-of the bist_meet run.
+four runs in parallel on a machine shared with other jobs. The sign-off tool
+allows twelve runs, so the cases added for release 1.1 were placed in
+existing runs, and the exact BIST run length of the former mbist run is
+checked at the end of the bist_meet run.
 
 ======================== ========= =========== ========== =====================
 Run                      Result    Core cycles Wall (s)   Failed checks
 ======================== ========= =========== ========== =====================
-``+test=workload``       pass          541,134       1.4
-``+test=passes``         pass          567,240       1.4
-``+test=stats``          pass          490,382       1.3
-``+test=lines``          pass        1,170,304       3.1
-``+test=refusals``       pass          912,208       2.3
-``+test=overrun``        pass          603,348       1.5
-``+test=resets +seed=1`` pass        1,342,334       3.5
-``+test=resets +seed=2`` pass        1,330,967       3.6
-``+test=tap``            pass           52,411       0.1
-``+test=bist_meet``      pass           64,509       0.2
-``+test=scale``          pass          658,206       1.7
-``+test=config``         pass          557,195       1.5
+``+test=workload``       pass          541,134       2.4
+``+test=passes``         pass          567,240       2.8
+``+test=stats``          pass          969,265       5.0
+``+test=lines``          pass        1,170,304       6.0
+``+test=refusals``       pass          912,208       3.8
+``+test=overrun``        pass          603,348       2.8
+``+test=resets +seed=1`` pass        1,342,334       6.5
+``+test=resets +seed=2`` pass        1,330,967       6.7
+``+test=tap``            pass           52,411       0.3
+``+test=bist_meet``      pass          374,293       1.8
+``+test=scale``          pass          658,206       3.5
+``+test=config``         pass          754,672       3.8
 ======================== ========= =========== ========== =====================
 
-The twelve runs take 21.6 s together, within the 40 s that the bench is
-allowed. In the mutation run below the same twelve runs passed and took
-20.9 s together.
+The twelve runs took 45.5 s together, and the tool noted that they took 45 s,
+over the 40 s that the bench is allowed. The machine ran them about twice as
+slowly as in run 020: the nine runs that release 1.1 left unchanged took
+34.8 s here against 18.6 s there. The cases added for release 1.1 add 12% to
+the simulated cycles (9,274,000 against 8,288,000 in run 020).
 
-The fault-injection run of section 2.1 was built by ``make bench-faults``
-with the kit's SRAM models and the project's cell models, unoptimized, on
-the same RTL. It passed in 113,543 core cycles and 2.0 s after a build of
-about 1.3 minutes.
+The fault-injection run of section 2.1 was built with the commands of
+``make bench-faults`` into a folder of its own, with the kit's SRAM models
+and the project's cell models, unoptimized, on the release 1.1 RTL. It
+passed in 113,543 core cycles and 2.2 s after a build of 4.8 minutes.
 
-The coverage and mutation checks of the sign-off tool were run once on the
-twelve runs (signoff 1.6d, checks lock, design, bench, coverage and
-mutants, four cores, 6.6 minutes). Coverage reached 99.4% of the RTL lines
-(1,392 of 1,401) and 98.7% of the branches (603 of 611). The branches not
-reached are the scan multiplexers of ``adc_rx`` and ``skiff_core``, the
-default arms of two state machines in ``fft_ctrl`` and ``mbist_ctrl``, one
-more arm of ``mbist_ctrl``, a BIST read mismatch in ``sram_port`` and the
-arm of ``baq_coder`` for a partial count of previous sums, which counts in
-steps of 12 never reach. The BIST read mismatch is reached only by the
+The netlist simulation of section 2.1 gave the result below as ``make
+sim-mbist`` with ``NETSIM`` set to the final database of run 019, whose
+netlist equals that of run 020, running eight simulations at once on a
+machine shared with other jobs. ``make sim-mbist-bad`` on the same database
+failed both of its runs for their own reasons in 2.8 minutes.
+
+=============================== ================================== ==========
+Runs                            Result                             Wall (min)
+=============================== ================================== ==========
+10, the kit's models and one    pass, FAIL 000 in the run with the        7.1
+stuck bit in each of the 9      kit's models and the faulty
+macros                          macro's FAIL bit alone in each
+                                other run
+=============================== ================================== ==========
+
+The coverage and mutation checks ran in the same release 1.1 bench check
+(coverage 2.8 minutes and mutants 5.9 minutes, run beside each other, 5.9
+minutes in all). Coverage reached 99.4% of the RTL lines (1,396 of 1,405) and 98.7%
+of the branches (607 of 615). The four lines that release 1.1 adds to
+``baq_stats`` are reached. The branches not reached are those of release
+1.0: the scan multiplexers of ``adc_rx`` and ``skiff_core``, the default
+arms of two state machines in ``fft_ctrl`` and ``mbist_ctrl``, one more arm
+of ``mbist_ctrl``, a BIST read mismatch in ``sram_port`` and the arm of
+``baq_coder`` for a partial count of previous sums, which counts in steps
+of 12 never reach. The BIST read mismatch is reached only by the
 fault-injection run, which is not part of this check.
 
 The mutation check caught 29 of 30 mutants over all modules and 17 of 20 in
 control logic, against bars of 26 and 14. Two mutants of the first draw and
 one of the second were proved equivalent and one was set aside by the
-tool's rule for macro pins. The bist_meet run caught three mutants, the
-``mbist_ctrl`` clock gate clock inverted and the wait count of the run state
-in its run-length part, and the core reset synchronizer without
-asynchronous reset through its many ``rst_n`` pulses. The ``fft_ctrl``
-coding-flag mutant, which the tool proved equivalent in the run before,
-stayed undecided in this run and counts as a survivor, which gives one
-caught control mutant fewer than the 18 of 20 before.
+tool's rule for macro pins. The run that caught a mutant was the workload
+run for 23 of the 46 caught, the tap run for 12, the bist_meet run for 7,
+the overrun run for 2, and the stats run and the resets run with seed 2 for
+one each. The survivors are the four of release 1.0. The ``fft_ctrl``
+coding-flag mutant, which the tool proved equivalent in an earlier run,
+stayed undecided again and counts as a survivor.
 
 The survivors are listed below with the reason that reading the RTL gives.
 Three are equivalent at the ports, and one stands as a miss of the sign-off
@@ -457,10 +585,11 @@ Survivor                                     Reason
                                              run forces signals inside the
                                              design and cannot be one of the
                                              sign-off runs. The netlist
-                                             simulation of MBIST with a faulty
-                                             macro model replaces only the
-                                             twiddle macro (FAIL bit 8), so it
-                                             does not reach this flag either.
+                                             simulation of MBIST sets FAIL bit
+                                             10 with a stuck bit in the
+                                             ``outbuf`` macro, but it runs on
+                                             the final netlist and not on
+                                             mutants.
 ``baq_coder`` total sum loaded in every      Equivalent. The sum is reloaded
 step                                         from the current sum and the
                                              statistics read register, which
@@ -520,18 +649,78 @@ and none in block 1.
 The bist_meet run read MBIST_STATUS 1000 (RUNNING) 10,252 ``clk`` cycles
 after the Update-DR rise of START and 0800 (DONE) 10,253 cycles after it, as
 section 8.2 of the specification gives. It found an SPI write taken four
-edges after its last SCLK rise, and all twelve meeting cases gave the
-outcomes of section 2.2. The scale run found 48 BAQ block pairs with equal
-code words and doubled scale words.
+edges after its last SCLK rise, and all 27 meeting cases gave the outcomes
+of section 2.2. The scale run found 48 BAQ block pairs with equal code words
+and doubled scale words.
+
+The starts met by a soft reset with a block in flight gave the outcomes
+below in the bist_meet run.
+
+============================== ============ ================================
+Soft reset taken at the end of BUSY in D    Start
+============================== ============ ================================
+``D - 5`` to ``D - 2``         clear        taken, run to its DONE edge
+``D - 1`` and ``D``            set          refused
+============================== ============ ================================
+
+The config run found the load-start edges of blocks 0 and 1 at 14,783 and
+29,504 edges after the launch of a line, each 23 edges after the
+``adc_clk`` rise that captures the block's last sample, and the four writes
+at and before those edges reached the frames of section 2.2. Each resets
+run counted three cut frames (seed 1: 279 bytes cut by ``rst_n``, 39 by the
+soft reset and 15 by ``rst_n`` in coding, seed 2: 196, 28 and 26), and every
+other frame of every run held 632 bytes.
+
+The ``jtag_trst_n`` sweep of the stats run saw the outcomes below. Every run
+that was taken ended with DONE, no FAIL bit and REFUSED clear, and every
+next line matched the model.
+
+======================================= =========== ==============================
+``jtag_trst_n`` falls                   Run         Statistics macro in the run
+======================================= =========== ==============================
+between the Update-DR rise and edge 1   none        no run, counts kept
+between edges 1 and 2                   taken       no, though SELECT named it
+between edges 2 and 3                   taken       yes
+between edges 3 and 4 (in ``D``)        taken       yes
+======================================= =========== ==============================
 
 4.2 Failure found
 -----------------
 
-These runs found no failure of the RTL. The fault that the resets runs
-reported before, an SPI frame ignored when its chip select falls in the
-first ``clk`` cycle after the ``clk`` domain has left reset, is no longer
-seen. The check that found it (the ID register read at once after
-``rst_n``) is kept and passes in both resets runs with the present RTL.
+These runs found no failure of an outcome that the specification states.
+The fault that the resets runs reported before, an SPI frame ignored when
+its chip select falls in the first ``clk`` cycle after the ``clk`` domain
+has left reset, is no longer seen. The check that found it (the ID register
+read at once after ``rst_n``) is kept and passes in both resets runs.
+
+The stats run fails on the release 1.0 RTL, as release 1.1 intends. Block 0
+of case ``bist`` line 2 carried 12 previous sums where the model has none,
+and the first of them showed the run's background (run record "Bench on the
+release 1.0 RTL").
+
+Two findings stand open, because the specification states no outcome for
+them or the bench does not reach them.
+
+* ``jtag_trst_n`` falling between the first and second ``clk`` edges after
+  the Update-DR rise of START lets the start be taken after SELECT has been
+  cleared. The run leaves out the statistics macro that SELECT named and
+  ends with DONE and no FAIL bit. A build of the bench with a probe of the
+  engine's registers, kept outside the repository, saw the run mask 000 for
+  that place and 60F, the value written, for the later places, so such a
+  run tests no macro at all. Section 8.2 of the specification states the
+  outcome for START only.
+* A replica word for the replica of the last block of a line, written after
+  REPLICA_SELECT was changed to the other replica, is taken when it is
+  taken by the load-start edge of that block, and the block is coded with
+  it. A copy of the bench with one more case, kept outside the repository
+  and not among the sign-off runs, wrote replica 0 word 5 while a 1-block
+  line ran on replica 0. Taken at the edge before the load-start edge or at
+  the edge after it, the word was refused (REFUSED set, WORD 5). Taken at
+  the load-start edge, it was accepted (WORD 6, REFUSED clear), and 454
+  bytes of the block's frame differed from the frame with the word refused.
+  In the cycle before that edge the line has taken its last sample and the
+  block has not yet started to load, so neither the running line nor the
+  block in flight of section 6.2 keeps the replica in use.
 
 4.3 Checks seen to fail
 -----------------------
@@ -686,6 +875,41 @@ words at 2x, frame mutants of the configuration latch, halving order,
 scale word sum and scale word index, and the frame words of a two-line
 run) each fail on their bad input in ``make model-test``.
 
+The checks added for release 1.1 were seen to fail as listed below. The
+faults are the release 1.0 RTL, built as its run record gives, a copy of the
+release 1.1 RTL with four changes and a copy of the bench with two changes,
+each change switched on by a plusarg. The two copies are kept outside the
+repository and built with the Verilator options of the sign-off bench, and
+they passed the runs named below with no change switched on. ``make
+model-test`` fails the model's check of case ``bist`` on a model that keeps
+the counts through a BIST run.
+
+======================================== ========================================
+Fault                                    Failing check
+======================================== ========================================
+Release 1.0 RTL, counts kept through a   stats run: case ``bist``, frame 8 of the
+BIST run                                 run, header byte 3 expected 00, seen
+                                         0c, and the next line of the
+                                         ``jtag_trst_n`` sweep at places 2 and 3
+Configuration latched one edge after the config run: configuration words of the
+load start (``fft_ctrl``)                edge writes, frame 0 seen 0x3060a083
+                                         and frame 4 seen 0x28548c83
+Start decided on BUSY of the cycle       bist_meet run: soft reset at the end of
+before ``D`` (``mbist_ctrl``)            ``D - 2``, start refused with BUSY
+                                         clear in ``D``, besides the ENABLE rows
+Twiddle words not refused while BIST     bist_meet run: twiddle word in ``D``
+runs (``cfg_regs``)                      and ``D + 1`` taken (WORD 1, REFUSED
+                                         clear)
+Link held until the buffer holds more    workload run: ``link_valid`` high for
+than 160 words (``out_buffer``)          more than 632 bytes, and the coding
+                                         limit
+Bench copy that marks no SOFT_RESET      resets run: ``link_valid`` fell after 39
+write                                    bytes with no reset, and no frame cut
+Bench copy that takes each load-start    config run: configuration words of
+edge one edge late                       frames 1 and 5, whose writes one edge
+                                         before the load reached the next block
+======================================== ========================================
+
 5. Readings of the specification
 ================================
 
@@ -736,6 +960,22 @@ precise.
 * A replica word written in ``D - 1`` while the chip is idle is taken, and
   the start is taken in ``D`` as well, so neither is refused. The
   specification states the outcome for ``D`` and for ENABLE writes only.
+* LINE_DONE is taken to be set two edges after the edge that ends
+  BLOCK_CYCLES, and ``status_irq`` to load it one edge later, so the
+  load-start edge of a line's last block lies three edges and BLOCK_CYCLES
+  before the rise of ``status_irq``.
+* ``adc_clk`` is taken to be allowed to stop between lines, as the config
+  run does to launch lines at a chosen ``clk`` phase.
+* A start decided during a soft reset is taken to see BUSY as
+  ``status_busy`` shows it one cycle later, so a block ended by the soft
+  reset counts as in flight up to the edge at which BUSY falls.
+* The occupancy of the output buffer is not seen at the ports. The link
+  sends the stored words back to back (specification, section 5), so a
+  run of ``link_valid`` longer than 632 bytes is taken as the sign of a
+  buffer that held words of two frames.
+* The outcome of ``jtag_trst_n`` for SELECT during the start part is not
+  stated, so the stats run reports which run it saw and fails only on an
+  outcome that matches no model frame or a run that does not end at DONE.
 
 6. Not covered
 ==============
@@ -747,31 +987,48 @@ check, and the four-state reset simulation of DR-6 by ``make sim-reset``
 
 * FFT_SCALE and THRESHOLD writes within a line are checked early in the
   block before (cases ``retune`` and ``config``), about 250 cycles before a
-  load starts (case ``config``) and in the last block of a line (refusals
-  run), not in the last few cycles before a load starts.
+  load starts (case ``config``), at the load-start edge and one edge
+  before it (config run) and in the last block of a line (refusals run).
+  The load-start edge is found through the reading of section 5 on
+  LINE_DONE, not seen directly.
 * The scale words at 2x are checked only for signals whose transform
   rounds nothing, through the identity replica, and not in block 0 of a
   line. Such a line gives its BAQ blocks at most three different sums, and
   its blocks 1 and 2 carry the same samples.
-* An MBIST start is not met in ``D - 1`` to ``D + 1`` by a twiddle write,
-  an FFT_SCALE or LINE_BLOCKS write, or while a block is in flight or the
-  link sends. The effect of a soft reset taken beside a start is not seen
-  at the ports of an idle chip, so only the CONTROL write that carries it
-  is checked.
+* An MBIST start is not met in ``D - 1`` to ``D + 1`` by an FFT_SCALE or
+  LINE_BLOCKS write, or while the link sends. A block in flight meets a
+  start only together with a soft reset. The effect of a soft reset taken
+  beside a start is not seen at the ports of an idle chip, so only the
+  CONTROL write that carries it is checked there.
+* A twiddle word that reaches its macro after a run has begun would set
+  FAIL bit 8, but no copy of the design in which the word arrives late was
+  built, so that check was not seen to fail.
 * The cycle in which REFUSED is set in MBIST_STATUS by a refused start is
   not sampled. It is taken from the edge that ends ``D``, and only the
   cycle of REFUSED in STATUS is checked, through ``status_error``.
-* A second START edge is given once, about 2,000 ``clk`` cycles into a run,
-  and ``jtag_trst_n`` is pulsed during a run only after its start was
-  taken. Within the start part it is swept only while the chip is busy
-  (resets runs), where the start is refused anyway.
+* A second START edge is given once, about 2,000 ``clk`` cycles into a run.
+  ``jtag_trst_n`` within the start part is swept at four places with the
+  chip idle (stats run), where only the statistics macro's part in the run
+  can be seen at the ports, and while the chip is busy (resets runs).
+* The previous-line count, which release 1.1 clears with the counts, is
+  reloaded at the next load start, and no start can be taken while a block
+  is in flight, so its clearing is not seen at the ports.
+* The check that a next line with no previous sums follows no run, in the
+  jtag_trst_n sweep, was not seen to fail.
+* The output buffer's stall and its space gate of 12 free words are never
+  reached, so their mutants cannot be caught (CR-11). The frame-run monitor
+  bounds the occupancy through the link only.
+* The release 1.1 bench check ran lock, design, bench, coverage and mutants.
+  The changed bench has not been run on the synthesized or final netlists,
+  which the sign-off command's gate-level check does.
 * BUTTERFLIES = 2 after the change to one butterfly, scan shift, and the
   bist mode at other clock rates. The bench holds ``test_mode`` and
   ``scan_en`` low and does not override parameters.
 * A failing macro in the sign-off runs. It cannot be made from the ports,
   and the fault-injection run of section 2.1 is kept out of them.
-* The exact BIST run length with fewer than all macros selected, and the
-  FAIL bits with more than one failing macro.
+* The FAIL bits with more than one failing macro. Runs with fewer than all
+  macros selected (stats run) are held to RUNNING in their last cycle and
+  DONE after it, not to the DONE edge from both sides.
 * SCLK slower than the fastest rate (apart from the held bit of one write),
   ADC rates other than 6 and 9 Msample/s and the bursts of the stats run,
   and the setup and hold of the link receiver, which belong to timing

@@ -240,6 +240,24 @@ def case_scale():
     return config, lengths, samples
 
 
+# MBIST selects of the bist case: the ring, working bank and output buffer
+# macros with and without the statistics macro. The tables stay out of both
+# runs, so they need not be loaded again.
+BIST_WITH_STATS    = 0x60F
+BIST_WITHOUT_STATS = 0x40F
+
+
+def case_bist():
+    # Lines 0 and 1, a BIST run with the statistics macro, line 2 (line 1
+    # again, now coded from its own sums), a run without the statistics
+    # macro, and line 3, coded against the sums of line 2.
+    length = 2 * VALID
+    first, second, last = (level_line(length, line, 100 + line) for line in range(3))
+    samples = first + second + second + last
+    config = Config(2, 0x015502AA, THRESHOLD_RESET, IDENTITY_SELECT)
+    return config, [length] * 4, samples, None, [0, 0, BIST_WITH_STATS, BIST_WITHOUT_STATS]
+
+
 CASES = {
     "workload":   (case_workload,
                    "a 5-block chirp echo line cut by LINE_BLOCKS, then 2 blocks of a second "
@@ -269,6 +287,9 @@ CASES = {
     "scale":      (case_scale,
                    "two 3-block lines with exact transforms, a line without a block, and "
                    "the same two lines at twice the amplitude"),
+    "bist":       (case_bist,
+                   "four 2-block lines with a BIST run on the statistics macro before "
+                   "line 2, which repeats line 1, and a run without it before line 3"),
 }
 
 
@@ -315,6 +336,7 @@ Every case directory holds the files below, all read with `$readmemh`.
 | expect.hex   | one a byte         | link bytes of all frames in order, 2 hex digits          |
 | counts.hex   | 1                  | number of expected bytes, 8 hex digits                   |
 | settings.hex | two a frame        | FFT_SCALE and THRESHOLD of each frame, retune and config |
+| bist.hex     | one a run          | MBIST select of a run made before the line, 0 for none   |
 
 The twiddle table and both replicas are the same in every case, so a testbench
 can load them once and separate the cases with `rst_n`, which keeps them.
@@ -361,17 +383,25 @@ the same code words as those of lines 0 and 1 and twice their sums. Block 0
 starts with the 256 zero samples of the overlap, so its results are rounded
 and its frames are not related in this way. The generator checks both points
 on the model.
+
+In `bist`, the chip is idle with ENABLE clear for each BIST run, and ENABLE
+is set again without a soft reset. The first run includes the statistics
+macro (select 0x60F), so the counts are cleared and line 2 is coded from its
+own sums. The second run leaves it out (select 0x40F), so line 3 is coded
+against the sums of line 2. Neither run includes a table macro, so the
+tables stay loaded.
 """
 
 
 def write_case(directory, name, build, text, tables):
-    config, runs, samples, *settings = build()
-    settings = settings[0] if settings else None
+    config, runs, samples, *extra = build()
+    settings = extra[0] if extra else None
+    bist = extra[1] if len(extra) > 1 else None
     twiddle_words, replica_words = tables
     twiddles = model.unpack_pairs(twiddle_words)
     replicas = [model.unpack_pairs(words) for words in replica_words]
     chip = model.Chip(twiddles, replicas, config, settings=settings)
-    link = chip.run(samples, runs)
+    link = chip.run(samples, runs, bist=bist)
     if name == "scale":
         check_scale(chip)
 
@@ -388,6 +418,8 @@ def write_case(directory, name, build, text, tables):
     if settings:
         model.write_hex(os.path.join(path, "settings.hex"),
                         [word for pair in settings for word in pair], 8)
+    if bist:
+        model.write_hex(os.path.join(path, "bist.hex"), bist, 8)
 
     print(f"{name:<11} {len(samples):6} samples {len(runs):2} runs {len(chip.frames):3} frames "
           f"{len(link):6} bytes {chip.engine.saturations:6} saturated")

@@ -24,6 +24,8 @@ BAQ_WORDS     = 1 + CODE_WORDS
 FRAME_WORDS   = HEAD_WORDS + BAQ_PER_BLOCK * BAQ_WORDS
 FRAME_BYTES   = FRAME_WORDS * WORD_BYTES
 SUM_LIMIT     = 1 << 24
+STATS_BIT     = 9
+TABLE_BITS    = {6: "replica 0", 7: "replica 1", 8: "twiddle"}
 
 
 # ------------------------------------------------------------------------------
@@ -396,6 +398,18 @@ class Chip:
     def has_previous(self, parity, b):
         return b < self.counts[1 - parity]
 
+    def bist_run(self, select):
+        """A BIST run on the macros of select, made between lines."""
+        tables = [name for bit, name in TABLE_BITS.items() if select >> bit & 1]
+        if tables:
+            raise ValueError(f"BIST select {select:03x} overwrites {', '.join(tables)}, "
+                             "which the model cannot load again")
+        # The run overwrites every sum, and the counts clear while BIST owns
+        # the statistics macro, so the next line has no previous sums.
+        if select >> STATS_BIT & 1:
+            self.counts = [0, 0]
+            self.stats = {}
+
     def process_block(self, line, block, words, trace=None):
         config = self.block_config()
         parity = line & 1
@@ -426,13 +440,18 @@ class Chip:
                 + configuration(config.factors, config.forward_scale, config.inverse_scale)
                 + code_block(outputs, current, previous, config.factors))
 
-    def run(self, samples, runs, drops=(), trace=None):
-        """Codes every line; drops holds (line, block) pairs lost to overrun."""
+    def run(self, samples, runs, drops=(), trace=None, bist=None):
+        """Codes every line; drops holds (line, block) pairs lost to overrun, and
+        bist the MBIST select of a run made before each line (0 for none)."""
+        if bist and len(bist) != len(runs):
+            raise ValueError(f"{len(bist)} BIST selects for {len(runs)} lines")
         link = []
         position = 0
         for line, length in enumerate(runs):
             run = samples[position:position + length]
             position += length
+            if bist and bist[line]:
+                self.bist_run(bist[line])
             self.start_line(line)
             line_dropped = False
             for index, (i, q) in enumerate(run[:self.config.line_blocks * VALID]):
@@ -464,6 +483,14 @@ def read_case(directory):
     runs = read_hex(path("runs.hex"), 8)
     config = Config.from_words(read_hex(path("config.hex"), 8, 4))
     return twiddles, replicas, samples, runs, config
+
+
+def read_bist(directory):
+    """MBIST select of the run made before each line, or None where the case has no runs."""
+    path = os.path.join(directory, "bist.hex")
+    if not os.path.exists(path):
+        return None
+    return read_hex(path, 8)
 
 
 def read_settings(directory):
@@ -507,7 +534,7 @@ def main():
     twiddles, replicas, samples, runs, config = read_case(arguments.case)
     chip = Chip(twiddles, replicas, config, settings=read_settings(arguments.case))
     trace = write_dump(arguments.dump) if arguments.dump else None
-    link = chip.run(samples, runs, set(arguments.drop), trace)
+    link = chip.run(samples, runs, set(arguments.drop), trace, read_bist(arguments.case))
     print(f"{len(runs)} lines, {len(chip.frames)} frames, {len(link)} bytes, "
           f"{chip.engine.saturations} saturated results")
     if arguments.output:

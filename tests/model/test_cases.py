@@ -13,7 +13,7 @@ from skiff_model import BAQ_PER_BLOCK, BAQ_SIZE, Chip, Engine, OVERLAP
 
 CASES = os.path.join(ROOT, "tests", "cases")
 NAMES = ["workload", "impulse", "stats", "lines", "stall", "saturation"]
-ALL_NAMES = NAMES + ["retune", "config", "scale"]
+ALL_NAMES = NAMES + ["retune", "config", "scale", "bist"]
 
 
 def run_case(name, engine_class=Engine, chip_class=Chip, tables=None, trace=None, zero=False):
@@ -24,7 +24,7 @@ def run_case(name, engine_class=Engine, chip_class=Chip, tables=None, trace=None
     if tables:
         twiddles, replicas = tables(twiddles, replicas)
     chip = chip_class(twiddles, replicas, config, engine_class, settings=model.read_settings(path))
-    return chip.run(samples, runs, trace=trace), chip
+    return chip.run(samples, runs, trace=trace, bist=model.read_bist(path)), chip
 
 
 def codes_only(data):
@@ -184,6 +184,26 @@ COUNT_MUTANTS = {
 def lines_detect_count_mutants(bad):
     silent = undetected("stall" if bad else "lines", COUNT_MUTANTS)
     assert not silent, f"output unchanged by: {', '.join(silent)}"
+
+
+class CountsKeptThroughBist(Chip):
+
+    def bist_run(self, select):
+        pass
+
+
+@check
+def bist_clears_counts(bad):
+    _, chip = run_case("bist", chip_class=CountsKeptThroughBist if bad else Chip)
+    used = [(line, block, frame[3]) for line, block, frame in chip.frames]
+    expected = [(line, block, 0 if line in (0, 2) else 12) for line in range(4) for block in range(2)]
+    assert used == expected, f"previous sums used {used}"
+
+    # line 2 repeats the samples of line 1, so only the previous sums differ
+    frames = [frame for _, _, frame in chip.frames]
+    for block in range(2):
+        assert codes_only(frames[2 + block][8:]) != codes_only(frames[4 + block][8:]), \
+            f"block {block} codes the same with and without previous sums"
 
 
 # ------------------------------------------------------------------------------
