@@ -326,7 +326,9 @@ specification text, and none changed the RTL beyond the planned change.
        already cleared. It leaves out the statistics macro that SELECT
        named and ends with DONE and no FAIL bit. From the second edge on
        the statistics macro is in the run (release 1.1 bench check).
-       Section 8.2 states no outcome for SELECT. Open.
+       Section 8.2 now states this outcome and the host's read-back of
+       SELECT after DONE. No metal fix exists, so the defect itself is
+       open for a base-layer revision.
    * - CR-9
      - The claim that levels can be compared from the frame alone was too
        broad: replica reloads and saturation are not shown, and a sum
@@ -388,3 +390,100 @@ specification text, and none changed the RTL beyond the planned change.
        sums of the line before), every byte against the model (release
        1.1 bench check). The same run fails on the release 1.0 RTL (run
        record "Bench on the release 1.0 RTL"). Closed.
+
+3. Review of the metal-only change (release 1.1)
+================================================
+
+Release 1.1 clears the statistics counts during a BIST run that selects
+the statistics macro, and moves the IDCODE version to 2, by reconnecting
+spare gates on the release 1.0 layout. The plan of that change was read
+against the requirements, the specification, the integration notes, the
+RTL of the units it touches, the spare-cell and ECO scripts and the
+sign-off command's notes on ECOs. The findings are listed below, with one
+more found by the bench of release 1.1. Figures of the change are those of
+its run record (run 021).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-20
+     - The clear taken from the MBIST engine's running register adds about
+       1 mm of wire (0.19 pF) to the start decision, which drives the
+       sequencer's clock-gate enable and the refusals. Every path through
+       it moves by about 0.9 ns, and metal cannot add a buffer.
+     - serious
+     - The clear is taken from the BIST enable register of the statistics
+       macro's port A wrapper, which is set exactly while BIST owns the
+       macro. A spare ``buf_4`` of the group beside that register drives
+       the new net to the count logic. The 1.1 RTL uses the same term.
+     - Setup and hold of the patched database at sign-off, and the bench
+       case ``bist`` of run ``stats`` with and without the statistics
+       macro (run 021). Closed.
+   * - DR-21
+     - Incremental routing on the final database moves neighbours and
+       clock trunks. Hold at the fast corner (+0.021 ns in release 1.0),
+       or an antenna rule, can then fail where no metal repair exists.
+     - serious
+     - ``eco/route.py`` routes only the nets whose connections changed, in
+       a scratch session from the DEF where every other net, patches
+       included, is held as special wiring, and copies the new wires into
+       the patched database. No repair, diode, filler or legalization step
+       runs. The script fails on any router or antenna violation.
+     - The frozen check's nets-rerouted figure against the ECO's own list
+       of changed nets, and hold, antennas, DRC and LVS at sign-off (run
+       021). Closed.
+   * - DR-22
+     - The spare check counts every spare-named cell, so a used gate fails
+       its tie test, and leaving out the group beside the statistics unit
+       leaves cells about 200 um from the next group.
+     - serious
+     - ``scripts/check_spares.tcl`` names used gates and leaves them out of
+       the share and the tie test, measures reach from the unused cells of
+       each group, and fails on an emptied group.
+     - ``make check-spares`` on the patched database (run 021), and
+       ``make check-spares-bad``, which empties group 07 and fails (2 FAIL
+       lines, reach 193.8 um). Closed.
+   * - DR-23
+     - The front-end fill keeps clear of every instance of the top cell,
+       vias included, so new vias would change the 1.0 base-layer fill
+       unseen by DRC and by the frozen check.
+     - serious
+     - ``eco/gds.py`` copies every layer outside Metal1 to Metal5 and their
+       vias from the 1.0 GDS and takes new metal fill only within 3 um of
+       the changed wires. ``scripts/check_xor.py`` compares 32 copied
+       layers.
+     - ``make check-xor`` on the 1.1 GDS (run 021), and ``make
+       check-xor-bad``, which moves one Activ fill square and fails on
+       layer 1/22 alone. Closed.
+   * - DR-24
+     - No digest of the 1.0 database was kept and the thread count could be
+       overridden, so a rebuild that differs in one cell would be taken as
+       the base.
+     - serious
+     - ``eco/base-1.0.sha256`` holds the digests of the DEF, the netlist
+       and 32 GDS layers of the build of record, with the tool versions.
+       The flow pins 8 threads. ``make base-check`` fails unless the
+       rebuild matches, and the ECO depends on it.
+     - ``make base-check`` in run 021, and ``make base-check-bad``, which
+       moves one cell by one site in the DEF and fails. Closed.
+   * - DR-25
+     - A replica word written to the replica of a line's last block, after
+       REPLICA_SELECT was changed to the other replica, is accepted when
+       the SPI write lands on the load-start edge of that block, and the
+       block is coded with it. One edge earlier or later the write is
+       refused. Found by the bench of release 1.1.
+     - minor
+     - In the cycle before that edge the line has ended and the block has
+       not started to load, so neither condition of section 6.2 holds.
+       The host must not write the replica of the running line until the
+       line's last block has been coded. No metal fix was made in release
+       1.1.
+     - A bench copy outside the sign-off runs shows it (verification
+       record, section 4.2). Open for a base-layer revision.
+

@@ -319,7 +319,7 @@ before the first line. The order below brings the chip into operation.
    running. ``adc_clk`` and ``jtag_tck`` may be stopped. Keep
    ``test_mode`` and ``scan_en`` low.
 2. Optionally read ID over SPI (0x5B40_0001) and IDCODE over the TAP
-   (0x15B4_0001).
+   (0x25B4_0001 on release 1.1, 0x15B4_0001 on release 1.0, section 8.1).
 3. Optionally run the memory BIST through the TAP (section 8). A BIST run
    leaves every macro's contents undefined, so it comes before the loads.
 4. Write TABLE_ADDR with TARGET 0 and WORD 0, then 256 table words (512
@@ -339,6 +339,10 @@ At SCLK of 14.3 MHz, loading the twiddle table and one replica takes about
 A second replica can be loaded while lines run, into the replica that
 neither the running line, the block in flight nor REPLICA_SELECT names.
 Setting REPLICA_SELECT afterwards takes it into use from the next line.
+The replica of the running line must not be written until the line's last
+block has been coded, even after REPLICA_SELECT has moved away from it,
+because one write landing on the load-start edge of that block is accepted
+(specification, section 6.2).
 Every other table write while the chip is busy is refused with REFUSED
 set. To avoid refusals, the host clears ENABLE and waits for
 ``status_busy`` to fall before it writes a table. The chip is busy while
@@ -479,10 +483,10 @@ The data registers hold the fields below.
 ============== ======= ============================================================
 Register       Bits    Field
 ============== ======= ============================================================
-IDCODE         [31:28] version, 0x1
+IDCODE         [31:28] version, 0x2 on release 1.1, 0x1 on release 1.0
                [27:12] part, 0x5B40
                [11:1]  manufacturer, 0x000
-               [0]     1 (the register reads 0x15B4_0001)
+               [0]     1 (the register reads 0x25B4_0001 on release 1.1)
 MBIST_CTRL     [10:0]  SELECT, one bit a macro (section 8.2)
                [11]    START
 MBIST_STATUS   [10:0]  FAIL, one bit a macro, valid once DONE is set
@@ -540,6 +544,12 @@ at 115 MHz. A run goes as follows.
    selected macros.
 5. Shift the instruction MBIST_STATUS (0x9) and scan its 16 bits. Repeat
    the scan until DONE is set, then read RUNNING, REFUSED and FAIL.
+6. Shift MBIST_CTRL once more with the same SELECT and START at 0, and
+   check that the SELECT captured at Capture-DR equals the mask written in
+   step 3. A TAP reset during the start clears SELECT, and a run taken
+   after such a reset may have tested no macro at all while reporting DONE
+   with every FAIL bit clear (specification, section 8.2). If SELECT
+   differs, the result is discarded and the run is repeated.
 
 The engine starts only on a rising edge of START that it sees after its
 own reset, which is why START is written low first. The run length is made
@@ -591,19 +601,32 @@ REFUSED (bit 13) set    the last start was refused because the chip was busy.
 ======================= ========================================================
 
 DONE, REFUSED and the FAIL bits are cleared by the next start that is
-taken. On the final netlist of run 020 a run with all 11 select bits set
-passed, and a stuck bit in the twiddle macro set FAIL bit 8 alone.
+taken. On the final netlist of release 1.0 a run with all 11 select bits
+set passed, and a stuck bit planted in each of the 9 macros in turn set
+that macro's FAIL bit alone (``make sim-mbist``, the netlist of run 019,
+which equals run 020's). The figures for release 1.1 are in its run
+record.
 
 8.5 After a run
 ---------------
 
 A BIST run leaves the contents of every macro undefined. The twiddle table
 and each replica in use must be loaded again (section 4.2, steps 4 and 5)
-before ENABLE is set. The statistics counts survive a BIST run, while the
-sums they point to in the statistics macro do not, so a run after lines
-have been processed is followed by a soft reset (CONTROL with SOFT_RESET
-and ENABLE at 0). Without it the first line after the run takes the
-previous line's sums from the overwritten macro.
+before ENABLE is set.
+
+On release 1.1 a run that selects the statistics macro (bit 9) clears the
+statistics counts and the previous-line count, so the first line after the
+run is coded from its own sums only, as after ``rst_n``. A run without bit
+9 keeps the counts, and the next line is coded against the sums of the
+line before the run.
+
+On release 1.0 the counts survive every run, while the sums they point to
+in the statistics macro do not. A run after lines have been processed must
+then be followed by a soft reset (CONTROL with SOFT_RESET and ENABLE at 0),
+or the first line after the run takes the previous line's sums from the
+overwritten macro. Software tells the two releases apart by the IDCODE
+version, 0x2 on release 1.1 and 0x1 on release 1.0, and may issue the soft
+reset on both.
 
 9. Hand-off views
 =================

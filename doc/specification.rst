@@ -206,12 +206,23 @@ macro at entry ``{line parity, b[6:0]}`` while the last inverse stage writes
 its results. Each sum is an unsigned 24-bit number.
 
 For each line parity a count of BAQ blocks written is kept. It is cleared
-when a line of that parity starts, by ``rst_n`` and by the soft reset. It
-grows by 12 when a block of the line has been summed, as long as no earlier
-block of the line was dropped, so it always counts a run of valid entries
-from the line start. Each block uses the count of the other parity as it
+when a line of that parity starts, by ``rst_n``, by the soft reset and,
+from release 1.1, while a BIST run owns the statistics macro. It grows by
+12 when a block of the line has been summed, as long as no earlier block of
+the line was dropped, so it always counts a run of valid entries from the
+line start. Each block uses the count of the other parity as it
 stood when its load started, so a line that starts while the previous
 line's last block is still in flight does not change that block's coding.
+That copy, the previous-line count, is cleared with the counts.
+
+A BIST run that selects the statistics macro overwrites every sum. In
+release 1.1 the counts of both parities and the previous-line count are
+held at zero while the BIST enable register of the macro's port A wrapper
+is set, which is exactly the time that BIST owns the macro. The first line
+after such a run is then coded from its own sums only, as after ``rst_n``.
+A run that leaves the statistics macro out keeps the counts. Release 1.0
+keeps the counts through every run, so on a 1.0 part the host must follow
+a run that selects the statistics macro by a soft reset.
 
 The statistics loop is one cycle long: a registered read of the entry, a
 24-bit add into the write-data register, and a forwarding path from that
@@ -364,9 +375,9 @@ MBIST start while busy                                  refused; REFUSED in STAT
                                                         taken as though no start had come
 MBIST start and a write that sets ENABLE, ENABLE clear  see the table below; exactly one is taken
 Table or replica write, or ENABLE set, while BIST runs  refused; a BIST run leaves every macro's
-                                                        contents undefined, so tables are loaded again,
-                                                        and a soft reset clears the statistics counts
-                                                        that would point at overwritten sums
+                                                        contents undefined, so tables are loaded again
+Statistics counts during a BIST run                     cleared while the run owns the statistics
+                                                        macro (release 1.1); kept by a run without it
 Ring overrun                                            block dropped, OVERRUN set, count incremented
 Output buffer full                                      the coder stalls
 Output buffer write port                                header, configuration, scale and code words
@@ -380,6 +391,15 @@ Configuration write during a block                      FFT_SCALE and THRESHOLD 
 
 The chip is busy while ENABLE is set, while a block is in flight (from the
 load to its last coded word) and while the link has bytes to send.
+
+One replica write escapes these rules. After REPLICA_SELECT has been
+changed to the other replica, a write to the replica of the running line
+that is taken exactly at the load-start edge of the line's last block is
+accepted, because in the cycle before that edge the line has ended and the
+block has not begun to load, and the block is then coded with the new
+word. The host must not write the replica of the running line until its
+last block has been coded. This holds for releases 1.0 and 1.1 and is
+listed for a base-layer revision.
 
 An MBIST start is decided in one ``clk`` cycle, the decision cycle ``D``,
 which is the cycle after the start request has passed its synchronizer
@@ -539,6 +559,19 @@ not be taken, and a TAP reset after the start has been taken does not stop
 the run. A soft reset neither stops nor disturbs a run, because the engine
 and the macro ports in BIST mode are reset only by ``rst_n``. A start
 decided during a soft reset is decided on the busy state of section 6.2.
+
+``jtag_trst_n`` also clears SELECT. A TAP reset whose TRST falls between the
+first and second edge of the start part clears SELECT after the start bit
+has entered the synchronizer but before the run takes its macro mask, so
+the run is taken with no macro selected, lasts its full length and ends
+with DONE and every FAIL bit clear. A TRST falling later leaves the run its
+mask. The host must therefore read MBIST_CTRL back after DONE and accept
+the FAIL bits only if SELECT still holds the mask that it wrote. This
+cannot be mended in metal, because the start would need an 11-input test of
+the mask, and it is listed for a base-layer revision.
+
+A run that selects the statistics macro also clears the statistics counts
+(section 4.1, release 1.1).
 
 The length of a run is fixed and does not depend on the selected macros. It
 is made up of the parts below, counted in rising ``clk`` edges from the TCK

@@ -13,12 +13,13 @@ synth = "build/synth-1.1/results/ihp-sg13g2/skiff_baq/base/1_2_yosys.v"
 odb   = "build/eco/flow/results/ihp-sg13g2/skiff_baq/base/6_final.odb"
 gds   = "build/eco/flow/results/ihp-sg13g2/skiff_baq/base/6_final_1_1.gds"
 
-# Only Metal1 to Metal5 and their vias may differ from release 1.0.
+# Only Metal1 to Metal5 and their vias may differ from release 1.0, so the
+# cells, the clock tree, the pins and the top metals are held.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/skiff_baq/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "release 1.1 reconnects spare gates on Metal1 to Metal5 and keeps every cell, the clock tree, the pins and the top metals of release 1.0"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 reconnects spare gates on Metal1 to Metal5 and keeps everything else of release 1.0"
 
 # ------------------------------------------------------------------------------
 # Modes
