@@ -13,6 +13,9 @@ import sys
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wires  # noqa: E402
+
 base = os.environ["ECO_BASE"]
 work = os.environ["ECO_WORK"]
 
@@ -198,9 +201,6 @@ for name, pin_name, old, new in moves:
 # Changed nets lose their wires
 # ----------------------------------------------------------------------------
 
-itr = odb.dbWirePathItr()
-path = odb.dbWirePath()
-shape = odb.dbWirePathShape()
 with open(os.path.join(work, "old_wires.txt"), "w") as old_wires:
     for name in sorted(changed):
         net = block.findNet(name)
@@ -211,17 +211,7 @@ with open(os.path.join(work, "old_wires.txt"), "w") as old_wires:
         wire = net.getWire()
         if wire is None:
             continue
-        itr.begin(wire)
-        while itr.getNextPath(path):
-            while itr.getNextShape(shape):
-                box = shape.shape
-                if box.isVia():
-                    via = box.getTechVia()
-                    layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
-                else:
-                    layers = [box.getTechLayer().getName()]
-                for layer in layers:
-                    old_wires.write(f"{name} {layer} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        wires.write_boxes(old_wires, name, wire)
         odb.dbWire_destroy(wire)
 
 with open(os.path.join(work, "nets.txt"), "w") as listing:

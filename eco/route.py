@@ -15,6 +15,9 @@ import sys
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wires  # noqa: E402
+
 work = os.environ["ECO_WORK"]
 threads = int(os.environ["NUM_CORES"])
 
@@ -40,18 +43,15 @@ block = design.getBlock()
 # Held nets
 # ----------------------------------------------------------------------------
 
-itr = odb.dbWirePathItr()
-path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
 held = 0
 patches = 0
 
 
 # The router reads a special box as a path along its longer side and
 # extends it by half its width at both ends, so each box is handed over
-# shortened by that much to keep the held shape exact.
+# shortened by that much to keep the held shape exact. A square keeps a
+# length of 2 dbu, one more than it had.
 def held_box(special, layer, x1, y1, x2, y2):
-    # A square keeps a length of 2 dbu, one more than it had.
     half = min(x2 - x1, y2 - y1) // 2
     if x2 - x1 >= y2 - y1:
         x1, x2 = min(x1 + half, (x1 + x2) // 2 - 1), max(x2 - half, (x1 + x2) // 2 + 1)
@@ -59,12 +59,6 @@ def held_box(special, layer, x1, y1, x2, y2):
         y1, y2 = min(y1 + half, (y1 + y2) // 2 - 1), max(y2 - half, (y1 + y2) // 2 + 1)
     odb.dbSBox.create(special, layer, x1, y1, x2, y2, "NONE")
 
-
-def patch_offsets(wire, index):
-    offsets = [wire.getData(index + step) for step in range(4)]
-    if offsets[0] >= offsets[2] or offsets[1] >= offsets[3]:
-        fail(f"{wire.getNet().getName()} has an unreadable patch at {index}")
-    return offsets
 
 for net in block.getNets():
     if net.getName() in eco_nets:
@@ -75,34 +69,15 @@ for net in block.getNets():
     if wire is None:
         continue
     special = odb.dbSWire.create(net, "ROUTED")
-    itr.begin(wire)
-    while itr.getNextPath(path):
-        while itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = shape.getViaXY()
-                odb.dbSBox.create(special, via, x, y, "NONE")
-            else:
-                held_box(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-
-    # The path iterator leaves out the router's patches. A patch is stored
-    # as four offsets from the last point, which dbShape does not decode.
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    point = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            point = decoder.getPoint_ext()[:2]
-        elif opcode == odb.dbWireDecoder.RECT:
-            x1, y1, x2, y2 = patch_offsets(wire, decoder.getJunctionId())
-            held_box(special, decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
-            patches += 1
+    for shape, _ in wires.shapes(wire):
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            odb.dbSBox.create(special, shape.getTechVia() or shape.getVia(), x, y, "NONE")
+        else:
+            held_box(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+    for layer, _, box in wires.patches(wire):
+        held_box(special, layer, *box)
+        patches += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
@@ -172,17 +147,7 @@ with open(os.path.join(work, "new_wires.txt"), "w") as new_wires:
                 fail(f"{name} has no wire")
             continue
         length += wire.getLength()
-        itr.begin(wire)
-        while itr.getNextPath(path):
-            while itr.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    via = shape.getTechVia()
-                    layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
-                else:
-                    layers = [shape.getTechLayer().getName()]
-                for layer in layers:
-                    new_wires.write(f"{name} {layer} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()}\n")
+        wires.write_boxes(new_wires, name, wire)
 
         copy = odb.dbWire.create(destination)
         encoder = odb.dbWireEncoder()
@@ -190,7 +155,6 @@ with open(os.path.join(work, "new_wires.txt"), "w") as new_wires:
         decoder = odb.dbWireDecoder()
         decoder.begin(wire)
         junctions = {}
-        point = None
         while True:
             opcode = decoder.next()
             if opcode == odb.dbWireDecoder.END_DECODE:
@@ -201,19 +165,17 @@ with open(os.path.join(work, "new_wires.txt"), "w") as new_wires:
             elif opcode == odb.dbWireDecoder.JUNCTION:
                 encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
             elif opcode == odb.dbWireDecoder.POINT:
-                point = decoder.getPoint()
-                junctions[decoder.getJunctionId()] = encoder.addPoint(*point)
+                junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint())
             elif opcode == odb.dbWireDecoder.POINT_EXT:
-                x, y, extension = decoder.getPoint_ext()
-                point = [x, y]
-                junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+                junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint_ext())
             elif opcode == odb.dbWireDecoder.TECH_VIA:
                 via = target_tech.findVia(decoder.getTechVia().getName())
                 if via is None:
                     fail(f"no via {decoder.getTechVia().getName()} in the patched database")
                 junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
             elif opcode == odb.dbWireDecoder.RECT:
-                encoder.addRect(*patch_offsets(wire, decoder.getJunctionId()))
+                index = decoder.getJunctionId()
+                encoder.addRect(*[wire.getData(index + operand) for operand in range(4)])
             elif opcode == odb.dbWireDecoder.ITERM:
                 encoder.addITerm(target_iterm(decoder.getITerm()))
             elif opcode == odb.dbWireDecoder.BTERM:
@@ -224,18 +186,15 @@ with open(os.path.join(work, "new_wires.txt"), "w") as new_wires:
                 fail(f"{name} has wire opcode {opcode}, which the copy does not handle")
         encoder.end()
 
-        # The copy must give the same shapes as the routed wire.
-        def shapes(of):
-            found = []
-            itr.begin(of)
-            while itr.getNextPath(path):
-                while itr.getNextShape(path_shape):
-                    shape = path_shape.shape
-                    kind = shape.getTechVia().getName() if shape.isVia() else shape.getTechLayer().getName()
-                    found.append((kind, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+        # The copy must give the same shapes and patches as the routed wire.
+        def drawn(of):
+            found = [((shape.getTechVia() or shape.getVia()).getName() if shape.isVia()
+                      else shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                     for shape, _ in wires.shapes(of)]
+            found += [(layer.getName(), *box) for layer, _, box in wires.patches(of)]
             return sorted(found)
 
-        if shapes(wire) != shapes(copy):
+        if drawn(wire) != drawn(copy):
             fail(f"the copied wire of {name} differs from the routed one")
 
 print(f"ECO: {len(eco_nets)} nets routed, {length / block.getDbUnitsPerMicron():.1f} um of wire")
