@@ -533,16 +533,80 @@ Target                 Script                               Limit
 ``check-utilization``  ``scripts/check_utilization.tcl``    cells over rows within 51% to 55%
 ``check-decap``        ``scripts/check_decap.tcl``          decap in at least 80% of the free row
                                                             space
-``check-spares``       ``scripts/check_spares.tcl``         spares at least 2% of the cell area,
-                                                            every cell within 150 um of a group
-                                                            centre, every spare input tied, no spare
-                                                            output used
+``check-spares``       ``scripts/check_spares.tcl``         used spare gates named and left out, no
+                                                            group emptied, unused spares at least 2%
+                                                            of the cell area, every cell within
+                                                            150 um of a group's unused cells, every
+                                                            unused spare input tied
 ``check-pads``         ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
 ``check-tm2``          ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
+``check-xor``          ``scripts/check_xor.py``             every layer outside Metal1 to Metal5 and
+                                                            their vias equal to release 1.0
+``base-check``         ``scripts/check_base.py``            the rebuilt base equal to the release 1.0
+                                                            digests
 ====================== ==================================== ==========================================
+
+Each of the last three is seen to fail once: ``make check-spares-bad``
+empties group 07, ``make check-xor-bad`` moves one Activ fill square by
+5 nm, and ``make base-check-bad`` moves one cell by one site in the DEF.
+
+The layout checks, ``check-xor`` and the netlist simulations read the
+release 1.1 database of section 12.
 
 The SDC sets no slew limit on clock paths, so no clock slew script is run.
 Clock-pin slew is judged by sign-off. ``make signoff`` builds the GDS, runs
 the sign-off command and these scripts, and then the simulations on the
 final netlist (``sim-scan``, ``sim-mbist``, ``sim-reset``). It fails if any
 of them fails or is missing.
+
+12. Release 1.1 change
+======================
+
+Release 1.1 is drawn in metal on the release 1.0 layout. The layout is
+first rebuilt from the 1.0 sources, which ``eco/release-1.1.patch`` gives
+back from ``rtl/`` in a copy, and ``make base-check`` compares its final DEF,
+its netlist and its GDS layers outside Metal1 to Metal5 with the digests of
+the build of record in ``eco/base-1.0.sha256``. The flow runs at a fixed 8
+threads, which neither the environment nor the command line can change,
+because a run repeats exactly only at one thread count.
+
+``eco/patch.py`` then reconnects ten spare gates. No cell is added, removed,
+moved or resized, no spare flop is used, and dont_touch is released on the
+ten gates alone.
+
+===== ==================================== =======================================
+Group Gates used                           Function
+===== ==================================== =======================================
+55    ``buf_4``                            drives the statistics macro's BIST
+                                           enable to the count logic
+47    ``nor2_2``, ``inv_4``, ``mux2_1``    count clear and its inverse, even-line
+                                           select of the previous-line count
+38    ``nor2_2``, ``inv_4``                previous-line count load
+20    ``nand2_2``, ``mux2_1``, ``inv_4``   Capture-DR without Shift-DR, IDCODE
+                                           bits 29 and 28
+92    ``nand2_2``                          IDCODE bit 28
+===== ==================================== =======================================
+
+Two registers of release 1.0 always hold 0, the previous-line count bit
+behind ``u_core.prev_count[0]`` and the coder's ``prev_used[0]``, because
+counts and block bases are multiples of 4. The synthesis of the 1.1 RTL
+drops both, so their three functional loads are tied to a tie cell of the
+design, and the registers stay in their scan chains. The logic is
+unchanged by this, and the patched netlist can then be proved equal to that
+synthesis.
+
+``eco/route.py`` routes the 33 nets whose connections changed, and no other.
+It reads the patched DEF in a scratch session, holds every other net as
+special wiring with the router's patches, routes, and copies the new wires
+into the patched database. The router reads a special box as a path that
+it extends by half its width, so each held box is handed over shortened by
+that much. No repair, diode, filler or legalization step runs, and the
+script fails on any router or antenna violation.
+
+The GDS is streamed and filled by the flow's own steps, and ``eco/gds.py``
+then copies every layer outside Metal1 to Metal5 and their vias from the
+1.0 GDS. The front-end fill keeps clear of every instance of the top cell,
+vias included, so it would otherwise follow the new wiring. Metal fill is
+taken from the new fill within 3 um of the changed wires, old and new, and
+from release 1.0 elsewhere.
+

@@ -45,19 +45,24 @@ block = design.getBlock()
 
 held = 0
 patches = 0
+blocked = 0
 
 
 # The router reads a special box as a path along its longer side and
-# extends it by half its width at both ends, so each box is handed over
-# shortened by that much to keep the held shape exact. A square keeps a
-# length of 2 dbu, one more than it had.
+# extends it by half its width at both ends, so a box more than twice as
+# long as it is wide is handed over shortened by that much to keep the
+# held shape exact. A shorter box would change direction when shortened,
+# so it is held as an obstruction, which the router reads as drawn.
 def held_box(special, layer, x1, y1, x2, y2):
-    half = min(x2 - x1, y2 - y1) // 2
-    if x2 - x1 >= y2 - y1:
-        x1, x2 = min(x1 + half, (x1 + x2) // 2 - 1), max(x2 - half, (x1 + x2) // 2 + 1)
+    global blocked
+    width = min(x2 - x1, y2 - y1)
+    if max(x2 - x1, y2 - y1) <= 2 * width:
+        odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+        blocked += 1
+    elif x2 - x1 > y2 - y1:
+        odb.dbSBox.create(special, layer, x1 + width // 2, y1, x2 - width // 2, y2, "NONE")
     else:
-        y1, y2 = min(y1 + half, (y1 + y2) // 2 - 1), max(y2 - half, (y1 + y2) // 2 + 1)
-    odb.dbSBox.create(special, layer, x1, y1, x2, y2, "NONE")
+        odb.dbSBox.create(special, layer, x1, y1 + width // 2, x2, y2 - width // 2, "NONE")
 
 
 for net in block.getNets():
@@ -81,7 +86,8 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"ECO: {held} nets held as special wiring with {patches} patches, {len(eco_nets)} to route")
+print(f"ECO: {held} nets held as special wiring with {patches} patches, {blocked} short shapes as "
+      f"obstructions, {len(eco_nets)} to route")
 
 # ----------------------------------------------------------------------------
 # Route

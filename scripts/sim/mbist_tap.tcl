@@ -45,7 +45,7 @@ set stuck_models {
   RM_IHPSG13_2P_512x32_c2_bm_bist sram_2p_512x32_stuck.v
   RM_IHPSG13_2P_256x32_c2_bm_bist sram_2p_256x32_stuck.v
   RM_IHPSG13_1P_512x64_c2_bm_bist sram_1p_512x64_stuck.v
-  RM_IHPSG13_1P_256x64_c2_bm_bist twiddle_macro_stuck.v
+  RM_IHPSG13_1P_256x64_c2_bm_bist sram_1p_256x64_stuck.v
 }
 
 # The netlist must hold exactly the macros of the table
@@ -232,7 +232,8 @@ foreach {case planted model expected} $cases {
   if {$model eq ""} {
     set files [concat $common [netsim::kit_models]]
   } else {
-    set files [concat $common [list [file join $netsim::here [dict get $stuck_models $type($model)]]] \
+    set files [concat $common [list [file join $netsim::here sram_stuck.v] \
+                 [file join $netsim::here [dict get $stuck_models $type($model)]]] \
                  [netsim::kit_models $type($model)]]
   }
   set expected_fail($case) [expr {$expected}]
