@@ -201,6 +201,7 @@ for name, pin_name, old, new in moves:
 # Changed nets lose their wires
 # ----------------------------------------------------------------------------
 
+length = 0
 with open(os.path.join(work, "old_wires.txt"), "w") as old_wires:
     for name in sorted(changed):
         net = block.findNet(name)
@@ -211,6 +212,7 @@ with open(os.path.join(work, "old_wires.txt"), "w") as old_wires:
         wire = net.getWire()
         if wire is None:
             continue
+        length += wire.getLength()
         wires.write_boxes(old_wires, name, wire)
         odb.dbWire_destroy(wire)
 
@@ -221,6 +223,7 @@ with open(os.path.join(work, "cells.txt"), "w") as listing:
     for name in used:
         listing.write(name + "\n")
 
-print(f"ECO: {len(used)} spare gates used, {len(moves)} pins moved, {len(changed)} nets changed")
+print(f"ECO: {len(used)} spare gates used, {len(moves)} pins moved, {len(changed)} nets changed, "
+      f"{length / block.getDbUnitsPerMicron():.1f} um of their wire removed")
 design.writeDb(os.path.join(work, "patched.odb"))
 design.writeDef(os.path.join(work, "patched.def"))

@@ -11,11 +11,10 @@ tables, and a JTAG TAP runs the memory BIST. The core clock is 115 MHz. The
 chip has 68 pads, 9 SRAM macros and an L-shaped core that leaves the
 northeast corner to an analog monitor group.
 
-![Routed layout, run 020](runs/layout.png)
+![Routed layout, run 021](runs/layout.png)
 
-The picture is made by `make layout-png` from the final database of run
-020, which was built by `make signoff` from a clean checkout of commit
-e1edf37.
+The picture is made by `make layout-png` from the release 1.1 database of
+run 021, which was built by `make signoff` from a clean checkout.
 
 The specification is in `doc/` (reStructuredText): `specification.rst`,
 `interface.rst` (ports and registers), `physical.rst` (floorplan, pads,
