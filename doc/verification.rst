@@ -707,8 +707,9 @@ them or the bench does not reach them.
   ends with DONE and no FAIL bit. A build of the bench with a probe of the
   engine's registers, kept outside the repository, saw the run mask 000 for
   that place and 60F, the value written, for the later places, so such a
-  run tests no macro at all. Section 8.2 of the specification states the
-  outcome for START only.
+  run tests no macro at all. Section 8.2 of the specification now states
+  this outcome and the host's read-back of SELECT after DONE, and the
+  defect is listed for a base-layer revision (CR-8).
 * A replica word for the replica of the last block of a line, written after
   REPLICA_SELECT was changed to the other replica, is taken when it is
   taken by the load-start edge of that block, and the block is coded with
@@ -720,7 +721,9 @@ them or the bench does not reach them.
   bytes of the block's frame differed from the frame with the word refused.
   In the cycle before that edge the line has taken its last sample and the
   block has not yet started to load, so neither the running line nor the
-  block in flight of section 6.2 keeps the replica in use.
+  block in flight of section 6.2 keeps the replica in use. Section 6.2 of
+  the specification now states it with the host's rule, and it is listed
+  for a base-layer revision (DR-25).
 
 4.3 Checks seen to fail
 -----------------------
