@@ -33,3 +33,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 019,whole sign-off of ECO round 5,0.134,,0.021,,0,630225
 020,clean-checkout ECO round 5,0.134,0.000,0.021,0,0,630225
 020,whole sign-off with record,0.134,,0.021,,0,630225
+021,clean-checkout rebuild of the release 1.0 base,0.134,0.000,0.021,0,0,630225
+021,release 1.1 metal-only ECO and whole sign-off with record,0.134,,0.021,,0,630225

@@ -14,12 +14,12 @@ skiff_baq,core_area_um2,2.91877e+06
 skiff_baq,die_area_um2,5.81292e+06
 skiff_baq,excepted_endpoints,2922
 skiff_baq,exceptions,47
-skiff_baq,hold_slack_ns,0.021498
+skiff_baq,hold_slack_ns,0.021496
 skiff_baq,max_delays_ns,8.695
 skiff_baq,multicycles,6
 skiff_baq,period_ns,8.695
 skiff_baq,power_mw,104.682
 skiff_baq,setup_slack_ns,0.133769
-skiff_baq,synth_cells,30286
-skiff_baq,timed_endpoints,26358
-skiff_baq,wire_length_um,2.53718e+06
+skiff_baq,synth_cells,30351
+skiff_baq,timed_endpoints,26352
+skiff_baq,wire_length_um,2.53971e+06

@@ -25,8 +25,9 @@ grid, clocks), `integration.rst` (board, test and hand-off),
 ## Targets and results
 
 The table gives each target against the figure measured on the layout of
-record. Every figure comes from run 020 (`runs/020.rst`), a clean-checkout
-`make signoff` of commit e1edf37, unless its row names another run.
+record, release 1.1. Every figure comes from run 021 (`runs/021.rst`), a
+clean-checkout `make signoff` of release 1.1, unless its row names another
+run. Release 1.0 figures are those of run 020.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -35,18 +36,18 @@ record. Every figure comes from run 020 (`runs/020.rst`), a clean-checkout
 | Block cycles | at most 14,400 (one butterfly) | 12,260 |
 | Die area | at most 5,813,000 um2 | 5,812,921 um2 (2,411 x 2,411 um) |
 | Utilization | 53% | 53.02% on the routed database |
-| Standard cells | about 31,000 | 30,242 at synthesis (29,831 at freeze, run 017) |
+| Standard cells | about 31,000 | 30,351 at synthesis of the 1.1 RTL (30,242 for 1.0, run 020) |
 | Power, workload | none | 104.68 mW |
 | IR drop | 1.6% at the peak workload | 0.45% (5.4 mV) |
 | Clock slew, typical | 150 ps | 84.3 ps |
 | Decap share of free rows | 80% | 90.4% |
-| Spare cells | 2%, every cell within 150 um | 2.11%, worst 141.8 um |
+| Spare cells | 2%, every cell within 150 um | 2.09% unused after the change, worst 141.8 um |
 | Routing, antennas | clean | 0 violations, 0 antenna nets |
 | LVS | clean | pass |
 | DRC and density | clean | pass |
 | Electrical limits | Liberty's | pass |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, 99.4% lines, 98.7% branches, 29 of 30 and 17 of 20 |
-| Scan, MBIST, reset on the final netlist | pass | 8 chains of 592 and 593, March C- with a stuck bit, four-state reset pass |
+| Scan, MBIST, reset on the final netlist | pass | 8 chains of 592 and 593, a stuck bit in each of the 9 macros sets its own FAIL bit, four-state reset pass |
 | Pads | 68, interface sides and order | pass |
 
 `BUTTERFLIES` is 1: the flow's first synthesis gave 30,068 standard cells
@@ -56,34 +57,68 @@ rate is 6 Msample/s, and the ADC interface stays timed at 12 MHz.
 
 ## State
 
-Signed off. Run 020, a `make signoff` from a clean checkout of commit
-e1edf37, gave SIGNOFF PASS at `skiff_baq` with `signoff/pending` empty, and
-every script of the project passed on its database and netlist: the
-views check, utilization, decap, spares, pads, TopMetal2 spacing, scan
-shift through all 8 chains, MBIST through the TAP with a stuck-bit macro,
-and the four-state reset. Its figures are in `runs/signoff.csv`. The
-kit's antenna deck in its stricter form, which is not part of sign-off for
-this flat chip, ran on the GDS of run 019, whose layout equals that of run
-020, and found no marker.
+Release 1.1 is signed off. Run 021, a `make signoff` from a clean checkout,
+rebuilt the release 1.0 base, matched it to the reference digests, drew the
+metal-only change and gave SIGNOFF PASS at `skiff_baq` with
+`signoff/pending` empty, and every script of the project passed on its
+database and netlist. `make release` passed the release bars on the same
+build. Its figures are in `runs/signoff.csv`.
 
-The RTL was frozen at run 017. Two changes followed, both for findings of
-the plan's second review (DR-17 to DR-19 in `doc/design_review.rst`): each
-frame carries a configuration word and a scale word for every BAQ block,
-and an MBIST start refuses host writes only once it is taken. The changes
-were reviewed against the requirements and the specification before their
-RTL (CR-1 to CR-14), and the chip was rebuilt from synthesis with the
-frozen die, core and notch.
+The RTL was frozen at run 017. Two changes followed for findings of the
+plan's second review (DR-17 to DR-19 in `doc/design_review.rst`), reviewed
+before their RTL (CR-1 to CR-14), and release 1.0 was built from synthesis
+with them. Release 1.1 is a metal-only change on that layout, reviewed as
+planned (DR-20 to DR-25).
 
 Open, and listed in the documents:
-- test gaps from the review of the changes (CR-1 to CR-5, CR-8, CR-10 to
-  CR-12, CR-14), such as a soft reset or a write that clears ENABLE against
-  an MBIST start, and a configuration write at the load-start edge;
+- a `jtag_trst_n` pulse that falls between the first and second `clk`
+  edge of an MBIST start gives a run with no macro selected, which ends
+  with DONE and no FAIL bit (CR-8). The host reads SELECT back after DONE
+  (`doc/integration.rst`, section 8.3). A fix needs the base layers;
+- a replica write that lands on the load-start edge of a line's last
+  block, after REPLICA_SELECT moved away from that replica, is accepted and
+  changes that block's coding (DR-25). The host must not write the running
+  line's replica. A fix needs the base layers;
 - the `outbuf` fail-flag mutant survives the sign-off mutation check, which
   cannot force inside the chip; `make bench-faults` catches it;
-- the statistics counts survive a BIST run, so a soft reset must follow a
-  run made after lines were processed (`doc/integration.rst`, section 8);
-- ECO rounds 3 to 5 each reroute one to three cells while they repair
-  toward their 0.15 ns setup margin, without moving the worst slack.
+- the output buffer's stall and space gate are never reached by the bench;
+- ECO rounds 3 to 5 of the 1.0 flow each reroute one to three cells while
+  they repair toward their 0.15 ns setup margin, without moving the worst
+  slack.
+
+## Release 1.1
+
+Release 1.1 changes one function and the identity, in metal only:
+
+- a BIST run that selects the statistics macro clears the statistics
+  counts and the previous-line count, as a soft reset does, so the first
+  line after the run is coded from its own sums only. A run without it
+  keeps the counts. On release 1.0 the host must follow such a run with a
+  soft reset;
+- IDCODE reads 0x25B4_0001 (version 2) where release 1.0 reads 0x15B4_0001.
+
+`rtl/` holds the 1.1 sources. `make signoff` builds release 1.1 in these
+steps, each a make target:
+
+1. The release 1.0 layout is rebuilt from synthesis on the 1.0 sources,
+   which `eco/release-1.1.patch` gives back from `rtl/` in a copy whose
+   digests are checked. The flow is pinned to 8 threads.
+2. `make base-check` compares the rebuilt final DEF, netlist and 32 GDS
+   layers with `eco/base-1.0.sha256`, the digests of the release 1.0 build
+   of record, and stops the build on any difference.
+3. `make eco-1.1` reconnects ten spare gates (`eco/patch.py`), routes the
+   33 changed nets alone with every other net held (`eco/route.py`), and
+   streams and fills the GDS, copying every layer outside Metal1 to Metal5
+   from release 1.0 (`eco/gds.py`).
+4. `make synth-1.1` synthesises `rtl/`, the netlist that the patched
+   database is proved equal to.
+5. The views, `signoff run signoff/skiff_baq_1_1.toml` (with a `[frozen]`
+   table against the 1.0 database), the layout checks including `make
+   check-xor`, and the netlist simulations run on the patched database.
+
+`make release` then runs the release bars on it. Release 1.1 is run 021
+(`runs/021.rst`). The physical description (`doc/physical.rst`, section
+12) gives the change in full.
 
 ## Release 1.0
 
@@ -95,8 +130,17 @@ signoff/skiff_baq.toml --release`) then passed the release bars (30
 checks, SIGNOFF PASS; the kit's extra DRC rules are left out of a release
 of over 10,000 cells). Its record is `runs/020.rst`.
 
-The hand-off consists of the views below. They are built into the build
-folder and not committed, except the pinout.
+From this repository, `make base-check` rebuilds the release 1.0 layout
+from committed files and checks it against the reference digests, which is
+how release 1.0 is built today; run 021 did so. Its sign-off configuration
+is `signoff/skiff_baq.toml`, whose RTL check now reads the 1.1 sources, so a
+whole sign-off of release 1.0 needs a checkout of commit e1edf37.
+
+## Hand-off views
+
+The hand-off consists of the views below, written from the release 1.1
+database. They are built into the build folder and not committed, except
+the pinout.
 
 | View | Files in `build/views/` | Make target |
 |---|---|---|
@@ -139,5 +183,5 @@ run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants`,
 places the chip, holds the placed database to the floorplan, macro and
 supply checks, and runs the early sign-off on it. `make signoff` rebuilds
 everything to GDS, writes and checks the hand-off views, and runs the whole
-sign-off with the project's layout checks and netlist simulations. `make
-release` runs the release bars on the same build.
+sign-off of release 1.1 with the project's layout checks and netlist
+simulations. `make release` runs the release bars on the same build.
