@@ -8,9 +8,11 @@ layout there with 8 threads, from synthesis on the 1.0 sources given back
 by ``eco/release-1.1.patch``. The clone was then brought to commit
 495d27f with ``git pull``, which changed no input of the base (only
 ``eco/``, the project's scripts, the bench and the documents), and ``make
-signoff SIGNOFF_ARGS=--record`` ran there: the ECO, the synthesis of the
-1.1 RTL, the views, the whole ``signoff run signoff/skiff_baq_1_1.toml``
-and the project's checks. ``make release`` followed on the same build.
+signoff SIGNOFF_ARGS=--record`` ran there: the ECO, the views, the whole
+``signoff run signoff/skiff_baq_1_1.toml`` and the project's checks. The
+synthesis of the 1.1 RTL (``make synth-1.1``) had been made in the same
+clone while the base was built, and the pull changed none of its inputs.
+``make release`` followed on the same build.
 
 Trials on the run 019 base
 ==========================
@@ -179,8 +181,30 @@ Release
 =======
 
 ``make release`` (``signoff run signoff/skiff_baq_1_1.toml --release``)
-was started on the same build once the sign-off above had written its
-verdict. Its result is added below when it ends.
+ran on the same build once the sign-off above had written its verdict,
+with the lock beside the clone. It took 23 min and passed every release
+bar:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       11 of 11 items passed, 190 s
+   PASS  drc          3 of 3 items passed, 1381 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS skiff_baq: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1 is this build. Its hand-off views are those that ``make
+signoff`` wrote from the patched database into ``build/views/`` and checked
+(VIEWS PASS). As the note says, the kit's extra DRC rules were not run in
+the release run.
+
+After the run, the statistics schedule proof of ``make test`` was found to
+stop at elaboration on the 1.1 RTL, because its stub of the statistics
+macro wrapper lacked the new ``bist_active`` output. The stub now drives it
+from a free value (commit 8ac60a5), and the proof passes. The proof is not
+part of ``make signoff``, so run 021 is not affected.
 
 Checks seen to fail
 ===================

@@ -62,7 +62,8 @@ rebuilt the release 1.0 base, matched it to the reference digests, drew the
 metal-only change and gave SIGNOFF PASS at `skiff_baq` with
 `signoff/pending` empty, and every script of the project passed on its
 database and netlist. `make release` passed the release bars on the same
-build. Its figures are in `runs/signoff.csv`.
+build (31 checks, SIGNOFF PASS; the kit's extra DRC rules are left out of a
+release of over 10,000 cells). Its figures are in `runs/signoff.csv`.
 
 The RTL was frozen at run 017. Two changes followed for findings of the
 plan's second review (DR-17 to DR-19 in `doc/design_review.rst`), reviewed
