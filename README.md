@@ -36,7 +36,7 @@ run. Release 1.0 figures are those of run 020.
 | Block cycles | at most 14,400 (one butterfly) | 12,260 |
 | Die area | at most 5,813,000 um2 | 5,812,921 um2 (2,411 x 2,411 um) |
 | Utilization | 53% | 53.02% on the routed database |
-| Standard cells | about 31,000 | 30,351 at synthesis of the 1.1 RTL (30,242 for 1.0, run 020) |
+| Standard cells | about 31,000 | 30,351 in the synthesis of the 1.1 RTL, by sign-off's count (30,286 for 1.0, run 020); the layout keeps the 1.0 cells |
 | Power, workload | none | 104.68 mW |
 | IR drop | 1.6% at the peak workload | 0.45% (5.4 mV) |
 | Clock slew, typical | 150 ps | 84.3 ps |
