@@ -12,7 +12,6 @@ RESULTS     := $(FLOW_WORK)/results/ihp-sg13g2/skiff_baq/base
 ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-RTL_FILES   := $(wildcard rtl/*.sv)
 SYNTH_ODB   := $(RESULTS)/1_synth.odb
 FLOOR_ODB   := $(RESULTS)/2_floorplan.odb
 PLACE_ODB   := $(RESULTS)/3_place.odb
@@ -30,24 +29,35 @@ synth: $(SYNTH_ODB)
 floorplan: $(FLOOR_ODB)
 place: $(PLACE_ODB)
 
-# The layout is built on the release 1.0 sources, which eco/release-1.1.patch
-# gives back from rtl/ when applied in reverse to a copy. Their digests are
-# checked before synthesis.
-BASE_RTL := $(CURDIR)/build/rtl-1.0
+# The layout is built on the release 1.0 sources. rtl/ is the one source of
+# both parts: scripts/release_sources.sh copies the files that the release
+# source digests name, applies in reverse eco/skiff_baq2.patch (the
+# two-butterfly part's edits to them) to give the release 1.1 sources, and
+# then eco/release-1.1.patch to give the release 1.0 sources, checking each
+# against its digests. It rewrites a set only when its content changes, so a
+# release is rebuilt only when its sources change.
+RELEASE_NAMES := $(shell awk '!/^\#/ && NF == 2 { print $$2 }' eco/rtl-1.1.sha256)
+BASE_RTL      := $(CURDIR)/build/rtl-1.0
+REL11_RTL     := $(CURDIR)/build/rtl-1.1
+BASE_SOURCES  := $(BASE_RTL)/sources.sha256
+REL11_SOURCES := $(REL11_RTL)/sources.sha256
 
-$(SYNTH_ODB): eco/release-1.1.patch eco/rtl-1.0.sha256 constraints/func.sdc flow/config.mk flow/synth.tcl \
-              flow/abc.script
-	rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)/rtl
-	cp $(RTL_FILES) $(BASE_RTL)/rtl/
-	cd $(BASE_RTL) && patch -R -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/release-1.1.patch
-	cd $(BASE_RTL)/rtl && sha256sum --quiet --strict -c $(CURDIR)/eco/rtl-1.0.sha256
-	test $$(ls $(BASE_RTL)/rtl | wc -l) -eq $$(wc -l < eco/rtl-1.0.sha256)
-	$(ORFS) VERILOG_FILES="$(sort $(addprefix $(BASE_RTL)/,$(RTL_FILES)))" \
+.PHONY: release-sources FORCE
+release-sources: $(BASE_SOURCES)
+
+$(BASE_SOURCES): FORCE
+	scripts/release_sources.sh build
+
+$(REL11_SOURCES): $(BASE_SOURCES)
+
+$(SYNTH_ODB): $(BASE_SOURCES) constraints/func.sdc flow/config.mk flow/synth.tcl flow/abc.script
+	$(ORFS) VERILOG_FILES="$(sort $(addprefix $(BASE_RTL)/rtl/,$(RELEASE_NAMES)))" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
 # Macros are placed by the floorplan hook, so the flow's own macro placer
 # step is replaced by a copy of the floorplan.
-$(FLOOR_ODB): $(SYNTH_ODB) flow/pad_ring.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/rows.tcl \
+$(FLOOR_ODB): $(SYNTH_ODB) flow/pad_ring.tcl flow/floorplan.tcl flow/floorplan_start.tcl \
+              flow/floorplan_finish.tcl flow/scan_replace.tcl flow/rows.tcl \
               flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 	$(ORFS) do-2_1_floorplan
 	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
@@ -234,6 +244,7 @@ layout-picture: $(PLACE_ODB)
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 include mk/views.mk
+include mk/skiff_baq2.mk
 
 # ----------------------------------------------------------------------------
 # Model, cases and testbench

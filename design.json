@@ -29,7 +29,9 @@
     "rtl/skiff_core.sv",
     "rtl/skiff_baq.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -3,81 +3,14 @@
 # Notch, macros, scan registers and tie cells
 # ============================================================================
 
-# ORFS sources this file inside a procedure, so the names that the procedures
-# below share are declared global.
-global srams core_x0 core_y0 tie_count
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
+# The notch, the macro lookup, the halos, scan and tie cells are shared with
+# the two-butterfly part. ORFS sources this file inside a procedure, and the
+# files sourced here run in the same scope.
+source [file join [file dirname [info script]] floorplan_start.tcl]
 
 # ----------------------------------------------------------------------------
-# Notch
+# Macro arrangement of skiff_baq
 # ----------------------------------------------------------------------------
-
-# The core polygon follows the rows, so its vertices step up the west edge of
-# the notch. The lowest vertex inside the bounding box is the notch corner.
-set notch_x ""
-set points [[$block getCoreAreaPolygon] getPoints]
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  set x [expr {[$point getX] / double($dbu)}]
-  set y [expr {[$point getY] / double($dbu)}]
-  if {$x > $core_x0 && $x < $core_x1 && $y > $core_y0 && $y < $core_y1} {
-    if {$notch_x eq "" || $y < $notch_y} {
-      set notch_x $x
-      set notch_y $y
-    }
-  }
-}
-if {$notch_x eq ""} {
-  utl::error FLW 909 "The core polygon has no notch."
-}
-utl::info FLW 910 [format "Notch from (%.2f, %.2f) to (%.2f, %.2f)." \
-  $notch_x $notch_y $core_x1 $core_y1]
-
-# The core ring takes the first 30 um of the notch. Beyond it no cell is
-# placed and no signal is routed, to keep the corner for the analog group.
-set ring_reach 30.0
-create_blockage -region [list $notch_x $notch_y $core_x1 $core_y1]
-set keep_out [list [expr {($notch_x + $ring_reach) * $dbu}] [expr {($notch_y + $ring_reach) * $dbu}] \
-  [expr {($core_x1 + $ring_reach) * $dbu}] [expr {($core_y1 + $ring_reach) * $dbu}]]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[lmap value $keep_out {expr {round($value)}}]
-}
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set srams [$inst getName] $inst
-  }
-}
-
-proc find_macro {pattern} {
-  global srams
-  set found [dict keys $srams $pattern]
-  if {[llength $found] != 1} {
-    utl::error FLW 911 "Expected one macro matching $pattern, found [llength $found]."
-  }
-  return [dict get $srams [lindex $found 0]]
-}
-
-# Lower-left corner in core coordinates, snapped to sites and rows.
-proc place_sram {inst x y orient} {
-  global core_x0 core_y0
-  set x [expr {$core_x0 + floor($x / 0.48) * 0.48}]
-  set y [expr {$core_y0 + floor($y / 3.78) * 3.78}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-}
 
 set ring0    [find_macro *u_ring0*]
 set ring1    [find_macro *u_ring1*]
@@ -91,9 +24,6 @@ set outbuf   [find_macro *u_outbuf*]
 if {[dict size $srams] != 9} {
   utl::error FLW 912 "Expected 9 macros, found [dict size $srams]."
 }
-
-proc width {inst} { expr {[[$inst getMaster] getWidth] / 1000.0} }
-proc height {inst} { expr {[[$inst getMaster] getHeight] / 1000.0} }
 
 # Every pin of these macros is on the south edge of the master, so R0 faces
 # the pins south and MX faces them north.
@@ -153,96 +83,4 @@ if {$twiddle_channel < 40.0} {
 utl::info FLW 915 [format "Channels: ring %.1f, statistics %.1f, bar %.1f, twiddle %.1f, replica %.1f um." \
   $ring_channel $stats_channel $bar $twiddle_channel $north_channel]
 
-# ----------------------------------------------------------------------------
-# Halos
-# ----------------------------------------------------------------------------
-
-# Rows are cut around each macro with the same halo, and the blockage keeps
-# global placement out of it too.
-dict for {name inst} $srams {
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {max($core_x0, [$box xMin] / double($dbu) - $halo)}] \
-    [expr {max($core_y0, [$box yMin] / double($dbu) - $halo)}] \
-    [expr {min($core_x1, [$box xMax] / double($dbu) + $halo)}] \
-    [expr {min($core_y1, [$box yMax] / double($dbu) + $halo)}]]
-}
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] scan_replace.tcl]
-
-# ----------------------------------------------------------------------------
-# Tie cells
-# ----------------------------------------------------------------------------
-
-# Every register without a reset holds RESET_B high. One tie cell for each
-# pin took 6,509 tie cells, so the pins are shared out in name order, eight
-# to a tie cell. Neighbouring names are mostly bits of one register, which
-# the placer keeps together.
-#
-# Macro pins are shared out apart from the cells, four to a tie cell, along
-# each macro edge in order of position. Eight pins in name order spread a
-# tie net over the whole edge of a replica macro, and its mask and delay
-# pins saw 1.5 ns of slew at sign-off against their limits of 0.6 and 1.0 ns.
-proc macro_pin_order {a b} {
-  set order [string compare [[$a getInst] getName] [[$b getInst] getName]]
-  if {$order != 0} { return $order }
-  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-}
-
-proc share_tie {block master output prefix loads size} {
-  global tie_count
-  set inst_name [lindex $prefix 0]
-  set net_name [lindex $prefix 1]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    incr tie_count
-    set tie [odb::dbInst_create $block $master ${inst_name}_$tie_count]
-    set tie_net [odb::dbNet_create $block ${net_name}_$tie_count]
-    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
-      $load disconnect
-      $load connect $tie_net
-    }
-  }
-}
-
-set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $tie_masters} continue
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [$output getNet]
-  if {$net eq "NULL"} continue
-  set cell_loads {}
-  set macro_loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_loads $iterm } else { lappend cell_loads $iterm }
-  }
-  set cell_loads [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $cell_loads]
-  set macro_loads [lsort -command macro_pin_order $macro_loads]
-  set prefix [list [$inst getName] [$net getName]]
-  share_tie $block $master $output $prefix [lrange $cell_loads 8 end] 8
-  set current ""
-  set group {}
-  foreach load $macro_loads {
-    if {[[$load getInst] getName] ne $current && [llength $group]} {
-      share_tie $block $master $output $prefix $group 4
-      set group {}
-    }
-    set current [[$load getInst] getName]
-    lappend group $load
-  }
-  if {[llength $group]} { share_tie $block $master $output $prefix $group 4 }
-  if {[llength $cell_loads] == 0} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  } else {
-    incr tie_count
-  }
-}
-utl::info FLW 921 "Tie cells: $tie_count for constant inputs."
+source [file join [file dirname [info script]] floorplan_finish.tcl]

@@ -24,14 +24,21 @@ proc is_start {inst} {
         [string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]}
 }
 
+# Each butterfly has 32 coefficient registers. The second butterfly of the
+# two-butterfly part stands in a generate block (u_core.g_second.u_butterfly1),
+# so the pattern allows a level between u_core and the butterfly, and the
+# part's configuration gives the count in COEF_REGISTERS (32 by default).
+# Fewer registers than that means a butterfly that the pattern missed, whose
+# coefficient select the placer would then be left to place.
+set coef_expected [expr {[info exists ::env(COEF_REGISTERS)] ? $::env(COEF_REGISTERS) : 32}]
 set coef_registers {}
 foreach inst [$block getInsts] {
-  if {[string match u_core.u_butterfly*.coef* [$inst getName]] && [is_start $inst]} {
+  if {[string match u_core.*u_butterfly*.coef* [$inst getName]] && [is_start $inst]} {
     lappend coef_registers $inst
   }
 }
-if {[llength $coef_registers] == 0} {
-  utl::error FLW 934 "No butterfly coefficient registers found."
+if {[llength $coef_registers] != $coef_expected} {
+  utl::error FLW 934 "Found [llength $coef_registers] butterfly coefficient registers where the part has $coef_expected."
 }
 
 # Fan-in of each register, kept per register so that a gate goes to the

@@ -3,7 +3,7 @@
 # Release 1.1 metal-only change on the release 1.0 database
 # ============================================================================
 
-.PHONY: base-check base-check-bad synth-1.1 eco-1.1 check-xor base-reference
+.PHONY: base-check base-check-bad synth-1.1 eco-1.1 eco-check eco-check-bad check-xor
 
 # ----------------------------------------------------------------------------
 # Release 1.0 base
@@ -42,15 +42,15 @@ base-check-bad: $(FINAL_GDS)
 # Release 1.1 netlist
 # ----------------------------------------------------------------------------
 
-# The synthesis of rtl/ is the netlist that the patched database is proved
-# equal to.
+# The synthesis of the release 1.1 sources is the netlist that the patched
+# database is proved equal to.
 SYNTH_11_WORK := $(CURDIR)/build/synth-1.1
 SYNTH_11      := $(SYNTH_11_WORK)/results/ihp-sg13g2/skiff_baq/base/1_2_yosys.v
 
 synth-1.1: $(SYNTH_11)
 
-$(SYNTH_11): $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl flow/abc.script
-	$(ORFS) WORK_HOME=$(SYNTH_11_WORK) VERILOG_FILES="$(abspath $(sort $(RTL_FILES)))" \
+$(SYNTH_11): $(REL11_SOURCES) constraints/func.sdc flow/config.mk flow/synth.tcl flow/abc.script
+	$(ORFS) WORK_HOME=$(SYNTH_11_WORK) VERILOG_FILES="$(sort $(addprefix $(REL11_RTL)/rtl/,$(RELEASE_NAMES)))" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
 # ----------------------------------------------------------------------------
@@ -97,3 +97,36 @@ $(ECO_GDS): $(ECO_WORK)/filled.gds $(FINAL_GDS) eco/gds.py
 
 check-xor: $(ECO_GDS)
 	$(PYTHON_EXE) scripts/check_xor.py $(FINAL_GDS) $(ECO_GDS)
+
+# ----------------------------------------------------------------------------
+# Release 1.1 database of record
+# ----------------------------------------------------------------------------
+
+# The release 1.1 database must equal the one of record (run 021) in its
+# final DEF and netlist and in every GDS layer, so that no change made for
+# the two-butterfly part reaches it unseen.
+REL11_REFERENCE := eco/release-1.1.sha256
+REL11_CHECK     := $(ECO_WORK)/release-check
+
+eco-check: $(REL11_CHECK)/pass
+
+$(REL11_CHECK)/pass: $(ECO_GDS) $(REL11_REFERENCE) scripts/check_base.py scripts/gds_layer_digest.py
+	rm -rf $(REL11_CHECK) && mkdir -p $(REL11_CHECK)
+	$(PYTHON_EXE) scripts/check_base.py --release 1.1 $(REL11_REFERENCE) $(ECO_RESULTS)/6_final.def \
+	  $(ECO_RESULTS)/6_final.v $(ECO_GDS) | tee $(REL11_CHECK)/check.log
+	touch $@
+
+# A copy of the release 1.1 GDS with one Metal2 shape moved by one grid step
+# (5 nm) must fail on Metal2 and on the combined digest alone.
+eco-check-bad:
+	rm -rf build/eco-check-bad && mkdir -p build/eco-check-bad
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  shapes = layout.top_cell().shapes(layout.layer(8, 0)); shape = next(iter(shapes.each())); \
+	  shape.transform(db.Trans(db.Vector(5, 0))); layout.write(sys.argv[2])' \
+	  $(ECO_GDS) build/eco-check-bad/metal2_moved.gds
+	! $(PYTHON_EXE) scripts/check_base.py --release 1.1 $(REL11_REFERENCE) $(ECO_RESULTS)/6_final.def \
+	  $(ECO_RESULTS)/6_final.v build/eco-check-bad/metal2_moved.gds > build/eco-check-bad/check.log
+	cat build/eco-check-bad/check.log
+	grep -E '^FAIL +gds:8/0 ' build/eco-check-bad/check.log
+	test $$(grep -c '^FAIL ' build/eco-check-bad/check.log) -eq 3
+	@echo "RELEASE 1.1 CHECK FAILS ON THE MOVED METAL2 SHAPE"

@@ -3,7 +3,10 @@
 // Configuration and status registers, table loading
 // ============================================================================
 
-module cfg_regs (
+module cfg_regs #(
+  // Part identity read at ADDR_ID; the default is skiff_baq's value
+  parameter logic [31:0] CHIP_ID = 32'h5B40_0001
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -66,8 +69,6 @@ module cfg_regs (
   localparam logic [6:0] ADDR_INVERSE_CYCLES  = 7'h0F;
   localparam logic [6:0] ADDR_CODING_CYCLES   = 7'h10;
   localparam logic [6:0] ADDR_PASS_LATENCY    = 7'h11;
-
-  localparam logic [31:0] CHIP_ID = 32'h5B40_0001;
 
   // Target of the table port
   localparam logic [1:0] TARGET_TWIDDLE  = 2'd0;

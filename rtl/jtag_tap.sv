@@ -3,7 +3,10 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and MBIST registers
 // ============================================================================
 
-module jtag_tap (
+module jtag_tap #(
+  // Part identity; the default is skiff_baq's release 1.1 value
+  parameter logic [31:0] IDCODE = 32'h25B4_0001
+) (
   input  logic        jtag_tck,
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
@@ -42,8 +45,6 @@ module jtag_tap (
   localparam logic [3:0] IR_MBIST_CTRL   = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_CAPTURE      = 4'b0101;
-
-  localparam logic [31:0] IDCODE = 32'h25B4_0001;
 
   // Reset
   // Either reset clears the TAP, so a board that leaves TRST high and TCK

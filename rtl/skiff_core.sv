@@ -4,7 +4,10 @@
 // ============================================================================
 
 module skiff_core #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 2,
+  // Part identity, read by the TAP and the SPI ID register
+  parameter logic [31:0] IDCODE  = 32'h25B4_0001,
+  parameter logic [31:0] CHIP_ID = 32'h5B40_0001
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -99,7 +102,9 @@ module skiff_core #(
     .reg_rdata (reg_rdata)
   );
 
-  cfg_regs u_cfg_regs (
+  cfg_regs #(
+    .CHIP_ID (CHIP_ID)
+  ) u_cfg_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .reg_write          (reg_write),
@@ -154,7 +159,9 @@ module skiff_core #(
 
   // The TAP takes the pad reset directly, so that it leaves Test-Logic-Reset
   // only when both resets are released and needs no running clk.
-  jtag_tap u_jtag_tap (
+  jtag_tap #(
+    .IDCODE (IDCODE)
+  ) u_jtag_tap (
     .jtag_tck      (jtag_tck),
     .jtag_tms      (jtag_tms),
     .jtag_tdi      (jtag_tdi),

@@ -1,18 +1,26 @@
 # ============================================================================
 # check_base.py
-# Rebuilt release 1.0 base against its reference digests
+# Rebuilt release database against its reference digests
 # ============================================================================
 
-# Usage: $PYTHON_EXE scripts/check_base.py REFERENCE 6_final.def 6_final.v 6_final.gds
+# Usage: $PYTHON_EXE scripts/check_base.py [--release 1.1] REFERENCE DEF NETLIST GDS
+# Release 1.0 (the default) is the base of the metal-only change, and its
+# GDS is compared outside Metal1 to Metal5. Release 1.1 is compared on
+# every layer.
 import hashlib
 import os
 import subprocess
 import sys
 
-if len(sys.argv) != 5:
-    print("FAIL  base           usage: check_base.py REFERENCE DEF NETLIST GDS")
+arguments = sys.argv[1:]
+release = "1.0"
+if arguments[:1] == ["--release"] and len(arguments) > 1:
+    release, arguments = arguments[1], arguments[2:]
+if release not in ("1.0", "1.1") or len(arguments) != 4:
+    print("FAIL  base           usage: check_base.py [--release 1.0|1.1] REFERENCE DEF NETLIST GDS")
     sys.exit(1)
-reference_file, def_file, netlist_file, gds_file = sys.argv[1:]
+reference_file, def_file, netlist_file, gds_file = arguments
+layer_key = "gds:base_layers" if release == "1.0" else "gds:all_layers"
 
 reference = {}
 try:
@@ -27,7 +35,7 @@ try:
 except (OSError, ValueError) as error:
     print(f"FAIL  base           reference {reference_file} cannot be read: {error}")
     sys.exit(1)
-if "6_final.def" not in reference or "6_final.v" not in reference or "gds:base_layers" not in reference:
+if "6_final.def" not in reference or "6_final.v" not in reference or layer_key not in reference:
     print(f"FAIL  base           reference {reference_file} lacks the DEF, netlist or GDS digest")
     sys.exit(1)
 
@@ -41,7 +49,8 @@ for name, path in (("6_final.def", def_file), ("6_final.v", netlist_file)):
         sys.exit(1)
 
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "gds_layer_digest.py")
-run = subprocess.run([sys.executable, script, gds_file], capture_output=True, text=True)
+run = subprocess.run([sys.executable, script] + (["--all"] if release == "1.1" else []) + [gds_file],
+                     capture_output=True, text=True)
 if run.returncode != 0:
     print(f"FAIL  base           layer digest of {gds_file} failed: {run.stderr.strip()}")
     sys.exit(1)
@@ -61,5 +70,5 @@ for name in sorted(set(reference) | set(measured)):
 
 total = len(set(reference) | set(measured))
 status = "FAIL" if failed else "PASS"
-print(f"{status}  base           {total - failed} of {total} digests equal the release 1.0 reference")
+print(f"{status}  base           {total - failed} of {total} digests equal the release {release} reference")
 sys.exit(1 if failed else 0)

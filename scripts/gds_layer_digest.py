@@ -1,9 +1,11 @@
 # ============================================================================
 # gds_layer_digest.py
-# Digests of the layers outside Metal1 to Metal5
+# Digests of the layers outside Metal1 to Metal5, or of every layer
 # ============================================================================
 
-# Usage: $PYTHON_EXE scripts/gds_layer_digest.py FILE.gds > DIGESTS
+# Usage: $PYTHON_EXE scripts/gds_layer_digest.py [--all] FILE.gds > DIGESTS
+# With --all, Metal1 to Metal5 and their vias are digested too, and the
+# combined digest is named gds:all_layers in place of gds:base_layers.
 import hashlib
 import multiprocessing
 import sys
@@ -53,15 +55,20 @@ def digest(key):
 
 
 start = time.monotonic()
-if len(sys.argv) != 2:
-    stop("usage: gds_layer_digest.py FILE.gds")
+arguments = sys.argv[1:]
+every_layer = arguments[:1] == ["--all"]
+if every_layer:
+    arguments = arguments[1:]
+if len(arguments) != 1:
+    stop("usage: gds_layer_digest.py [--all] FILE.gds")
+gds_file = arguments[0]
 layout = db.Layout()
 try:
-    layout.read(sys.argv[1])
+    layout.read(gds_file)
 except RuntimeError as error:
-    stop(f"{sys.argv[1]} cannot be read: {error}")
+    stop(f"{gds_file} cannot be read: {error}")
 if len(layout.top_cells()) != 1:
-    stop(f"{sys.argv[1]} has {len(layout.top_cells())} top cells")
+    stop(f"{gds_file} has {len(layout.top_cells())} top cells")
 
 # Layer list
 # A layer without shapes is left out, so that an empty entry in the layer
@@ -70,14 +77,14 @@ if len(layout.top_cells()) != 1:
 sizes = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.layer in METAL1_TO_METAL5:
+    if info.layer in METAL1_TO_METAL5 and not every_layer:
         continue
     size = db.Region(layout.top_cell().begin_shapes_rec(index)).count() + \
         db.Texts(layout.top_cell().begin_shapes_rec(index)).count()
     if size:
         sizes[(info.layer, info.datatype)] = size
 if not sizes:
-    stop(f"{sys.argv[1]} has no shapes outside Metal1 to Metal5")
+    stop(f"{gds_file} has no shapes" + ("" if every_layer else " outside Metal1 to Metal5"))
 
 # Digests
 with ProcessPoolExecutor(PROCESSES, mp_context=multiprocessing.get_context("fork")) as pool:
@@ -92,6 +99,6 @@ for key in sorted(outcomes):
     line = f"sha256  gds:{key[0]}/{key[1]}  {hexdigest}"
     print(line)
     combined.update((line + "\n").encode())
-print(f"sha256  gds:base_layers  {combined.hexdigest()}")
+print(f"sha256  gds:{'all_layers' if every_layer else 'base_layers'}  {combined.hexdigest()}")
 print(f"gds_layer_digest: {len(outcomes)} layers, {sum(sizes.values())} shapes, "
       f"{time.monotonic() - start:.1f} s", file=sys.stderr)
