@@ -254,26 +254,45 @@ include mk/skiff_baq2.mk
 
 SIGNOFF_CI := build/signoff-ci
 
-model-test:
-	python3 tests/model/test_model.py
-	python3 tests/model/test_cases.py
-	python3 tests/model/test_model.py --bad
-	python3 tests/model/test_cases.py --bad
+# A part is named after its sign-off configuration, whose design description
+# gives the butterfly count. Each target below runs once a part, and make -j
+# runs the parts side by side. PARTS=skiff_baq2 selects one part.
+PARTS       ?= skiff_baq skiff_baq2
+part_design  = $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+
+MODEL_TESTS  := $(addprefix model-test-,$(PARTS))
+CASE_CHECKS  := $(addprefix cases-check-,$(PARTS))
+BENCH_RUNS   := $(addprefix bench-,$(PARTS))
+MUTANT_RUNS  := $(addprefix mutants-,$(PARTS))
+FAULT_RUNS   := $(addprefix bench-faults-,$(PARTS))
+.PHONY: $(MODEL_TESTS) $(CASE_CHECKS) $(BENCH_RUNS) $(MUTANT_RUNS) $(FAULT_RUNS)
+
+model-test: $(MODEL_TESTS)
+$(MODEL_TESTS): model-test-%:
+	python3 tests/model/test_model.py --design $(call part_design,$*)
+	python3 tests/model/test_cases.py --design $(call part_design,$*)
+	python3 tests/model/test_model.py --design $(call part_design,$*) --bad
+	python3 tests/model/test_cases.py --design $(call part_design,$*) --bad
 
 cases:
 	python3 model/gen_cases.py tests/cases
 
-# The committed cases must equal what the generator writes from the model.
-cases-check:
-	rm -rf build/cases-check
-	python3 model/gen_cases.py build/cases-check
-	diff -r tests/cases build/cases-check
+# The committed cases must equal what the generator writes from the model
+# for each part.
+CASES_DIR   := build/cases-check
+cases-check: $(CASE_CHECKS)
+$(CASE_CHECKS): cases-check-%:
+	rm -rf $(CASES_DIR)/$*
+	python3 model/gen_cases.py --design $(call part_design,$*) $(CASES_DIR)/$*
+	diff -r tests/cases $(CASES_DIR)/$*
 
-bench:
-	signoff run signoff/skiff_baq.toml --only lock,design,bench --out build/signoff-bench
+bench: $(BENCH_RUNS)
+$(BENCH_RUNS): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff-bench/$*
 
-mutants:
-	signoff run signoff/skiff_baq.toml --only lock,design,bench,mutants --out build/signoff-mutants
+mutants: $(MUTANT_RUNS)
+$(MUTANT_RUNS): mutants-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff-mutants/$*
 
 # The MBIST fault run forces macro read data inside the chip, which the
 # sign-off bench may not do, so it is built here with the kit's SRAM models
@@ -283,16 +302,22 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
                RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 FAULTS_DIR  := build/bench-faults
-bench-faults:
-	rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
+part_files   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+part_defines = $(shell python3 -c "import json; d = json.load(open('$(1)'))['bench'].get('defines') or {}; \
+                 print(' '.join(f'-D{k}={v}' for k, v in d.items()))")
+
+bench-faults: $(FAULT_RUNS)
+$(FAULT_RUNS): bench-faults-%:
+	rm -rf $(FAULTS_DIR)/$* && mkdir -p $(FAULTS_DIR)/$*
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DMBIST_FAULTS --x-initial unique --x-assign unique \
-	  --top-module skiff_baq_tb --Mdir $(FAULTS_DIR)/obj -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Itb -I. \
-	  $(SRAM_MODELS) tb/cell_models.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-	  tb/skiff_baq_tb.sv > $(FAULTS_DIR)/build.log 2>&1 || (tail -20 $(FAULTS_DIR)/build.log; exit 1)
-	timeout 600 $(FAULTS_DIR)/obj/bench +test=mbist_faults > $(FAULTS_DIR)/run.log 2>&1; \
-	  status=$$?; tail -3 $(FAULTS_DIR)/run.log; \
-	  test $$status -eq 0 && grep -q "BENCH PASS" $(FAULTS_DIR)/run.log && ! grep -q "BENCH FAIL" $(FAULTS_DIR)/run.log
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DMBIST_FAULTS $(call part_defines,$(call part_design,$*)) \
+	  --x-initial unique --x-assign unique --top-module skiff_baq_tb --Mdir $(FAULTS_DIR)/$*/obj -o bench -j 2 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Itb -Irtl -I. \
+	  $(SRAM_MODELS) tb/cell_models.sv $(call part_files,$(call part_design,$*)) \
+	  tb/skiff_baq_tb.sv > $(FAULTS_DIR)/$*/build.log 2>&1 || (tail -20 $(FAULTS_DIR)/$*/build.log; exit 1)
+	timeout 600 $(FAULTS_DIR)/$*/obj/bench +test=mbist_faults > $(FAULTS_DIR)/$*/run.log 2>&1; \
+	  status=$$?; tail -3 $(FAULTS_DIR)/$*/run.log; \
+	  test $$status -eq 0 && grep -q "BENCH PASS" $(FAULTS_DIR)/$*/run.log && ! grep -q "BENCH FAIL" $(FAULTS_DIR)/$*/run.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

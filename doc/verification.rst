@@ -5,14 +5,19 @@ Skiff-BAQ verification
 1. Testbench
 ============
 
-The chip is verified at its top level by one self-checking testbench,
-``skiff_baq_tb``. It holds ``skiff_baq`` once, as ``dut``, and reaches it
-only through its ports, so the same bench can run on the RTL and on the
-netlists. It is built by Verilator with ``--binary --timing`` and runs from
-the repository root once for each run of section 2, with ``+period_ns`` set
-to the core clock period. The fault-injection run of section 2.1 is the only
-code that reaches inside ``dut``. It is compiled only when ``MBIST_FAULTS``
-is defined, which the sign-off builds never do.
+Both parts are verified at their top level by one self-checking
+testbench, ``skiff_baq_tb``. The butterfly count comes from the part's
+design description as the define ``BUTTERFLIES``, which is 2 in the
+description of ``skiff_baq2`` and taken as 1 where a description defines
+none, as that of ``skiff_baq`` does. The count also names the top through
+the preprocessor, so the bench holds ``skiff_baq`` or ``skiff_baq2`` once,
+as ``dut``, and reaches it only through its ports. The same bench can
+therefore run on the RTL and on the netlists of either part. It is built
+by Verilator with ``--binary --timing`` and runs from the repository root
+once for each run of section 2, with ``+period_ns`` set to the core clock
+period. The fault-injection run of section 2.1 is the only code that
+reaches inside ``dut``. It is compiled only when ``MBIST_FAULTS`` is
+defined, which the sign-off builds never do.
 
 Link bytes are compared in order with the vector cases written by the
 bit-exact model of the datapath, so every word of every frame (header,
@@ -20,12 +25,29 @@ configuration, scale and code words) is checked in each run that sends
 frames. A failed comparison names the frame of the run, the word and its
 byte. Registers, refusals, status outputs, the TAP and the reset
 behaviour are checked against the specification (Skiff-BAQ range compressor
-and coder) directly. The expected cycle counts and the ADC rate follow the
-number of butterflies, which the bench holds as a constant of one, the value
-that ``skiff_baq`` builds (specification, section 9). Every failed check
-prints a line that starts with ``BENCH FAIL`` and gives the simulated time,
-the expected and the seen value. A run passes when its last line is
-``BENCH PASS``.
+and coder) directly. Every failed check prints a line that starts with
+``BENCH FAIL`` and gives the simulated time, the expected and the seen
+value. A run passes when its last line is ``BENCH PASS``.
+
+The values that follow the butterfly count are listed below. Both parts
+have the function of release 1.1, so every other expected value, and every
+case of section 1.3, serves both.
+
+==================== ========================= =========================
+Value                ``skiff_baq``             ``skiff_baq2``
+==================== ========================= =========================
+BUTTERFLIES          1                         2
+IDCODE               0x25B4_0001               0x15B4_2001
+ID register          0x5B40_0001               0x5B42_0001
+ADC period           166.68 ns (6 Msample/s)   83.33 ns (12 Msample/s)
+Stage                512 cycles                256 cycles
+Block budget         14,720 cycles             7,200 cycles
+Macros under MBIST   9                         11
+==================== ========================= =========================
+
+Select bits 4 and 5 of MBIST_CTRL name ``bank2`` and ``bank3``, which only
+``skiff_baq2`` has. Every BIST run of the bench sets them, so the runs on
+``skiff_baq`` also show that the two bits select nothing there.
 
 1.1 Stimulus
 ------------
@@ -40,8 +62,8 @@ Port                 Drive
 ``clk``              period from ``+period_ns`` (8.695 ns)
 ``rst_n``            changed at a falling ``clk`` edge, low for 4 periods unless
                      stated
-``adc_*``            166.68 ns period, the rated 6 Msample/s of one
-                     butterfly (111.12 ns in the overrun run). I and
+``adc_*``            the rated period of the part (section 1), and 1.5
+                     times the rated rate in the overrun run. I and
                      ``adc_valid`` are set a quarter period before the falling
                      edge and Q a quarter period before the rising edge. Data
                      outside runs are random. The stats run adds four bursts
@@ -63,10 +85,11 @@ Port                 Drive
 ``scan_en``
 ==================== ==========================================================
 
-Runs of a case are separated by 14,520 core cycles with ``adc_valid`` low,
-more than the 12,260 cycles of a block. A shorter gap lets a line start while
-the last block of the previous line is still being coded, and the cases
-assume that this never happens.
+Runs of a case are separated by the block budget less 200 core cycles with
+``adc_valid`` low (14,520 cycles for ``skiff_baq`` and 7,000 for
+``skiff_baq2``), more than a block (12,260 and 6,628 cycles). A shorter gap
+lets a line start while the last block of the previous line is still being
+coded, and the cases assume that this never happens.
 
 1.2 Monitors
 ------------
@@ -118,6 +141,15 @@ the same in every case. A run loads each table it needs once over SPI and
 writes only the words that differ from what it last wrote, because table
 loading dominates the run time.
 
+The frames do not depend on the butterfly count, so one set of cases serves
+both parts. ``make cases-check`` runs the generator once for each part, with
+the part's design description, and compares what it writes with the
+committed cases. The generator then checks that the BIST runs of case
+``bist`` select every working bank of the part. ``make model-test`` runs
+the model's checks once for each part, including the bank mapping of its
+butterfly count. Both targets take the parts from ``PARTS`` and run them
+side by side under ``make -j``, each part failing on its own.
+
 The line number in byte 1 of a frame header is expected to be the number
 the chip gives the line, counted from the last ``rst_n``, so a case line can
 be replayed after other lines. Where no model data exist (the line that
@@ -136,7 +168,7 @@ each run answers (Design review record, section 1).
 Run                      Content                                               Findings
 ======================== ===================================================== ==================
 ``+test=workload``       Case ``workload``: a 5-block line and a line cut in   DR-8
-                         its third block at 6 Msample/s. Every link byte,
+                         its third block at the rated rate. Every link byte,
                          the block registers after every frame, and
                          LINE_COUNT, LINE_DONE, ``status_irq`` and
                          ``status_busy`` after ENABLE is cleared.
@@ -169,7 +201,7 @@ Run                      Content                                               F
                          table writes and an MBIST start in the tail of its
                          last block and in the link drain. Case ``stats``
                          afterwards.
-``+test=overrun``        Case ``stall`` with samples at 9 Msample/s, frames    section 2.3 of
+``+test=overrun``        Case ``stall`` at 1.5 times the rated rate, frames    section 2.3 of
                          matched by block index, OVERRUN, OVERRUN_COUNT and    the
                          the statistics count of the next line. Case           specification
                          ``saturation``.
@@ -237,8 +269,13 @@ gate-level runs use flattened netlists in which these paths do not exist.
 The run ``+test=mbist_faults`` is therefore built apart by ``make
 bench-faults``, with ``-DMBIST_FAULTS``, the kit's SRAM models and
 functional models of the other kit cells (``tb/cell_models.sv``), and it is
-not in the run list of the design description. ``make test`` runs it. A
-build without the define fails the run at once.
+not in the run list of the design description. ``make bench-faults``
+builds and runs it once for each part of ``PARTS``, with the files and
+defines of the part's design description, and ``make test`` runs it. A
+build without the define fails the run at once. The forces on ``bank2``
+and ``bank3`` are made by a module bound into every 256x32 two-port
+wrapper, because Verilator also resolves names in the generate branch that
+the butterfly count leaves out.
 
 Each case starts a BIST run on every macro, forces one bit of one macro's
 read data, reads MBIST_STATUS eight cycles after DONE is due and releases
@@ -247,8 +284,8 @@ the force. The cases are listed below.
 ======================= ======================================== ==========================
 Case                    Force                                    Expected MBIST_STATUS
 ======================= ======================================== ==========================
-Each of the 9 macros    bit 0 of the port A data output (the     DONE and that macro's
-in turn                 single port of the one-port macros) at   FAIL bit alone
+Each macro of the part  bit 0 of the port A data output (the     DONE and that macro's
+in turn (9 or 11)       single port of the one-port macros) at   FAIL bit alone
                         1 from the start of the run
 Last read of the run    bit 0 of the port B data output of       DONE and FAIL bit 1
                         ``ring1`` at 0 from six cycles before
@@ -398,9 +435,9 @@ the two.
 
 The stats run goes on after case ``stats`` with ``rst_n`` and case
 ``bist``. Lines 0 and 1 are played, ENABLE is cleared, and BIST runs on the
-ring, working bank, statistics and output buffer macros (select 0x60F).
+ring, working bank, statistics and output buffer macros (select 0x63F).
 ENABLE is set again without a soft reset and line 2 is played. The same
-follows with select 0x40F, which leaves the statistics macro out, before
+follows with select 0x43F, which leaves the statistics macro out, before
 line 3. Each run must show RUNNING in its last cycle and DONE with no FAIL
 bit after it. Every byte is compared with the model, which clears the
 counts for a run on the statistics macro. Line 2 repeats the samples of
@@ -408,11 +445,11 @@ line 1, so the two differ only through the previous sums (12 for each
 block of line 1, none for line 2), and line 3 is coded against the sums of
 line 2. The tables stay out of both runs, so they need not be loaded
 again. Each line starts once the frames of the line before have left, so
-the 14,520-cycle gap of section 1.1 is not needed.
+the gap of section 1.1 is not needed.
 
 The ``jtag_trst_n`` sweep follows. Each of its four places starts with
 ``rst_n`` and block 0 of line 0 of case ``bist`` as a 1-block line, clears
-ENABLE and loads MBIST_CTRL with select 0x60F and START clear. The scan
+ENABLE and loads MBIST_CTRL with select 0x63F and START clear. The scan
 that sets START then runs, and ``jtag_trst_n`` falls for 50 ns at place 0
 between the Update-DR rise and the next ``clk`` edge, or at place ``k`` (1
 to 3) in the middle of the cycle after edge ``k``, counted as in section
@@ -429,45 +466,46 @@ reported and does not fail the run.
 3. Checked limits
 =================
 
-The numeric limits checked by the bench are listed below for one
-butterfly. With two, a stage takes 256 cycles, the multiply 512 and a block
-at most 7,200 (specification, section 3.3). BLOCK_CYCLES and the phase
-registers are read after every frame of the workload, passes, stats and
-saturation cases.
+The numeric limits checked by the bench are listed below for each part.
+BLOCK_CYCLES and the phase registers are read after every frame of the
+workload, passes, stats and saturation cases.
 
-==================== ================= =========================================
-Quantity             Limit             Source
-==================== ================= =========================================
-BLOCK_CYCLES         11,968 to 14,720  768 samples at 6 Msample/s, above the
-                                       sum of the phase minimums
-LOAD_CYCLES          512 to 528        1,024 words at two a cycle, plus one
-                                       turnaround
-FORWARD_CYCLES       5,120 to 5,280    10 stages of 512 cycles, plus ten
-                                       turnarounds
-MULTIPLY_CYCLES      1,024 to 1,040    1,024 bins at one a cycle, plus one
-                                       turnaround
-INVERSE_CYCLES       5,120 to 5,280    as FORWARD_CYCLES
-CODING_CYCLES        192 to 300        768 words at four a cycle
-Phase sum            BLOCK_CYCLES ± 2  the phases join without a gap
-PASS_LATENCY         1 to 12 per pass  12-cycle butterfly pipeline
-MBIST DONE           exactly 10,253    ``clk`` edges after the Update-DR rise
-                                       of START (specification, section 8.2),
-                                       bist_meet run
-MBIST decision       edge 4            after the Update-DR rise of START, the
-                                       edge that ends ``D`` (section 8.2),
-                                       bist_meet run
-Scale words at 2x    exactly 2 S       with equal code words, blocks 1 and 2
-                                       of each line, scale run
-MBIST run, polled    9,740 to 10,765   10,253 ± 5% in the tap run, which polls
-                                       MBIST_STATUS once a scan
-Frame run            exactly 632 bytes one run of ``link_valid`` a frame
-                                       (specification, sections 4.3 and 5),
-                                       fewer only when cut by a reset, every
-                                       run
-Configuration latch  the load-start    a write at that edge to the next block,
-                     edge              one edge earlier to the block loaded
-                                       (section 3.1), config run
-==================== ================= =========================================
+==================== ================= ================= =========================================
+Quantity             ``skiff_baq``     ``skiff_baq2``    Source
+==================== ================= ================= =========================================
+BLOCK_CYCLES         11,968 to 14,720  6,336 to 7,200    768 samples at the rated rate, above the
+                                                         sum of the phase minimums
+LOAD_CYCLES          512 to 528        512 to 528        1,024 words at two a cycle, plus one
+                                                         turnaround
+FORWARD_CYCLES       5,120 to 5,280    2,560 to 2,720    10 stages of 512 or 256 cycles, plus ten
+                                                         turnarounds
+MULTIPLY_CYCLES      1,024 to 1,040    512 to 528        1,024 bins at one or two a cycle, plus
+                                                         one turnaround
+INVERSE_CYCLES       5,120 to 5,280    2,560 to 2,720    as FORWARD_CYCLES
+CODING_CYCLES        192 to 300        192 to 300        768 words at four a cycle
+Phase sum            BLOCK_CYCLES ± 2  BLOCK_CYCLES ± 2  the phases join without a gap
+PASS_LATENCY         1 to 12 per pass  1 to 12 per pass  12-cycle butterfly pipeline
+MBIST DONE           exactly 10,253    exactly 10,253    ``clk`` edges after the Update-DR rise
+                                                         of START (specification, section 8.2),
+                                                         bist_meet run
+MBIST decision       edge 4            edge 4            after the Update-DR rise of START, the
+                                                         edge that ends ``D`` (section 8.2),
+                                                         bist_meet run
+Scale words at 2x    exactly 2 S       exactly 2 S       with equal code words, blocks 1 and 2
+                                                         of each line, scale run
+MBIST run, polled    9,740 to 10,765   9,740 to 10,765   10,253 ± 5% in the tap run, which polls
+                                                         MBIST_STATUS once a scan
+Frame run            exactly 632       exactly 632       one run of ``link_valid`` a frame
+                     bytes             bytes             (specification, sections 4.3 and 5),
+                                                         fewer only when cut by a reset, every
+                                                         run
+Configuration latch  the load-start    the load-start    a write at that edge to the next block,
+                     edge              edge              one edge earlier to the block loaded
+                                                         (section 3.1), config run
+==================== ================= ================= =========================================
+
+The MBIST run length is the same for both parts, because the longest
+macros (the ring and the replicas, 512 words) are the same.
 
 A turnaround is allowed 16 cycles. The schedule gives about 12, the
 pipeline latency, and the allowance leaves four cycles for the write
@@ -490,6 +528,116 @@ forward pass and closes before the inverse pass ends.
 
 4. Results
 ==========
+
+The bench of both parts was run on the RTL of commit 5905729 with the
+bench, model and cases of this section by the two commands below (signoff
+1.6d, Verilator 5.046, the tool's models of the kit cells, pads and
+macros), one after the other, on a machine shared with a layout run.
+
+    signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants
+
+    signoff run signoff/skiff_baq2.toml --only lock,design,bench,coverage,mutants
+
+The runs gave the results below. The wall time is the one that each run
+reports, with the twelve runs of a part started together.
+
+======================== ============================= =================================
+Run                      ``skiff_baq``                 ``skiff_baq2``
+                         result, core cycles, wall (s) result, core cycles, wall (s)
+======================== ============================= =================================
+``+test=workload``       pass      541,134     2.7     pass      474,390     1.7
+``+test=passes``         pass      567,240     3.2     pass      489,428     1.6
+``+test=stats``          pass      969,265     4.3     pass      743,453     2.7
+``+test=lines``          pass    1,170,304     5.4     pass      795,486     3.0
+``+test=refusals``       pass      912,208     4.1     pass      799,028     2.6
+``+test=overrun``        pass      603,348     3.3     pass      510,380     2.0
+``+test=resets +seed=1`` pass    1,342,334     6.5     fail at 6,858,861 ns (section 4.2)
+``+test=resets +seed=2`` pass    1,330,967     7.1     pass      943,297     3.3
+``+test=tap``            pass       52,411     0.3     pass       52,411     0.3
+``+test=bist_meet``      pass      374,293     1.9     pass      330,057     1.0
+``+test=scale``          pass      658,206     4.0     pass      529,822     2.1
+``+test=config``         pass      754,672     3.5     pass      590,212     2.8
+======================== ============================= =================================
+
+The verdicts and figures of the two commands are listed below.
+``skiff_baq`` gave the same runs, core cycles, coverage, mutants and
+survivors as the release 1.1 bench check below, so the changes for the
+second part leave its results as they were. Its twelve runs took 43.3 s,
+and the tool noted them over the 40 s that the bench is allowed. An
+earlier run of the same command, on a bench that differed only in comments
+and in the fault-injection code, took 34.2 s with less load on the
+machine, so the time follows the load and not the simulated cycles, which
+are those of release 1.1. The eleven runs that pass on both parts take 21%
+fewer core cycles on ``skiff_baq2``, because its blocks and sample periods
+are half as long while every run loads the same tables over SPI.
+
+============================ ============================== ==============================
+Check or figure              ``skiff_baq``                  ``skiff_baq2``
+============================ ============================== ==============================
+Verdict                      SIGNOFF PARTIAL, every check   SIGNOFF FAIL: bench open
+                             run passed                     (``signoff/pending``),
+                                                            coverage failed
+bench                        pass, 12 of 12 runs            open, 11 of 12 runs
+``rtl_simulation_s``         43.3                           23.0 (the failed run stops
+                                                            early)
+coverage, lines              99.4% (1,396 of 1,405)         not judged, because the tool
+coverage, branches           98.7% (607 of 615)             needs every run to pass
+mutants, all                 29 of 30 (bar 26)              28 of 30 (bar 26)
+mutants, control             17 of 20 (bar 14)              18 of 20 (bar 14)
+``block_cycles``             12,260 (limit 14,720)          6,628 (limit 7,200)
+phases                       517, 5,240, 1,036, 5,270, 197  517, 2,680, 524, 2,710, 197
+``pass_latency``             12                             12
+``power_from_ns``            3,864,611                      3,672,410
+``power_to_ns``              3,964,864                      3,723,693
+``mbist_cycles``             10,299                         10,299
+============================ ============================== ==============================
+
+The coverage of ``skiff_baq2`` was measured once more with a copy of its
+design description that leaves out the failed run, kept outside the
+repository, which is not a sign-off result. It reached 99.4% of the lines
+(1,401 of 1,410) and 98.7% of the branches (608 of 616). Every line and
+branch that only two butterflies build (the ``BUTTERFLIES == 2`` arms of
+``fft_ctrl`` and ``bank_array`` and the block ``g_second`` of
+``skiff_core``) was reached. What was not reached is the list of
+``skiff_baq`` below.
+
+The four survivors of ``skiff_baq`` are those of release 1.1, with the
+reasons given below. ``skiff_baq2`` drew two of them (the ``baq_coder``
+total sum and the ``sram_port`` read enable, both equivalent) and two of
+its own, listed below. Both are equivalent at the ports, so no test can
+catch them.
+
+============================================ =================================
+Survivor of ``skiff_baq2``                   Reason
+============================================ =================================
+``replica_store`` read of ``replica0``       Equivalent. ``replica0`` then
+stuck at 1                                   reads in every cycle without a
+                                             host write, which still wins. In
+                                             a multiply on replica 0 it reads
+                                             as before. In every other cycle
+                                             its word is steered away by the
+                                             delayed replica select or not
+                                             used, because the butterflies
+                                             take replica words only in the
+                                             multiply pass.
+Bit 17 of ``bank0`` port B read data stuck   Equivalent. With two butterflies
+at 0 in the read crossbar of lane 3          lane 3 reads only banks 1 and 3
+                                             in the transform passes and
+                                             port A while coding. It selects
+                                             ``bank0`` port B only in the
+                                             idle, load and multiply phases.
+                                             The multiply pass does not use
+                                             the upper operand and writes
+                                             lanes 0 and 2 alone, so its data
+                                             reaches no written result or
+                                             code.
+============================================ =================================
+
+``make bench-faults`` passed on both parts, built and run as its recipe
+gives into a folder of its own, two builds side by side. ``skiff_baq``
+passed in 113,543 core cycles and 2.5 s, ``skiff_baq2`` with all 11 macros
+in 135,607 core cycles and 4.0 s, each after a build of about 4.5 minutes.
+``make model-test`` and ``make cases-check`` passed for both parts.
 
 The runs below were made on the release 1.1 RTL (commit c41a81a) with one
 butterfly by the release 1.1 bench check, ``signoff run
@@ -687,8 +835,26 @@ between edges 3 and 4 (in ``D``)        taken       yes
 4.2 Failure found
 -----------------
 
-These runs found no failure of an outcome that the specification states.
-The fault that the resets runs reported before, an SPI frame ignored when
+The run ``+test=resets +seed=1`` fails on ``skiff_baq2``. The assertion
+``ring_read_first`` of ``input_ring`` fails at 6,858,861 ns, on the first
+sample of the line that follows a soft reset at a random point of a run.
+The soft reset was taken at cycle 788,351 of the run, about 20 cycles into
+the load of block 0. The check tracks a load in ``loading`` and
+``requested``, which only ``rst_n`` and the end of a load clear, so after a
+soft reset that cuts a load it goes on to compare new samples with the cut
+load's base and count. Read from the RTL, the function is not at fault,
+because the soft reset ends the load and the next line starts at ring
+position 0, but the run stops at the assertion and the frames after it are
+not checked. The check is shared logic of release 1.1. A copy of the bench,
+kept outside the repository, started the soft reset write three samples
+after block 0 became ready, so that it was taken in the load, and the same
+assertion failed on ``skiff_baq`` and ``skiff_baq2`` with both seeds. The
+committed runs of ``skiff_baq`` pass because their random points miss the
+load. The run stays in the run list, and ``signoff/pending`` lists it as
+open.
+
+The release 1.1 runs below found no failure of an outcome that the
+specification states. The fault that the resets runs reported before, an SPI frame ignored when
 its chip select falls in the first ``clk`` cycle after the ``clk`` domain
 has left reset, is no longer seen. The check that found it (the ID register
 read at once after ``rst_n``) is kept and passes in both resets runs.
@@ -727,6 +893,26 @@ them or the bench does not reach them.
 
 4.3 Checks seen to fail
 -----------------------
+
+The checks added for the second part were seen to fail as listed below.
+Each fault is a copy of one file with one change, kept outside the
+repository. The fault-injection copy was built and run with the commands
+of ``make bench-faults`` for ``skiff_baq2``.
+
+======================================== ========================================
+Fault                                    Failing check
+======================================== ========================================
+Fault-injection bench whose ``bank3``    fault-injection run, ``skiff_baq2``:
+force names an instance that does not    MBIST_STATUS with FAIL bit 5 forced,
+exist                                    expected 0x0820, seen 0x0800
+Case ``bist`` with the release 1.1       ``make model-test`` for ``skiff_baq2``:
+selects 0x60F and 0x40F                  the selects leave out working banks
+                                         0x03C
+Generator with the selects of one        the generator as ``make cases-check``
+butterfly (bank bits 0x00C)              runs it for ``skiff_baq2`` stops,
+                                         because a BIST run leaves out working
+                                         banks of the part
+======================================== ========================================
 
 Each check below was shown to fail on a faulty copy of one unit, built only
 for this purpose from the RTL of the time, which had two butterflies. The
@@ -1021,19 +1207,22 @@ check, and the four-state reset simulation of DR-6 by ``make sim-reset``
 * The output buffer's stall and its space gate of 12 free words are never
   reached, so their mutants cannot be caught (CR-11). The frame-run monitor
   bounds the occupancy through the link only.
-* The release 1.1 bench check ran lock, design, bench, coverage and mutants.
-  The changed bench has not been run on the synthesized or final netlists,
-  which the sign-off command's gate-level check does.
-* BUTTERFLIES = 2 after the change to one butterfly, scan shift, and the
-  bist mode at other clock rates. The bench holds ``test_mode`` and
-  ``scan_en`` low and does not override parameters.
+* The bench checks of both parts ran lock, design, bench, coverage and
+  mutants. The changed bench has not been run on the synthesized or final
+  netlists of either part, which the sign-off command's gate-level check
+  does, and ``skiff_baq2`` has no netlist yet.
+* The coverage of ``skiff_baq2`` is not judged by the sign-off command
+  while its resets run with seed 1 fails (section 4.2).
+* Scan shift and the bist mode at other clock rates. The bench holds
+  ``test_mode`` and ``scan_en`` low and does not override parameters.
 * A failing macro in the sign-off runs. It cannot be made from the ports,
   and the fault-injection run of section 2.1 is kept out of them.
 * The FAIL bits with more than one failing macro. Runs with fewer than all
   macros selected (stats run) are held to RUNNING in their last cycle and
   DONE after it, not to the DONE edge from both sides.
 * SCLK slower than the fastest rate (apart from the held bit of one write),
-  ADC rates other than 6 and 9 Msample/s and the bursts of the stats run,
+  ADC rates other than the part's rated rate, 1.5 times that rate and the
+  bursts of the stats run,
   and the setup and hold of the link receiver, which belong to timing
   sign-off.
 * The distance rule of statistics updates (DR-2, DR-13) is checked by the

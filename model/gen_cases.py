@@ -242,9 +242,13 @@ def case_scale():
 
 # MBIST selects of the bist case: the ring, working bank and output buffer
 # macros with and without the statistics macro. The tables stay out of both
-# runs, so they need not be loaded again.
-BIST_WITH_STATS    = 0x60F
-BIST_WITHOUT_STATS = 0x40F
+# runs, so they need not be loaded again. The selects name all four working
+# banks, because bits 4 and 5 (bank2, bank3) select nothing on skiff_baq, so
+# one case serves both parts.
+RING_MACROS        = 0x003
+OUTBUF_MACRO       = 0x400
+BIST_WITHOUT_STATS = RING_MACROS | model.working_banks(2) | OUTBUF_MACRO
+BIST_WITH_STATS    = BIST_WITHOUT_STATS | 1 << model.STATS_BIT
 
 
 def case_bist():
@@ -386,17 +390,27 @@ on the model.
 
 In `bist`, the chip is idle with ENABLE clear for each BIST run, and ENABLE
 is set again without a soft reset. The first run includes the statistics
-macro (select 0x60F), so the counts are cleared and line 2 is coded from its
-own sums. The second run leaves it out (select 0x40F), so line 3 is coded
+macro (select 0x63F), so the counts are cleared and line 2 is coded from its
+own sums. The second run leaves it out (select 0x43F), so line 3 is coded
 against the sums of line 2. Neither run includes a table macro, so the
-tables stay loaded.
+tables stay loaded. Select bits 4 and 5 name bank2 and bank3 of skiff_baq2
+and select nothing on skiff_baq, so both parts run the same case.
+
+Both parts have one function, so the frames do not depend on the butterfly
+count and every case serves both. `make cases-check` runs the generator from
+each part's design description, which checks that the BIST runs of `bist`
+select every working bank of the part.
 """
 
 
-def write_case(directory, name, build, text, tables):
+def write_case(directory, name, build, text, tables, count):
     config, runs, samples, *extra = build()
     settings = extra[0] if extra else None
     bist = extra[1] if len(extra) > 1 else None
+    banks = model.working_banks(count)
+    if bist and any(select and select & banks != banks for select in bist):
+        raise ValueError(f"{name}: a BIST run leaves out working banks of a part with "
+                         f"{count} butterflies (select bits {banks:03x})")
     twiddle_words, replica_words = tables
     twiddles = model.unpack_pairs(twiddle_words)
     replicas = [model.unpack_pairs(words) for words in replica_words]
@@ -433,7 +447,10 @@ def main():
     parser.add_argument("directory", nargs="?", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("--case", action="append", choices=sorted(CASES),
                         help="generate only this case (the README lists all)")
+    parser.add_argument("--design", default=os.path.join(root, "design.json"),
+                        help="design description of the part, which gives its butterfly count")
     arguments = parser.parse_args()
+    count = model.butterflies(arguments.design)
 
     tables = (model.pack_pairs(model.twiddle_table()),
               [model.pack_pairs(chirp_replica()), model.pack_pairs(model.identity_replica())])
@@ -441,7 +458,7 @@ def main():
     for name, (build, text) in CASES.items():
         if arguments.case and name not in arguments.case:
             continue
-        rows.append(write_case(arguments.directory, name, build, text, tables))
+        rows.append(write_case(arguments.directory, name, build, text, tables, count))
     if not arguments.case:
         with open(os.path.join(arguments.directory, "README.md"), "w") as handle:
             handle.write(README_HEAD + "".join(rows) + README_TAIL)

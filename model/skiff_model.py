@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import math
 import os
 import sys
@@ -25,7 +26,27 @@ FRAME_WORDS   = HEAD_WORDS + BAQ_PER_BLOCK * BAQ_WORDS
 FRAME_BYTES   = FRAME_WORDS * WORD_BYTES
 SUM_LIMIT     = 1 << 24
 STATS_BIT     = 9
+BANK_BITS     = 2
 TABLE_BITS    = {6: "replica 0", 7: "replica 1", 8: "twiddle"}
+
+
+# ------------------------------------------------------------------------------
+# Part
+# ------------------------------------------------------------------------------
+
+def butterflies(design):
+    """Butterfly count of a part, the bench define BUTTERFLIES of its description."""
+    with open(design) as handle:
+        defines = (json.load(handle).get("bench") or {}).get("defines") or {}
+    count = int(defines.get("BUTTERFLIES", 1))
+    if count not in (1, 2):
+        raise ValueError(f"{design}: BUTTERFLIES {count}, expected 1 or 2")
+    return count
+
+
+def working_banks(count):
+    """MBIST select bits of the working banks of a part."""
+    return ((1 << 2 * count) - 1) << BANK_BITS
 
 
 # ------------------------------------------------------------------------------
@@ -130,17 +151,17 @@ def identity_replica():
 # Bank layout
 # ------------------------------------------------------------------------------
 
-def bank_location(n, butterflies=2):
-    if butterflies == 2:
+def bank_location(n, count):
+    if count == 2:
         return parity10(n) << 1 | n >> 9, (n >> 1) & 0xFF
     return parity10(n), n >> 1
 
 
-def bank_image(values, butterflies=2):
-    rows = POINTS // (2 * butterflies)
-    banks = [[0] * rows for _ in range(2 * butterflies)]
+def bank_image(values, count):
+    rows = POINTS // (2 * count)
+    banks = [[0] * rows for _ in range(2 * count)]
     for n, value in enumerate(values):
-        bank, row = bank_location(n, butterflies)
+        bank, row = bank_location(n, count)
         banks[bank][row] = pack_complex(value)
     return banks
 
@@ -502,7 +523,7 @@ def read_settings(directory):
     return list(zip(words[0::2], words[1::2]))
 
 
-def write_dump(directory):
+def write_dump(directory, count):
     os.makedirs(directory, exist_ok=True)
 
     def trace(line, block, name, values):
@@ -510,7 +531,7 @@ def write_dump(directory):
         if name == "stats":
             write_hex(path, values, 6)
             return
-        write_hex(path, [word for bank in bank_image(values) for word in bank], 8)
+        write_hex(path, [word for bank in bank_image(values, count) for word in bank], 8)
 
     return trace
 
@@ -525,15 +546,18 @@ def main():
     parser.add_argument("case", help="case directory with the hex files")
     parser.add_argument("--check", action="store_true", help="compare with expect.hex")
     parser.add_argument("--output", help="write the link bytes to this file")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--design", default=os.path.join(root, "design.json"),
+                        help="design description of the part, which gives its butterfly count")
     parser.add_argument("--dump", metavar="DIRECTORY",
-                        help="write each phase of each block as banks 0 to 3, 256 rows each")
+                        help="write each phase of each block as the part's working banks in order")
     parser.add_argument("--drop", action="append", default=[], type=parse_drop,
                         metavar="LINE:BLOCK", help="treat this block as lost to overrun")
     arguments = parser.parse_args()
 
     twiddles, replicas, samples, runs, config = read_case(arguments.case)
     chip = Chip(twiddles, replicas, config, settings=read_settings(arguments.case))
-    trace = write_dump(arguments.dump) if arguments.dump else None
+    trace = write_dump(arguments.dump, butterflies(arguments.design)) if arguments.dump else None
     link = chip.run(samples, runs, set(arguments.drop), trace, read_bist(arguments.case))
     print(f"{len(runs)} lines, {len(chip.frames)} frames, {len(link)} bytes, "
           f"{chip.engine.saturations} saturated results")

@@ -6,7 +6,7 @@
 import os
 import sys
 
-from checks import ROOT, check, main
+from checks import BUTTERFLIES, ROOT, check, main
 from mutants import DATAPATH_MUTANTS, WrappingRound
 import skiff_model as model
 from skiff_model import BAQ_PER_BLOCK, BAQ_SIZE, Chip, Engine, OVERLAP
@@ -194,6 +194,10 @@ class CountsKeptThroughBist(Chip):
 
 @check
 def bist_clears_counts(bad):
+    banks = model.working_banks(BUTTERFLIES)
+    selects = model.read_bist(os.path.join(CASES, "bist"))
+    assert all(select & banks == banks for select in selects if select), \
+        f"BIST selects {[f'{select:03x}' for select in selects]} leave out working banks {banks:03x}"
     _, chip = run_case("bist", chip_class=CountsKeptThroughBist if bad else Chip)
     used = [(line, block, frame[3]) for line, block, frame in chip.frames]
     expected = [(line, block, 0 if line in (0, 2) else 12) for line in range(4) for block in range(2)]

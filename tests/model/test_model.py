@@ -12,7 +12,7 @@ for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
 
 import numpy
 
-from checks import check, main
+from checks import BUTTERFLIES, check, main
 from mutants import PlainTwiddleInverse, PreAdderMissing
 import skiff_model as model
 from skiff_model import Engine, ONE, POINTS, VALID
@@ -60,20 +60,26 @@ def twiddle_words(bad):
 
 @check
 def bank_mapping(bad):
+    # The words that one cycle reads or writes lie in different banks: two
+    # words of one butterfly, or four with the second butterfly on bit t.
     def location(n):
         if bad:
             return (n & 1) << 1 | n >> 9, (n >> 1) & 0xFF
-        return model.bank_location(n)
+        return model.bank_location(n, BUTTERFLIES)
 
+    rows = POINTS // (2 * BUTTERFLIES)
     assert len({location(n) for n in range(POINTS)}) == POINTS, "two words share a bank row"
+    assert all(location(n)[1] < rows for n in range(POINTS)), f"row beyond {rows - 1}"
     for s in range(10):
         t = 9 if s < 9 else 0
         for n in range(POINTS):
-            if n >> s & 1 or n >> t & 1:
+            if n >> s & 1 or (BUTTERFLIES == 2 and n >> t & 1):
                 continue
-            words = [n, n + (1 << s), n + (1 << t), n + (1 << s) + (1 << t)]
+            words = [n, n + (1 << s)]
+            if BUTTERFLIES == 2:
+                words += [n + (1 << t), n + (1 << s) + (1 << t)]
             banks = {location(word)[0] for word in words}
-            assert len(banks) == 4, f"stage {s}, words {words} use banks {sorted(banks)}"
+            assert len(banks) == len(words), f"stage {s}, words {words} use banks {sorted(banks)}"
 
 
 # ------------------------------------------------------------------------------
