@@ -610,3 +610,174 @@ vias included, so it would otherwise follow the new wiring. Metal fill is
 taken from the new fill within 3 um of the changed wires, old and new, and
 from release 1.0 elsewhere.
 
+
+13. Two-butterfly part skiff_baq2
+=================================
+
+``skiff_baq2`` is the same chip built with two butterflies, four 256x32
+working banks and 11 macros, in the pad ring, pad order and constraints of
+``skiff_baq``. Its flow settings are ``flow/skiff_baq2/config.mk``, which
+takes the settings of ``skiff_baq`` and changes the names, the outline,
+the floorplan and placement hooks, the count of coefficient registers (64)
+and the thread count (6). The figures of this section come from run 022
+unless another run is named.
+
+13.1 Die and core
+-----------------
+
+The outline is set by the following figures.
+
+======================== =================================== ===================
+Item                     Value                               Grid
+======================== =================================== ===================
+Die                      2,581.00 x 2,581.00 um
+Core bounding box        1,880.16 x 1,878.66 um              3,917 sites x 497 rows
+Core origin              (350.40, 351.54) um
+Notch                    564.00 x 563.22 um, from            1,175 sites x 149 rows
+                         (1,666.56, 1,666.98) um
+Core area (L)            3,214,525 um2
+Placement rows           1,612,310 um2                       after macro halos
+======================== =================================== ===================
+
+The notch is 30.0% of the core width and height. The core edge stands
+350.44 um from the east edge and 350.80 um from the north edge of the die.
+
+13.2 Derivation
+---------------
+
+The core is sized, as in section 1.1, for 53% of routed cells over the
+placement rows. The cell area at the floorplan, with scan twins and tie
+cells, is scaled by the growth that ``skiff_baq`` showed from the floorplan
+to placement and from placement to the routed database in run 019.
+
+============================================== ============= =============
+Step                                           skiff_baq     skiff_baq2
+============================================== ============= =============
+Standard cells at synthesis                    30,242        43,230
+Cell area at synthesis (um2)                   459,451       627,400
+Cell area at the floorplan (um2)               534,363       723,630
+Placed cells (um2), x 1.0551                   563,781       763,470
+Routed cells (um2), x 1.1179                   630,225       853,450
+Rows for 53% (um2)                             1,189,104     1,610,270
+Rows built (um2)                               1,188,583     1,612,310
+Macros, halos inside the core, row ends (um2)  1,466,646     1,602,215
+Core area (um2)                                2,655,229     3,214,525
+============================================== ============= =============
+
+The ``skiff_baq`` column is run 019, whose synthesis read the release 1.0
+sources. Cell areas are read from each stage's database. The macros with
+their halos inside the core and the row ends are those of the arrangement
+in section 13.3. The core side *s* of the L then follows from
+0.91 *s*\ :sup:`2`, which gives 1,879.5 um, laid on 3,917 sites by 497 rows.
+The planned routed cells come to 52.9% of the rows built. The placed design
+must therefore lie between 45.6% and 49.2%, the band of 51% to 55% divided
+by the growth of 11.8%. Run 022 placed 769,785 um2 of cells, which is 47.7%.
+
+13.3 Macros
+-----------
+
+Only four macros can face the butterfly bar at this width, and the four
+banks take those places. The twiddle table therefore leaves the replica
+stack and stands on the statistics pair, facing a channel of its own under
+the back of bank 2. The placement below is made by
+``flow/skiff_baq2/floorplan.tcl`` from the core outline and the macro sizes,
+in die coordinates.
+
+=============== ================================ ====== ======================== ======================
+Instance        Master                           Orient Lower left (um)          Pins face
+=============== ================================ ====== ======================== ======================
+``u_ring1``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX     (350.40, 351.54)         ring channel
+``u_ring0``     RM_IHPSG13_2P_512x32_c2_bm_bist  R0     (350.40, 657.72)         ring channel
+``u_bank0``     RM_IHPSG13_2P_256x32_c2_bm_bist  MX     (350.40, 918.54)         bar, west half
+``u_bank1``     RM_IHPSG13_2P_256x32_c2_bm_bist  R0     (350.40, 1,587.60)       bar, west half
+``u_replica1``  RM_IHPSG13_1P_512x64_c2_bm_bist  MX     (350.40, 1,765.26)       replica channel
+``u_replica0``  RM_IHPSG13_1P_512x64_c2_bm_bist  R0     (350.40, 2,037.42)       replica channel
+``u_outbuf``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX     (1,527.36, 351.54)       statistics channel
+``u_stats``     RM_IHPSG13_2P_256x32_c2_bm_bist  R0     (1,527.36, 627.48)       statistics channel
+``u_twiddle``   RM_IHPSG13_1P_256x64_c2_bm_bist  MX     (1,445.76, 805.14)       twiddle channel
+``u_bank2``     RM_IHPSG13_2P_256x32_c2_bm_bist  MX     (1,527.36, 1,001.70)     bar, east half
+``u_bank3``     RM_IHPSG13_2P_256x32_c2_bm_bist  R0     (1,527.36, 1,527.12)     bar, east half
+=============== ================================ ====== ======================== ======================
+
+The west column holds the ring pair next to the ADC pads, banks 0 and 1
+and the replica pair against the north edge. The east column holds the
+statistics pair below the link pads, the twiddle table and banks 2 and 3,
+bank 3 directly under the notch. The banks are the four corners of an H
+whose bar is the butterfly channel, and the spine of rows between the two
+columns joins the halves of the bar. Rows are cut 20 um around every macro,
+as in ``skiff_baq``.
+
+13.4 Butterfly channel and bus gaps
+-----------------------------------
+
+The bar is sized for both butterflies and the four banks' port and
+crossbar registers at the density that the butterfly channel of
+``skiff_baq`` held, 57.1% in run 019. Their placed areas are estimated from
+synthesis with the growth of the same units in run 019 (1.149 for the
+butterfly, 1.331 for the bank array).
+
+==================================== =============
+Item                                 Area (um2)
+==================================== =============
+Butterfly 0                          143,690
+Butterfly 1                          144,140
+Bank array with its four ports       88,860
+Rows needed at 57.1%                 659,690
+Rows needed for each half            329,845
+==================================== =============
+
+Each half of the bar is given the rows of its bank column (722.8 um wide
+with the halo) and half the spine over the height of the west half. The
+west half, 492.1 um high, has 462,513 um2, and the east half, 348.4 um high
+under the notch, has 358,686 um2. The floorplan hook stops with an error
+when either half holds less than 329,845 um2.
+
+Macros block Metal1 to Metal4, so the buses that run north to south need
+gaps of rows between the macros. In ``skiff_baq`` the replica and twiddle
+words (128 bits to one butterfly) crossed 40 um of halo alone with an
+overflow of 607 after global routing (run 006), and an 80 um bus gap
+beside the halos brought it to 52 (run 007). In ``skiff_baq2`` the bus
+widths double at the bank crossbar (four read and four write words of
+32 bits) and at the second butterfly, which takes the same coefficient
+words. Every gap that such buses cross is therefore at least 160 um of
+rows. The gaps of the floorplan are listed below.
+
+======================== ========== ============================================
+Gap                      Width (um) Buses
+======================== ========== ============================================
+Spine                    434.1      crossbar between the two bank columns,
+                                    twiddle words north to the bar
+North, beside the notch  511.7      replica words from the replica channel
+                                    down to the spine
+======================== ========== ============================================
+
+The twiddle words leave their channel at its west end, which opens into the
+spine, on the horizontal layers. That mouth, 40 um of rows shared with the
+twiddle read registers, was the last place to overflow in global routing
+(run 022). The floorplan hook stops with an error when the spine is
+narrower than 160 um.
+
+The rows north of the spine, which are left open for the replica buses,
+took most of the second butterfly in the first placement of run 022, and
+the coder took the east half of the bar. Global placement may therefore
+fill them to 10% only, by a partial placement blockage that the floorplan
+hook places and the hook after global placement
+(``flow/skiff_baq2/gpl_post.tcl``) removes, because the detailed placer
+takes a partial blockage for a full one. With that cap the bar held 57.8%
+of cells after placement, and 99.2% and 91.5% of the two butterflies' cell
+area (run 022).
+
+13.5 Pads
+---------
+
+``flow/pad_ring.tcl`` serves the larger die unchanged, because it takes the
+pad rows from the die size and the notch from the core polygon. The rows
+run from 320 um to 2,261 um, and the east side below the notch holds its
+14 pads in 1,347 um, against 81 um a pad. The pinout of the part is
+``doc/pinout/skiff_baq2_pinout.csv``, generated by
+``doc/pinout/generate_pinout.tcl`` from the part's floorplan database.
+``make pinout-2`` fails where the committed copy differs from a new one,
+or where a pad's number, side, name, instance, cell, direction, drive or
+supply differs from ``skiff_baq``'s pinout, or where a bond pad centre does
+not stand 105 um inside the part's own die. Every bond pad centre differs
+from ``skiff_baq``'s, as the die is 170 um larger.

@@ -2,3 +2,120 @@
 # skiff_baq2.mk
 # Build and check targets of the two-butterfly part
 # ============================================================================
+
+FLOW_CONFIG_2 := $(CURDIR)/flow/skiff_baq2/config.mk
+FLOW_WORK_2   := $(CURDIR)/build/skiff_baq2/flow
+RESULTS_2     := $(FLOW_WORK_2)/results/ihp-sg13g2/skiff_baq2/base
+REPORTS_2     := $(FLOW_WORK_2)/reports/ihp-sg13g2/skiff_baq2/base
+ORFS_2        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(FLOW_CONFIG_2) WORK_HOME=$(FLOW_WORK_2)
+
+SYNTH_ODB_2 := $(RESULTS_2)/1_synth.odb
+FLOOR_ODB_2 := $(RESULTS_2)/2_floorplan.odb
+PLACE_ODB_2 := $(RESULTS_2)/3_place.odb
+CTS_ODB_2   := $(RESULTS_2)/4_cts.odb
+GRT_ODB_2   := $(RESULTS_2)/5_1_grt.odb
+
+SOURCES_2 := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/skiff_baq2.json'))['files']))")
+
+.PHONY: synth-2 floorplan-2 place-2 cts-2 grt-2
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+synth-2: $(SYNTH_ODB_2)
+floorplan-2: $(FLOOR_ODB_2)
+place-2: $(PLACE_ODB_2)
+cts-2: $(CTS_ODB_2)
+grt-2: $(GRT_ODB_2)
+
+# The part's own configuration sets the outline, the hooks and the thread
+# count, none of which reaches synthesis, so it is no prerequisite here.
+$(SYNTH_ODB_2): designs/skiff_baq2.json $(SOURCES_2) $(wildcard rtl/*.svh) constraints/func.sdc \
+                flow/config.mk flow/synth.tcl flow/abc.script
+	$(ORFS_2) VERILOG_FILES="$(addprefix $(CURDIR)/,$(SOURCES_2))" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOOR_ODB_2): $(SYNTH_ODB_2) $(FLOW_CONFIG_2) flow/skiff_baq2/floorplan.tcl flow/pad_ring.tcl \
+                flow/floorplan_start.tcl flow/floorplan_finish.tcl flow/scan_replace.tcl flow/rows.tcl \
+                flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+	$(ORFS_2) do-2_1_floorplan
+	cp $(RESULTS_2)/2_1_floorplan.odb $(RESULTS_2)/2_2_floorplan_macro.odb
+	$(ORFS_2) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(PLACE_ODB_2): $(FLOOR_ODB_2) flow/skiff_baq2/gpl_post.tcl flow/gpl_post.tcl flow/scan_stitch.tcl \
+               flow/place_repair.tcl
+	$(ORFS_2) do-place
+
+$(CTS_ODB_2): $(PLACE_ODB_2) constraints/func.sdc constraints/flow.sdc flow/cts_pre.tcl flow/spares.tcl \
+              flow/cts_post.tcl flow/clock_slew.tcl
+	$(ORFS_2) do-cts
+
+$(GRT_ODB_2): $(CTS_ODB_2) flow/grt_pre.tcl flow/grt_post.tcl
+	$(ORFS_2) do-5_1_grt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+.PHONY: early-2 path-report-2 path-report-grt-2 channel-report-2 layout-picture-2
+
+early-2: $(PLACE_ODB_2)
+	signoff run signoff/skiff_baq2.toml --early $(PLACE_ODB_2) --out build/skiff_baq2/early
+
+path-report-2: $(PLACE_ODB_2)
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl | tee $(REPORTS_2)/3_place_path_pairs.rpt
+
+path-report-grt-2: $(GRT_ODB_2)
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl PATH_STAGE=5_1_grt \
+	  | tee $(REPORTS_2)/5_1_grt_path_pairs.rpt
+
+channel-report-2: $(PLACE_ODB_2)
+	CHECK_ODB=$(PLACE_ODB_2) openroad -no_splash -exit scripts/channel_report.tcl | tee $(REPORTS_2)/3_place_channels.rpt
+
+layout-picture-2: $(PLACE_ODB_2)
+	CHECK_ODB=$(PLACE_ODB_2) PICTURE=$(CURDIR)/runs/skiff_baq2-placed.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-names-2 check-names-2-bad coef-hook-2-bad
+
+# Every name pattern of the flow, the constraints and the scripts, counted on
+# the synthesis netlists of both parts. The base netlist is read where the
+# base build left it, so that make does not rebuild it.
+BASE_NETLIST := $(RESULTS)/1_2_yosys.v
+
+check-names-2: $(SYNTH_ODB_2)
+	python3 scripts/check_names.py $(BASE_NETLIST) $(RESULTS_2)/1_2_yosys.v | tee $(REPORTS_2)/names.rpt
+
+# A copy of the netlist in which the second butterfly has lost its
+# u_butterfly prefix must fail on the coefficient registers.
+NAMES_TEST := build/skiff_baq2/names-bad
+
+check-names-2-bad: $(SYNTH_ODB_2)
+	rm -rf $(NAMES_TEST) && mkdir -p $(NAMES_TEST)
+	sed 's/u_core\.g_second\.u_butterfly1\./u_core.g_second.butterfly1./g' $(RESULTS_2)/1_2_yosys.v \
+	  > $(NAMES_TEST)/renamed.v
+	! python3 scripts/check_names.py $(BASE_NETLIST) $(NAMES_TEST)/renamed.v > $(NAMES_TEST)/check.log
+	grep -E '^FAIL +flow/gpl_post\.tcl +register +u_core\.\*u_butterfly\*\.coef\* +both +32 +32$$' $(NAMES_TEST)/check.log
+	tail -1 $(NAMES_TEST)/check.log
+	@echo "NAME CHECK FAILS ON THE RENAMED BUTTERFLY"
+
+# The coefficient hook must stop on a copy of the global placement in which
+# the second butterfly's instances have lost their u_butterfly prefix.
+COEF_TEST := build/skiff_baq2/coef-hook-bad
+
+coef-hook-2-bad:
+	rm -rf $(COEF_TEST) && mkdir -p $(COEF_TEST)
+	SOURCE_ODB=$(RESULTS_2)/3_3_place_gp.odb RENAMED_ODB=$(COEF_TEST)/renamed.odb \
+	  OLD_PREFIX=u_core.g_second.u_butterfly1. NEW_PREFIX=u_core.g_second.butterfly1. \
+	  openroad -no_splash -exit scripts/rename_prefix.tcl
+	printf 'read_db %s\nsource %s\n' $(COEF_TEST)/renamed.odb $(CURDIR)/flow/gpl_post.tcl > $(COEF_TEST)/hook.tcl
+	! COEF_REGISTERS=64 openroad -no_splash -exit $(COEF_TEST)/hook.tcl > $(COEF_TEST)/hook.log 2>&1
+	cat $(COEF_TEST)/hook.log
+	grep -E 'FLW-0934\] Found 32 butterfly coefficient registers where the part has 64\.' $(COEF_TEST)/hook.log
+	@echo "COEFFICIENT HOOK FAILS ON THE RENAMED BUTTERFLY"

@@ -92,6 +92,46 @@ pinout-update: $(SIGNED_ODB)
 	$(PINOUT_RUN)
 	cp $(VIEWS)/skiff_baq_pinout.csv $(PINOUT)
 
+# skiff_baq2 takes its pinout from its own floorplan until its layout is
+# finished. Its pads must keep the order, sides and names of skiff_baq's
+# pinout, with bond pads on its own die.
+PINOUT_2      := doc/pinout/skiff_baq2_pinout.csv
+PINOUT_ODB_2  := $(CURDIR)/build/skiff_baq2/flow/results/ihp-sg13g2/skiff_baq2/base/2_floorplan.odb
+VIEWS_2       := build/skiff_baq2/views
+PINOUT_DIE_2   = $(word 3,$(shell grep -E '^export DIE_AREA' flow/skiff_baq2/config.mk | cut -d= -f2))
+PINOUT_RUN_2  := PINOUT_ODB=$(PINOUT_ODB_2) PINOUT_CSV=$(VIEWS_2)/skiff_baq2_pinout.csv PINOUT_STAGE=floorplan \
+                 $(VIEW_TCL) doc/pinout/generate_pinout.tcl
+PINOUT_CHECK  := python3 doc/pinout/check_pinout_order.py $(PINOUT)
+
+.PHONY: pinout-2 pinout-2-update pinout-2-bad
+
+pinout-2: $(PINOUT_ODB_2)
+	mkdir -p $(VIEWS_2)
+	$(PINOUT_RUN_2)
+	diff $(PINOUT_2) $(VIEWS_2)/skiff_baq2_pinout.csv
+	$(PINOUT_CHECK) $(PINOUT_2) $(PINOUT_DIE_2)
+
+pinout-2-update: $(PINOUT_ODB_2)
+	mkdir -p $(VIEWS_2)
+	$(PINOUT_RUN_2)
+	$(PINOUT_CHECK) $(VIEWS_2)/skiff_baq2_pinout.csv $(PINOUT_DIE_2)
+	cp $(VIEWS_2)/skiff_baq2_pinout.csv $(PINOUT_2)
+
+# A copy with the names of pads 21 and 22 (link_data[0] and link_data[1])
+# swapped must fail on those two pads alone.
+pinout-2-bad:
+	mkdir -p $(VIEWS_2)
+	awk -F, -v OFS=, '$$1 == 21 { $$3 = "link_data[1]"; $$4 = "u_pad_link_data_1" } \
+	  $$1 == 22 { $$3 = "link_data[0]"; $$4 = "u_pad_link_data_0" } 1' $(PINOUT_2) > $(VIEWS_2)/swapped_pinout.csv
+	! cmp -s $(PINOUT_2) $(VIEWS_2)/swapped_pinout.csv
+	! $(PINOUT_CHECK) $(VIEWS_2)/swapped_pinout.csv $(PINOUT_DIE_2) > $(VIEWS_2)/swapped_check.log
+	cat $(VIEWS_2)/swapped_check.log
+	grep -E '^FAIL +pad_order +pad 21: name link_data\[1\] where skiff_baq has link_data\[0\].*; pad 22: name link_data\[0\]' \
+	  $(VIEWS_2)/swapped_check.log
+	test $$(grep -o 'pad [0-9]*:' $(VIEWS_2)/swapped_check.log | wc -l) -eq 2
+	grep -E '^PASS +bond_pads ' $(VIEWS_2)/swapped_check.log
+	@echo "PINOUT ORDER CHECK FAILS ON THE SWAPPED PAIR"
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

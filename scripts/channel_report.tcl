@@ -19,13 +19,16 @@ proc macro {pattern} {
 
 # Flat synthesis keeps unit paths in register names only. A gate or a
 # repair buffer takes the unit of the first named instance that it drives.
+# A generate block (u_core.g_second.u_butterfly1) gives its unit's name.
 proc unit_of {inst {depth 0}} {
   global unit_memo
   set name [$inst getName]
   if {[info exists unit_memo($name)]} { return $unit_memo($name) }
   set parts [split $name .]
   if {[lindex $parts 0] eq "u_core" && [llength $parts] > 2} {
-    set unit_memo($name) [lindex $parts 1]
+    set level 1
+    if {[string match g_* [lindex $parts 1]] && [llength $parts] > 3} { set level 2 }
+    set unit_memo($name) [lindex $parts $level]
     return $unit_memo($name)
   }
   set unit "other"
@@ -60,13 +63,34 @@ set bank1 [macro *u_bank1.u_macro]
 set replica0 [macro *u_replica0.u_macro]
 set replica1 [macro *u_replica1.u_macro]
 set twiddle [macro *u_twiddle.u_macro]
+set macro_count [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
 set channels [list \
   ring    [list [$ring1 xMin] [$ring1 xMax] [$ring1 yMax] [$ring0 yMin]] \
   stats   [list [$stats xMin] [$stats xMax] [$outbuf yMax] [$stats yMin]] \
-  bar     [list [$bank0 xMin] [$bank0 xMax] [$bank0 yMax] [$bank1 yMin]] \
-  twiddle [list [$twiddle xMin] [$twiddle xMax] [$ring0 yMax] [$twiddle yMin]] \
-  replica [list [$replica1 xMin] [$replica1 xMax] [$replica1 yMax] [$replica0 yMin]] \
-  bus_gap [list [$twiddle xMax] [$bank1 xMin] [$bank0 yMin] [$replica0 yMax]]]
+  replica [list [$replica1 xMin] [$replica1 xMax] [$replica1 yMax] [$replica0 yMin]]]
+if {$macro_count == 9} {
+  lappend channels \
+    bar     [list [$bank0 xMin] [$bank0 xMax] [$bank0 yMax] [$bank1 yMin]] \
+    twiddle [list [$twiddle xMin] [$twiddle xMax] [$ring0 yMax] [$twiddle yMin]] \
+    bus_gap [list [$twiddle xMax] [$bank1 xMin] [$bank0 yMin] [$replica0 yMax]]
+  set butterfly_channels twiddle
+} elseif {$macro_count == 11} {
+  # skiff_baq2: banks 0 and 1 in the west column, 2 and 3 in the east one,
+  # the bar between them in two halves joined by the spine.
+  set bank2 [macro *u_bank2.u_macro]
+  set bank3 [macro *u_bank3.u_macro]
+  set core [$block getCoreArea]
+  lappend channels \
+    twiddle  [list [$twiddle xMin] [$twiddle xMax] [$twiddle yMax] [$bank2 yMin]] \
+    bar_west [list [$core xMin] [$bank0 xMax] [$bank0 yMax] [$bank1 yMin]] \
+    spine    [list [$bank0 xMax] [$bank2 xMin] [$bank0 yMax] [$bank1 yMin]] \
+    bar_east [list [$bank2 xMin] [$core xMax] [$bank2 yMax] [$bank3 yMin]] \
+    south    [list [$ring0 xMax] [$twiddle xMin] [$core yMin] [$bank0 yMax]] \
+    north    [list [$replica1 xMax] [$bank3 xMin] [$bank1 yMin] [$core yMax]]
+  set butterfly_channels {bar_west spine bar_east}
+} else {
+  error "no channel plan for $macro_count macros"
+}
 
 puts [format "%-8s %8s %8s %10s %10s %7s  %s" channel width height rows_um2 cells_um2 density units]
 dict for {channel box} $channels {
@@ -98,6 +122,63 @@ dict for {channel box} $channels {
     [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
     [expr {$rows / $dbu / $dbu}] [expr {$cells / $dbu / $dbu}] \
     [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}] [join $share ", "]]
+  dict set channel_rows $channel $rows
+  dict set channel_cells $channel $cells
+}
+
+if {[llength $butterfly_channels] > 1} {
+  set rows 0.0
+  set cells 0.0
+  foreach channel $butterfly_channels {
+    set rows [expr {$rows + [dict get $channel_rows $channel]}]
+    set cells [expr {$cells + [dict get $channel_cells $channel]}]
+  }
+  puts [format "%-8s %8s %8s %10.0f %10.0f %6.1f%%  %s" bar "" "" [expr {$rows / $dbu / $dbu}] \
+    [expr {$cells / $dbu / $dbu}] [expr {100.0 * $cells / $rows}] [join $butterfly_channels " + "]]
+}
+
+# ----------------------------------------------------------------------------
+# Butterflies
+# ----------------------------------------------------------------------------
+
+# Full bounding box of each butterfly's cells, the box of the middle 90% in
+# each direction, and the share of its cell area inside the butterfly
+# channel (the twiddle channel of skiff_baq, the bar of skiff_baq2).
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
+}
+
+puts ""
+puts [format "%-14s %6s %10s  %-34s %-34s %s" unit cells area_um2 "box (um)" "middle 90% (um)" in_channel]
+set butterflies [lsort -unique [lmap inst [$block getInsts] {
+  expr {[is_cell [$inst getMaster]] && [string match {u_butterfly[0-9]} [unit_of $inst]] ? [unit_of $inst] : [continue]}
+}]]
+foreach butterfly $butterflies {
+  set xs {}
+  set ys {}
+  set area 0.0
+  set inside 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_cell $master] || [unit_of $inst] ne $butterfly} continue
+    lassign [$inst getLocation] x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {$area + $cell_area}]
+    foreach channel $butterfly_channels {
+      lassign [dict get $channels $channel] x0 x1 y0 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set inside [expr {$inside + $cell_area}]
+        break
+      }
+    }
+  }
+  puts [format "%-14s %6d %10.0f  %-34s %-34s %.1f%%" $butterfly [llength $xs] [expr {$area / $dbu / $dbu}] \
+    [format "(%.0f, %.0f) (%.0f, %.0f)" [percentile $xs 0] [percentile $ys 0] [percentile $xs 1] [percentile $ys 1]] \
+    [format "(%.0f, %.0f) (%.0f, %.0f)" [percentile $xs 0.05] [percentile $ys 0.05] [percentile $xs 0.95] [percentile $ys 0.95]] \
+    [expr {100.0 * $inside / $area}]]
 }
 
 # Cell area of each unit, for the channel sizes.

@@ -5,15 +5,29 @@
 
 # Run through the flow's 'run' target, which sets the flow's environment.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+
+# The database keeps no global routes, so a global-route stage is routed
+# again with the flow's layers for its parasitics.
+if {$stage eq "5_1_grt"} {
+  source $::env(FASTROUTE_TCL)
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # Unit of an instance: the first two levels below the top, such as
-# u_core.u_butterfly0, or the pad ring.
+# u_core.u_butterfly0, or the pad ring. A generate block adds a level
+# (u_core.g_second.u_butterfly1).
 proc unit_of {name} {
   set parts [split $name .]
   if {[lindex $parts 0] ne "u_core"} { return "pads" }
   if {[llength $parts] < 3} { return "u_core" }
+  if {[string match g_* [lindex $parts 1]] && [llength $parts] > 3} {
+    return [join [lrange $parts 0 2] .]
+  }
   return [join [lrange $parts 0 1] .]
 }
 
@@ -24,7 +38,7 @@ set margin [expr {[info exists ::env(PATH_MARGIN)] ? $::env(PATH_MARGIN) : 1.0}]
 set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count $limit \
   -endpoint_path_count 1 -sort_by_slack]
 
-set report [open $::env(REPORTS_DIR)/3_place_path_units.rpt w]
+set report [open $::env(REPORTS_DIR)/${stage}_path_units.rpt w]
 puts $report [format "%-9s %-6s %-30s %-30s %s" slack depth start_unit end_unit endpoint]
 set worst {}
 foreach path_end $path_ends {

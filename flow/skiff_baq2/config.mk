@@ -1,0 +1,40 @@
+# ============================================================================
+# config.mk
+# ORFS settings for skiff_baq2
+# ============================================================================
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../config.mk)
+
+export DESIGN_NAME     = skiff_baq2
+export DESIGN_NICKNAME = skiff_baq2
+
+# The part's runs repeat exactly at this thread count, which leaves room
+# for a release build of skiff_baq at 8 threads beside it.
+override NUM_CORES := 6
+export NUM_CORES
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_INCLUDE_DIRS = $(PROJECT)/rtl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die of 2,581 um and an L-shaped core on the site grid (0.48 by 3.78 um):
+# 3,917 sites by 497 rows, with the notch at the northeast 1,175 sites by
+# 149 rows.
+export DIE_AREA  = 0 0 2581 0 2581 2581 0 2581
+export CORE_AREA = 350.40 351.54 2230.56 351.54 2230.56 1666.98 \
+                   1666.56 1666.98 1666.56 2230.20 350.40 2230.20
+
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/skiff_baq2/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/skiff_baq2/gpl_post.tcl
+export COEF_REGISTERS        = 64
