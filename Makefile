@@ -323,12 +323,28 @@ $(FAULT_RUNS): bench-faults-%:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check formal bench-faults
-	signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
+# Both parts run side by side, each from its own checks of the model and
+# cases through the sign-off bench to its placed database and early
+# sign-off. The name and pinout checks of skiff_baq2 read both parts'
+# results, so they follow.
+.PHONY: test-skiff_baq test-skiff_baq2
+
+test: formal
+	$(MAKE) --no-print-directory -j2 --output-sync=target test-skiff_baq test-skiff_baq2
+	$(MAKE) --no-print-directory check-names-2 check-names-2-bad pinout-2
+
+test-skiff_baq: model-test-skiff_baq cases-check-skiff_baq bench-faults-skiff_baq
+	signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/skiff_baq
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
 	$(MAKE) early
+
+test-skiff_baq2: model-test-skiff_baq2 cases-check-skiff_baq2 bench-faults-skiff_baq2
+	signoff run signoff/skiff_baq2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/skiff_baq2
+	$(MAKE) place-2
+	$(MAKE) check-placed-2
+	$(MAKE) early-2
 
 check-placed: $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) openroad -no_splash -exit scripts/check_placed.tcl

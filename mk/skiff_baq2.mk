@@ -82,7 +82,10 @@ layout-picture-2: $(PLACE_ODB_2)
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-names-2 check-names-2-bad coef-hook-2-bad
+.PHONY: check-placed-2 check-names-2 check-names-2-bad coef-hook-2-bad
+
+check-placed-2: $(PLACE_ODB_2)
+	CHECK_ODB=$(PLACE_ODB_2) openroad -no_splash -exit scripts/check_placed.tcl
 
 # Every name pattern of the flow, the constraints and the scripts, counted on
 # the synthesis netlists of both parts. The base netlist is read where the
