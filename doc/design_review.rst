@@ -487,3 +487,135 @@ its run record (run 021).
      - A bench copy outside the sign-off runs shows it (verification
        record, section 4.2). Open for a base-layer revision.
 
+
+4. Review of the two-butterfly part
+===================================
+
+``skiff_baq2`` builds the core with two butterflies and four 256x32 working
+banks, and is pin-compatible with ``skiff_baq`` (specification, section
+10). The plan of the part was read against the requirements, the
+specification, the flow and its hooks, the release builds of ``skiff_baq``
+and the pinout. The findings are listed below, with one more found by the
+part's bench (DR-30). Figures are those of the part's bench and trial
+placement (run 022) and of the rebuild of the releases (run 023).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-26
+     - The coefficient hook found registers by
+       ``u_core.u_butterfly*.coef*``. The second butterfly stands in the
+       generate block ``g_second``, so the hook would find the 32
+       registers of ``u_butterfly0`` alone and pass, and leave the second
+       butterfly's coefficient select to the placer.
+     - serious
+     - The hook allows one level between ``u_core`` and the butterfly and
+       fails unless it finds exactly ``COEF_REGISTERS`` registers (32 on
+       ``skiff_baq``, 64 on ``skiff_baq2``). Every name pattern of the
+       flow, the constraints and the scripts is counted on both parts'
+       netlists.
+     - ``make check-names-2`` counted 185 name patterns on both parts'
+       netlists: the coefficient registers 32 and 64 times, the four banks
+       and 11 macros. The placement log shows 256 gates moved onto 64
+       registers. ``make check-names-2-bad`` and ``make coef-hook-2-bad``
+       rename the second butterfly and fail with 32 where 64 are expected
+       (run 022). Closed.
+   * - DR-27
+     - A new top file in ``rtl/`` broke the 1.0 base build, which copied
+       every ``rtl/*.sv``, and no digest of the 1.1 database was kept, so
+       a changed 1.1 build would have passed unseen.
+     - serious
+     - The release builds take exactly the files that
+       ``eco/rtl-1.1.sha256`` names. ``eco/skiff_baq2.patch`` holds the
+       part's edits to those files and is reversed to give the 1.1
+       sources, checked against their digests, and
+       ``eco/release-1.1.patch`` is then reversed to give the 1.0 sources.
+       ``eco/release-1.1.sha256`` holds run 021's DEF, netlist and every
+       GDS layer, and ``make eco-check`` compares a build with it. The
+       part has its own flow configuration and floorplan hook. The shared
+       floorplan and coefficient hooks were changed only where both checks
+       stay equal.
+     - A clean clone taken after the part's edits rebuilt the release
+       1.0 base (35 of 35 digests) and release 1.1 (62 of 62 digests), and
+       ``make eco-check-bad`` moved one Metal2 shape and failed on layer
+       8/0 and the combined digest (run 023). Closed.
+   * - DR-28
+     - The stack of replicas and twiddle table above the banks leaves a
+       butterfly channel of about 360 um on a 2.6 mm die, where both
+       butterflies and the four banks' port and crossbar registers need
+       400 to 500 um, so the butterflies would leave their channel.
+     - serious
+     - The four banks form the corners of an H whose bar is sized for
+       both butterflies and the banks' registers at the 57.1% that the
+       one-butterfly channel held, 329,845 um2 of rows for each half. The
+       twiddle table leaves the replica stack for the statistics pair, and
+       the die grows to 2,581 um for 53% (physical design, section 13).
+     - Trial placement (run 022): 99.2% and 91.5% of the two
+       butterflies' cell area in the bar, at 57.8% density, with their
+       bounding boxes and the worst paths by unit in the run record. Closed
+       for the placement; 8.4% of the second butterfly stays in the rows
+       north of the bar, and routed timing follows in the next job.
+   * - DR-29
+     - The pinout gives the bond-pad centres of the 2,411 um die, so a bond
+       diagram made from it misses almost every pad of the larger die.
+     - serious
+     - The part's pinout is generated from its own database and checked
+       against ``skiff_baq``'s for pad order, sides and names. The
+       integration notes give both die sizes.
+     - ``make pinout-2`` generates ``doc/pinout/skiff_baq2_pinout.csv``
+       from the part's database and checks all 68 pads against
+       ``skiff_baq``'s for order, side, name and cell, and each bond pad
+       105 um inside the part's die. ``make pinout-2-bad`` swaps pads 21
+       and 22 and fails on those two alone (run 022). Closed.
+   * - DR-30
+     - The check ``ring_read_first`` of ``input_ring`` keeps its record of
+       the load in flight through a soft reset. A soft reset in a block
+       load makes it fail on the first sample of the next line. Found by
+       run ``resets`` with seed 1 on ``skiff_baq2``, whose soft reset falls
+       20 cycles into the load of block 0. The same check fails on
+       ``skiff_baq`` with a soft reset forced into a load.
+     - minor
+     - The ring and the frames are correct: with assertions off the run
+       passes with every frame word checked. The check's registers are not
+       built. The check is shared RTL of release 1.1, which this part
+       leaves unchanged, so it is not mended here (specification, section
+       10.3).
+     - The run stays in and fails, listed in ``signoff/pending`` with the
+       coverage that it stops (run 022). Open until the shared RTL is next
+       changed.
+
+The minor points of the same reading are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Answer
+   * - The die area joins the part's limits only when its RTL freeze is
+       declared at its first full pass. The bench lock is not the freeze.
+     - No die-area goal stands for ``skiff_baq2`` yet. The bench is locked
+       before layout work, and the freeze is declared at the first full
+       pass.
+   * - The host rules for CR-8 and DR-25 hold on a part that fixes them.
+     - ``skiff_baq2`` ships the verified 1.1 function, so both items and
+       their host rules hold on it (specification, section 10.3). The
+       fixes wait for a joint base-layer revision.
+   * - CI needs a time budget with both parts.
+     - ``make test`` runs both parts side by side and then the name and
+       pinout checks. A clean checkout passed ``.ci/run`` in 19 min 13 s on
+       a machine shared with a sign-off run (run 023).
+   * - The fault-injection run and the case check read only the base
+       part's description.
+     - ``make bench-faults``, ``make cases-check`` and ``make model-test``
+       run once a part from its own description. The fault run covers all
+       11 macros of ``skiff_baq2`` (run 022).
+   * - Releases were told apart by the IDCODE version alone.
+     - The integration notes (section 8.4) and the interface description
+       (section 3.1) key on the part number and the version together.

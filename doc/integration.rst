@@ -13,6 +13,28 @@ SG13G2, 2,411 by 2,411 um with 68 pads, and its core clock ``clk`` runs at
 115 MHz (8.695 ns). The northeast corner of the core is left to an analog
 monitor group with four pads.
 
+Two parts are built from the same RTL. They are pin-compatible: the same 68
+pads and pad cells carry the same names on the same sides in the same
+order, and the register map, clocks, modes, scan pins and TAP are the same.
+They differ in the butterfly count, the block time, the rated ADC rate, the
+die and the identity, as the table below gives.
+
+=================== ======================== ==========================
+Item                ``skiff_baq``            ``skiff_baq2``
+=================== ======================== ==========================
+Butterflies         1                        2
+Working banks       two 512x32 macros        four 256x32 macros
+SRAM macros         9                        11
+Block budget        14,720 cycles            7,200 cycles
+Rated ADC rate      6 Msample/s              12 Msample/s
+Die                 2,411 x 2,411 um         2,581 x 2,581 um
+Status              release 1.1              in development, not signed off
+=================== ======================== ==========================
+
+Both parts have the function of release 1.1, so the host rules of this
+document hold for both unless a section names one part. Pad coordinates
+differ with the die, so each part has its own pinout (section 9).
+
 The pads are shared out as below. The order on each side is given in the
 physical design (Skiff-BAQ physical design, section 2), and the ports in
 the interface description (Skiff-BAQ interface, section 1).
@@ -318,8 +340,8 @@ before the first line. The order below brings the chip into operation.
 1. Hold ``rst_n`` low for at least four ``clk`` periods with ``clk``
    running. ``adc_clk`` and ``jtag_tck`` may be stopped. Keep
    ``test_mode`` and ``scan_en`` low.
-2. Optionally read ID over SPI (0x5B40_0001) and IDCODE over the TAP
-   (0x25B4_0001 on release 1.1, 0x15B4_0001 on release 1.0, section 8.1).
+2. Optionally read ID over SPI and IDCODE over the TAP, and tell the part
+   and release from them (section 8.4).
 3. Optionally run the memory BIST through the TAP (section 8). A BIST run
    leaves every macro's contents undefined, so it comes before the loads.
 4. Write TABLE_ADDR with TARGET 0 and WORD 0, then 256 table words (512
@@ -362,9 +384,11 @@ specification (Skiff-BAQ range compressor and coder, section 4.3).
 
 ``status_error`` reports refused requests and ring overruns. An overrun
 means that a block became ready while the previous one was still being
-processed, which happens when the ADC runs faster than the rated
-6 Msample/s. At that rate a block brings its 768 samples in 14,720 core
-cycles, and the worst block of the workload run took 12,260 (run 020). A
+processed, which happens when the ADC runs faster than the rated rate,
+6 Msample/s on ``skiff_baq`` and 12 Msample/s on ``skiff_baq2``. At that
+rate a block brings its 768 samples in 14,720 and 7,360 core cycles. The
+worst block of the workload run took 12,260 cycles on ``skiff_baq``
+(run 020) and 6,628 cycles on ``skiff_baq2`` (run 022). A
 dropped block sends no frame. OVERRUN_COUNT gives the number of dropped
 blocks, and each frame header carries its line number and block index, so
 the receiver sees the gap.
@@ -483,10 +507,10 @@ The data registers hold the fields below.
 ============== ======= ============================================================
 Register       Bits    Field
 ============== ======= ============================================================
-IDCODE         [31:28] version, 0x2 on release 1.1, 0x1 on release 1.0
-               [27:12] part, 0x5B40
+IDCODE         [31:28] version (section 8.4)
+               [27:12] part, 0x5B40 on ``skiff_baq``, 0x5B42 on ``skiff_baq2``
                [11:1]  manufacturer, 0x000
-               [0]     1 (the register reads 0x25B4_0001 on release 1.1)
+               [0]     1
 MBIST_CTRL     [10:0]  SELECT, one bit a macro (section 8.2)
                [11]    START
 MBIST_STATUS   [10:0]  FAIL, one bit a macro, valid once DONE is set
@@ -507,8 +531,10 @@ periods earlier.
 ----------------
 
 Bit *n* of SELECT chooses the macro below, and bit *n* of FAIL reports it.
-With one butterfly, bits 4 and 5 have no macro and their FAIL bits read
-zero.
+On ``skiff_baq`` bits 4 and 5 have no macro and their FAIL bits read zero,
+and the working banks are 512x32 macros. On ``skiff_baq2`` bits 2 to 5
+select the four working banks, each an ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+named ``u_core.u_bank_array.g_banks.u_bank<n-2>.u_macro``.
 
 === =============================================== ===================================
 Bit Macro instance                                  Macro
@@ -618,15 +644,34 @@ On release 1.1 a run that selects the statistics macro (bit 9) clears the
 statistics counts and the previous-line count, so the first line after the
 run is coded from its own sums only, as after ``rst_n``. A run without bit
 9 keeps the counts, and the next line is coded against the sums of the
-line before the run.
+line before the run. ``skiff_baq2`` behaves as release 1.1.
 
-On release 1.0 the counts survive every run, while the sums they point to
-in the statistics macro do not. A run after lines have been processed must
-then be followed by a soft reset (CONTROL with SOFT_RESET and ENABLE at 0),
-or the first line after the run takes the previous line's sums from the
-overwritten macro. Software tells the two releases apart by the IDCODE
-version, 0x2 on release 1.1 and 0x1 on release 1.0, and may issue the soft
-reset on both.
+On release 1.0 of ``skiff_baq`` the counts survive every run, while the
+sums they point to in the statistics macro do not. A run after lines have
+been processed must then be followed by a soft reset (CONTROL with
+SOFT_RESET and ENABLE at 0), or the first line after the run takes the
+previous line's sums from the overwritten macro. Software may issue the
+soft reset on every part.
+
+8.4 Parts and releases
+----------------------
+
+Software tells the parts and releases apart by the IDCODE part number and
+version together. The version alone does not serve, because version 1 of
+``skiff_baq`` (release 1.0) needs the soft reset after a BIST run and
+version 1 of ``skiff_baq2`` does not. The SPI ID register gives the part
+but no version. The values are listed below.
+
+================== ============== =========== ==================================
+Part and release   IDCODE         SPI ID      Soft reset after a BIST run
+================== ============== =========== ==================================
+skiff_baq 1.0      0x15B4_0001    0x5B40_0001 needed
+skiff_baq 1.1      0x25B4_0001    0x5B40_0001 not needed
+skiff_baq2, first  0x15B4_2001    0x5B42_0001 not needed
+================== ============== =========== ==================================
+
+An IDCODE with an unlisted part number or version belongs to a later part
+or release, whose notes give its rules.
 
 9. Hand-off views
 =================
@@ -691,3 +736,10 @@ netlist and the pinout give the same ports with the same directions and
 widths. The supply pads of the pinout are compared with the LEF's power
 pins and the netlist with supplies. ``make signoff`` builds the views and
 runs the check.
+
+The views above are those of ``skiff_baq``. The pinout of ``skiff_baq2``
+is ``doc/pinout/skiff_baq2_pinout.csv``, written by ``make pinout-2`` from
+the part's own database. It lists the same pads in the same order, on the
+same sides and with the same names and cells as ``skiff_baq``'s, which the
+target checks, with the bond-pad centres of the 2,581 um die. The part's
+other views follow with its release.

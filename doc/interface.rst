@@ -64,7 +64,7 @@ map is as follows.
 ======= ================ ====== ============== =========================================
 Address Name             Access Reset          Fields
 ======= ================ ====== ============== =========================================
-0x00    ID               RO     0x5B40_0001    chip identifier
+0x00    ID               RO     by part        part identifier (section 3.1)
 0x01    CONTROL          RW     0x0000_0000    [0] ENABLE, [1] REPLICA_SELECT,
                                                [2] SOFT_RESET (write 1, reads 0)
 0x02    LINE_BLOCKS      RW     0x0000_000A    [3:0] blocks per line, 1 to 10
@@ -157,7 +157,7 @@ these.
 ======= =============== ====== ==============================================
 Code    Instruction     Length Data register
 ======= =============== ====== ==============================================
-0x1     IDCODE          32     0x25B4_0001 (version 2, part 0x5B40)
+0x1     IDCODE          32     see section 3.1
 0x8     MBIST_CTRL      12     [10:0] macro select, [11] START
 0x9     MBIST_STATUS    16     [10:0] FAIL, [11] DONE, [12] RUNNING,
                                [13] REFUSED, [15:14] zero
@@ -172,5 +172,29 @@ at the next start that is taken. MBIST_STATUS is
 captured at Capture-DR. FAIL bits are valid once DONE is set and are
 cleared at the next start. Bits of the macro select and of FAIL follow this
 order: ``ring0``, ``ring1``, ``bank0`` to ``bank3``, ``replica0``,
-``replica1``, ``twiddle``, ``stats``, ``outbuf``. With one butterfly, bits
-4 and 5 have no macro and their FAIL bits read zero.
+``replica1``, ``twiddle``, ``stats``, ``outbuf``. On ``skiff_baq``, which
+has one butterfly and two working banks, bits 4 and 5 have no macro and
+their FAIL bits read zero. On ``skiff_baq2`` they select ``bank2`` and
+``bank3``.
+
+3.1 Identity
+------------
+
+The two parts, ``skiff_baq`` and ``skiff_baq2``, share this interface and
+differ in identity. IDCODE holds the version in bits 31:28, the part number
+in bits 27:12, the manufacturer 0x000 in bits 11:1 and 1 in bit 0. The SPI
+ID register holds the part number in bits 31:16 and 0x0001 in bits 15:0.
+The part number and the version together name a part and release, as the
+table below gives.
+
+================== ============ ======= ============== ==============
+Part and release   Part number  Version IDCODE         ID register
+================== ============ ======= ============== ==============
+skiff_baq 1.0      0x5B40       1       0x15B4_0001    0x5B40_0001
+skiff_baq 1.1      0x5B40       2       0x25B4_0001    0x5B40_0001
+skiff_baq2, first  0x5B42       1       0x15B4_2001    0x5B42_0001
+================== ============ ======= ============== ==============
+
+The version is not unique across parts. Release 1.0 of ``skiff_baq`` needs
+a soft reset after a BIST run that selects the statistics macro, and the
+first release of ``skiff_baq2`` does not, although both are version 1.

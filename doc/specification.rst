@@ -13,8 +13,10 @@ The 768 valid outputs of each block are coded to 3-bit I and 3-bit Q by a
 block-adaptive quantizer (BAQ) and leave over an 8-bit forwarded-clock link.
 
 The chip is one flat level, ``skiff_baq``, in IHP SG13G2 with a 68-pad ring.
-It holds about 31,000 standard cells and 11 SRAM macros. The core clock is
-115 MHz (period 8.695 ns).
+It holds about 31,000 standard cells and 9 SRAM macros. The core clock is
+115 MHz (period 8.695 ns). A second, pin-compatible part, ``skiff_baq2``,
+is built from the same RTL with two butterflies and 11 macros for the full
+12 Msample/s (section 10).
 
 The units below are listed in the order of the data flow.
 
@@ -41,7 +43,8 @@ Test access    ``jtag_tap``,         IEEE 1149.1 TAP, March C- engine for all ma
 The sizing parameter ``BUTTERFLIES`` of ``skiff_core`` is 1 or 2. With 2,
 two butterflies run each cycle over four 256x32 working banks. With 1, one
 butterfly runs over two 512x32 banks, the block takes about twice as long
-and the ADC sample rate must be halved. The default is set in section 9.
+and the ADC sample rate must be halved. ``skiff_baq`` builds 1 (section 9)
+and ``skiff_baq2`` builds 2 (section 10).
 
 2. Sample path
 ==============
@@ -571,7 +574,9 @@ cannot be mended in metal, because the start would need an 11-input test of
 the mask, and it is listed for a base-layer revision.
 
 A run that selects the statistics macro also clears the statistics counts
-(section 4.1, release 1.1).
+(section 4.1, release 1.1). On ``skiff_baq`` select bits 4 and 5 have no
+macro. On ``skiff_baq2`` they select the working banks ``bank2`` and
+``bank3``, so a run covers all 11 macros.
 
 The length of a run is fixed and does not depend on the selected macros. It
 is made up of the parts below, counted in rising ``clk`` edges from the TCK
@@ -668,3 +673,81 @@ Standard-cell area (um2)        454,110              459,433
 =============================== ==================== ====================
 
 The die, core and notch of the freeze are kept.
+
+10. Parts
+=========
+
+Two parts are built from the one RTL. ``skiff_baq`` builds the core with
+one butterfly and ``skiff_baq2`` with two. They are pin-compatible: the same
+68 pads and pad cells carry the same names on the same sides in the same
+order, and the register map, clocks, modes, scan pins and TAP are the same.
+``skiff_baq2`` has the function of release 1.1 of ``skiff_baq``, including
+the statistics clear after a BIST run, and differs only in block time and
+identity. The parts compare as follows.
+
+=================== ======================== ===============================
+Item                ``skiff_baq``            ``skiff_baq2``
+=================== ======================== ===============================
+Top module          ``skiff_baq``            ``skiff_baq2``
+``BUTTERFLIES``     1                        2
+Working banks       two 512x32 macros        four 256x32 macros
+SRAM macros         9                        11
+Stage               512 cycles               256 cycles
+Block budget        14,720 cycles            7,200 cycles
+Rated ADC rate      6 Msample/s (6 MHz)      12 Msample/s (12 MHz)
+IDCODE              0x25B4_0001 (1.1)        0x15B4_2001
+SPI ID register     0x5B40_0001              0x5B42_0001
+Cells at synthesis  30,307 (release 1.1)     43,230 (run 022)
+Die                 2,411 x 2,411 um         2,581 x 2,581 um (run 022)
+=================== ======================== ===============================
+
+The cell counts are the flow's synthesis reports less the pads and macros.
+The plan's estimate for two butterflies was 43,000.
+
+The core hierarchy under both tops is the same (``u_core`` and below). The
+second butterfly stands in the generate block ``g_second``
+(``u_core.g_second.u_butterfly1``) and the four banks in ``g_banks``.
+
+10.1 Block schedule
+-------------------
+
+``skiff_baq2`` runs the schedule of section 3.3, with a stage of 256
+cycles, the multiply in 512 cycles and the coding at four words a cycle,
+about 6,660 cycles a block. A block brings 768 samples in 7,360 core cycles
+at 12 Msample/s, and the block budget of 7,200 cycles leaves the margin for
+the turnaround at the line start. The workload run of the testbench feeds
+the ADC at 12 MHz and reports a BLOCK_CYCLES of 6,628 (run 022).
+
+10.2 Identity
+-------------
+
+IDCODE carries the version in bits 31:28 and the part number in bits
+27:12, and the SPI ID register carries the part number in bits 31:16. The
+part number of ``skiff_baq`` is 0x5B40 and that of ``skiff_baq2`` is
+0x5B42. The first release of ``skiff_baq2`` is version 1. The values are
+the parameters ``IDCODE`` and ``CHIP_ID`` of ``skiff_core``, which pass to
+``jtag_tap`` and ``cfg_regs`` and default to the values of ``skiff_baq``.
+Version 1 of ``skiff_baq`` (release 1.0) needs a soft reset after a BIST
+run that selects the statistics macro, and version 1 of ``skiff_baq2`` does
+not, so software names a part and release by the part number and the
+version together.
+
+10.3 Open items shared with release 1.1
+---------------------------------------
+
+``skiff_baq2`` is built from the signed-off function of release 1.1
+unchanged. A TAP reset in the start part of a BIST run (section 8.2) and a
+replica write on the load-start edge of a line's last block (section 6.2)
+behave on it as on ``skiff_baq``, and the same host rules apply. Both wait
+for a base-layer revision of both parts.
+
+The RTL check ``ring_read_first`` of ``input_ring``, which asserts that
+every word of a block is read before a new sample overwrites it, keeps its
+record of the load in flight through a soft reset. A soft reset during a
+block load therefore leaves the check expecting the cut load, and it fails
+on the first sample of the next line. The ring itself is cleared by the
+soft reset as section 7.2 states, and the frames after it are correct. The
+check's registers feed no logic and are not built, so the defect is one of
+verification only, shared by both parts and by release 1.1. It stays open
+until the shared RTL is next changed (design review, DR-30).
+

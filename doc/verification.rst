@@ -559,7 +559,10 @@ Run                      ``skiff_baq``                 ``skiff_baq2``
 ``+test=config``         pass      754,672     3.5     pass      590,212     2.8
 ======================== ============================= =================================
 
-The verdicts and figures of the two commands are listed below.
+The verdicts and figures of the two commands are listed below. The
+verdict and ``rtl_simulation_s`` of ``skiff_baq2`` are those of the same
+command run again at commit 420296e, once ``signoff/pending`` listed the
+failed run and the coverage that it leaves unjudged (run 022).
 ``skiff_baq`` gave the same runs, core cycles, coverage, mutants and
 survivors as the release 1.1 bench check below, so the changes for the
 second part leave its results as they were. Its twelve runs took 43.3 s,
@@ -567,18 +570,19 @@ and the tool noted them over the 40 s that the bench is allowed. An
 earlier run of the same command, on a bench that differed only in comments
 and in the fault-injection code, took 34.2 s with less load on the
 machine, so the time follows the load and not the simulated cycles, which
-are those of release 1.1. The eleven runs that pass on both parts take 21%
+are those of release 1.1. In the continuous-integration run of a clean
+checkout (run 023) the two benches took 34.6 s and 37.4 s. The eleven runs that pass on both parts take 21%
 fewer core cycles on ``skiff_baq2``, because its blocks and sample periods
 are half as long while every run loads the same tables over SPI.
 
 ============================ ============================== ==============================
 Check or figure              ``skiff_baq``                  ``skiff_baq2``
 ============================ ============================== ==============================
-Verdict                      SIGNOFF PARTIAL, every check   SIGNOFF FAIL: bench open
-                             run passed                     (``signoff/pending``),
-                                                            coverage failed
+Verdict                      SIGNOFF PARTIAL, every check   SIGNOFF PARTIAL, bench and
+                             run passed                     coverage open on
+                                                            ``signoff/pending``
 bench                        pass, 12 of 12 runs            open, 11 of 12 runs
-``rtl_simulation_s``         43.3                           23.0 (the failed run stops
+``rtl_simulation_s``         43.3                           33.0 (the failed run stops
                                                             early)
 coverage, lines              99.4% (1,396 of 1,405)         not judged, because the tool
 coverage, branches           98.7% (607 of 615)             needs every run to pass
@@ -842,10 +846,12 @@ The soft reset was taken at cycle 788,351 of the run, about 20 cycles into
 the load of block 0. The check tracks a load in ``loading`` and
 ``requested``, which only ``rst_n`` and the end of a load clear, so after a
 soft reset that cuts a load it goes on to compare new samples with the cut
-load's base and count. Read from the RTL, the function is not at fault,
-because the soft reset ends the load and the next line starts at ring
-position 0, but the run stops at the assertion and the frames after it are
-not checked. The check is shared logic of release 1.1. A copy of the bench,
+load's base and count. The function is not at fault, because the soft
+reset ends the load and the next line starts at ring position 0. The same
+bench built with assertions off passed both ``resets`` runs of
+``skiff_baq2`` with every frame word checked (run 022), but in the sign-off
+build the run stops at the assertion and the frames after it are not
+checked. The check is shared logic of release 1.1. A copy of the bench,
 kept outside the repository, started the soft reset write three samples
 after block 0 became ready, so that it was taken in the load, and the same
 assertion failed on ``skiff_baq`` and ``skiff_baq2`` with both seeds. The

@@ -11,6 +11,21 @@ tables, and a JTAG TAP runs the memory BIST. The core clock is 115 MHz. The
 chip has 68 pads, 9 SRAM macros and an L-shaped core that leaves the
 northeast corner to an analog monitor group.
 
+## Parts
+
+Two pin-compatible parts are built from the one RTL in `rtl/`. They have
+the same pads, names, sides and order, register map, clocks, modes, scan
+pins and TAP, and the function of release 1.1.
+
+| Part | Butterflies | Macros | Block budget, rated ADC rate | Die | State | Figures from |
+|---|---|---|---|---|---|---|
+| `skiff_baq` | 1 | 9 | 14,720 cycles, 6 Msample/s | 2,411 x 2,411 um | release 1.1, signed off | run 021, builds rechecked in run 023 |
+| `skiff_baq2` | 2 | 11 | 7,200 cycles, 12 Msample/s | 2,581 x 2,581 um | in development, not signed off | run 022 |
+
+Software tells them apart by the IDCODE part number and version together
+(`doc/interface.rst`, section 3.1): 0x15B4_0001 is `skiff_baq` release 1.0,
+0x25B4_0001 release 1.1, and 0x15B4_2001 the first `skiff_baq2`.
+
 ![Routed layout, run 021](runs/layout.png)
 
 The picture is made by `make layout-png` from the release 1.1 database of
@@ -19,10 +34,10 @@ run 021, which was built by `make signoff` from a clean checkout.
 The specification is in `doc/` (reStructuredText): `specification.rst`,
 `interface.rst` (ports and registers), `physical.rst` (floorplan, pads,
 grid, clocks), `integration.rst` (board, test and hand-off),
-`verification.rst` and `design_review.rst`. The pinout is
-`doc/pinout/skiff_baq_pinout.csv`.
+`verification.rst` and `design_review.rst`. The pinouts are
+`doc/pinout/skiff_baq_pinout.csv` and `doc/pinout/skiff_baq2_pinout.csv`.
 
-## Targets and results
+## Targets and results of skiff_baq
 
 The table gives each target against the figure measured on the layout of
 record, release 1.1. Every figure comes from run 021 (`runs/021.rst`), a
@@ -55,9 +70,37 @@ with one butterfly and 42,728 with two, and one lies nearer the planned
 31,000 (run 004). A block then takes about 12,300 cycles, the rated ADC
 rate is 6 Msample/s, and the ADC interface stays timed at 12 MHz.
 
+## skiff_baq2
+
+`skiff_baq2` is in development and not signed off. It has been brought to
+a trial placement and global route (run 022, `runs/022.rst`) on a bench
+that serves both parts. Its targets, from `signoff/skiff_baq2.limits.toml`
+and the specification (section 10), stand as follows.
+
+| Target | Specification | Measured (run 022) |
+|---|---|---|
+| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 |
+| Standard cells | plan 43,000, ceiling 86,000 | 43,230 at the first synthesis |
+| Testbench | every run passes | 11 of 12; `resets` with seed 1 fails on a shared RTL check (DR-30), listed in `signoff/pending` |
+| Coverage | 90% of lines and branches | not judged while that run fails; 99.4% and 98.7% without it |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 |
+| Bench time | 40 s | 33.0 s |
+| Utilization | 53% on the routed database | 52.9% planned; 47.7% placed, in the band of 45.6% to 49.2% |
+| Butterflies in their channel | whole | 99.2% and 91.5% of their cell area, channel at 57.8% |
+| Global route | no overflow | 0 on every layer |
+| Core clock, slow corner | 8.695 ns | +0.100 ns after the flow's repair at global route (trial) |
+| Early sign-off | pass | constraints, SDC and exceptions pass in every mode |
+
+The flow is `flow/skiff_baq2/config.mk` with the targets of
+`mk/skiff_baq2.mk` (`synth-2` to `grt-2`, `early-2`), and the physical
+description gives the derivation of its outline and macro arrangement
+(`doc/physical.rst`, section 13). Detailed routing, closure and release
+follow, on the bench as it stands now. The long paths and open points of
+the trial placement are listed at the end of run 022.
+
 ## State
 
-Release 1.1 is signed off. Run 021, a `make signoff` from a clean checkout,
+Release 1.1 of `skiff_baq` is signed off. Run 021, a `make signoff` from a clean checkout,
 rebuilt the release 1.0 base, matched it to the reference digests, drew the
 metal-only change and gave SIGNOFF PASS at `skiff_baq` with
 `signoff/pending` empty, and every script of the project passed on its
@@ -70,6 +113,10 @@ plan's second review (DR-17 to DR-19 in `doc/design_review.rst`), reviewed
 before their RTL (CR-1 to CR-14), and release 1.0 was built from synthesis
 with them. Release 1.1 is a metal-only change on that layout, reviewed as
 planned (DR-20 to DR-25).
+
+`signoff/pending` holds two rows, both of `skiff_baq2`: its failing
+`resets` run and the coverage that the failure leaves unjudged (DR-30).
+Nothing of `skiff_baq` is pending.
 
 Open, and listed in the documents:
 - a `jtag_trst_n` pulse that falls between the first and second `clk`
@@ -85,7 +132,11 @@ Open, and listed in the documents:
 - the output buffer's stall and space gate are never reached by the bench;
 - ECO rounds 3 to 5 of the 1.0 flow each reroute one to three cells while
   they repair toward their 0.15 ns setup margin, without moving the worst
-  slack.
+  slack;
+- the RTL check `ring_read_first` of `input_ring` keeps its load state
+  through a soft reset and fails when a soft reset cuts a block load
+  (DR-30). The ring and the frames are correct, and the check is not
+  built. It is shared RTL of release 1.1 and is left unchanged.
 
 ## Release 1.1
 
@@ -98,12 +149,15 @@ Release 1.1 changes one function and the identity, in metal only:
   soft reset;
 - IDCODE reads 0x25B4_0001 (version 2) where release 1.0 reads 0x15B4_0001.
 
-`rtl/` holds the 1.1 sources. `make signoff` builds release 1.1 in these
-steps, each a make target:
+`rtl/` is the one source of both parts. The release builds take the files
+that `eco/rtl-1.1.sha256` names and reverse `eco/skiff_baq2.patch`, the
+edits of `skiff_baq2` to those files, to give the 1.1 sources, checked
+against their digests (`scripts/release_sources.sh`). `make signoff` builds
+release 1.1 in these steps, each a make target:
 
 1. The release 1.0 layout is rebuilt from synthesis on the 1.0 sources,
-   which `eco/release-1.1.patch` gives back from `rtl/` in a copy whose
-   digests are checked. The flow is pinned to 8 threads.
+   which `eco/release-1.1.patch` gives back from the 1.1 sources, again
+   checked against their digests. The flow is pinned to 8 threads.
 2. `make base-check` compares the rebuilt final DEF, netlist and 32 GDS
    layers with `eco/base-1.0.sha256`, the digests of the release 1.0 build
    of record, and stops the build on any difference.
@@ -111,14 +165,18 @@ steps, each a make target:
    33 changed nets alone with every other net held (`eco/route.py`), and
    streams and fills the GDS, copying every layer outside Metal1 to Metal5
    from release 1.0 (`eco/gds.py`).
-4. `make synth-1.1` synthesises `rtl/`, the netlist that the patched
-   database is proved equal to.
-5. The views, `signoff run signoff/skiff_baq_1_1.toml` (with a `[frozen]`
+4. `make synth-1.1` synthesises the 1.1 sources, the netlist that the
+   patched database is proved equal to.
+5. `make eco-check` compares the 1.1 final DEF, netlist and every GDS layer
+   with `eco/release-1.1.sha256`, the digests of run 021.
+6. The views, `signoff run signoff/skiff_baq_1_1.toml` (with a `[frozen]`
    table against the 1.0 database), the layout checks including `make
    check-xor`, and the netlist simulations run on the patched database.
 
 `make release` then runs the release bars on it. Release 1.1 is run 021
-(`runs/021.rst`). The physical description (`doc/physical.rst`, section
+(`runs/021.rst`). Run 023 (`runs/023.rst`) rebuilt both releases from a
+clean checkout after the changes for `skiff_baq2` and matched all 35 digests
+of release 1.0 and all 62 of release 1.1. The physical description (`doc/physical.rst`, section
 12) gives the change in full.
 
 ## Release 1.0
@@ -177,12 +235,18 @@ signed off.
 make test
 ```
 
-It runs the model's own tests, checks the committed cases against the
-generator, proves the statistics schedule and the multiplier constant,
-runs the MBIST fault-injection bench (`make bench-faults`), runs `signoff
-run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants`,
-places the chip, holds the placed database to the floorplan, macro and
-supply checks, and runs the early sign-off on it. `make signoff` rebuilds
+It proves the statistics schedule and the multiplier constant, and then
+runs both parts side by side. For each part it runs the model's own tests,
+checks the committed cases against the generator, runs the MBIST
+fault-injection bench (`make bench-faults`), runs `signoff run
+signoff/<part>.toml --only lock,design,bench,coverage,mutants`, places the
+part, holds the placed database to the macro and supply checks (and
+`skiff_baq`'s to its floorplan checks), and runs the early sign-off on it.
+The name patterns of the flow and scripts are then counted on both parts'
+netlists (`make check-names-2`, with its failing demonstration), and the
+pinout of `skiff_baq2` is checked against `skiff_baq`'s. A clean checkout
+passed `.ci/run` in 19 min 13 s on a shared machine (run 023).
+`make signoff` rebuilds
 everything to GDS, writes and checks the hand-off views, and runs the whole
 sign-off of release 1.1 with the project's layout checks and netlist
 simulations. `make release` runs the release bars on the same build.
