@@ -225,14 +225,14 @@ layout-checks: $(SIGNED_GDS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
-signoff: $(SIGNED_GDS) $(SYNTH_11)
+signoff: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
 	status=0; \
 	for check in views views-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/skiff_baq_1_1.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(LAYOUT_CHECKS) $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-release: $(SIGNED_GDS) $(SYNTH_11)
+release: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
 	signoff run signoff/skiff_baq_1_1.toml --release --out build/signoff-release
 
 # ----------------------------------------------------------------------------
