@@ -175,8 +175,9 @@ release 1.1 in these steps, each a make target:
 
 `make release` then runs the release bars on it. Release 1.1 is run 021
 (`runs/021.rst`). Run 023 (`runs/023.rst`) rebuilt both releases from a
-clean checkout after the changes for `skiff_baq2` and matched all 35 digests
-of release 1.0 and all 62 of release 1.1. The physical description (`doc/physical.rst`, section
+clean checkout after the changes for `skiff_baq2`, matched all 35 digests
+of release 1.0 and all 62 of release 1.1, and gave SIGNOFF PASS again for
+release 1.1 (30 checks). The physical description (`doc/physical.rst`, section
 12) gives the change in full.
 
 ## Release 1.0
