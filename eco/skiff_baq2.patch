@@ -23,6 +23,30 @@ index ae40731..fd2f7bf 100644
    // Target of the table port
    localparam logic [1:0] TARGET_TWIDDLE  = 2'd0;
    localparam logic [1:0] TARGET_REPLICA0 = 2'd1;
+diff --git a/rtl/input_ring.sv b/rtl/input_ring.sv
+index e6835ff..19f1d6f 100644
+--- a/rtl/input_ring.sv
++++ b/rtl/input_ring.sv
+@@ -208,7 +208,8 @@ module input_ring (
+   // Checks
+   // --------------------------------------------------------------------------
+ 
+-  // Every word of the block is read before a new sample overwrites it.
++  // Every word of the block is read before a new sample overwrites it. The
++  // soft reset ends the load in flight, as it clears the sequencer.
+   logic        loading;
+   logic [10:0] requested;
+   logic [9:0]  write_offset;
+@@ -217,6 +218,9 @@ module input_ring (
+     if (!rst_n) begin
+       loading   <= 1'b0;
+       requested <= '0;
++    end else if (soft_reset) begin
++      loading   <= 1'b0;
++      requested <= '0;
+     end else if (load_start) begin
+       loading   <= 1'b1;
+       requested <= '0;
 diff --git a/rtl/jtag_tap.sv b/rtl/jtag_tap.sv
 index 7850e2d..2fa672c 100644
 --- a/rtl/jtag_tap.sv

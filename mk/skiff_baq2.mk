@@ -122,3 +122,36 @@ coef-hook-2-bad:
 	cat $(COEF_TEST)/hook.log
 	grep -E 'FLW-0934\] Found 32 butterfly coefficient registers where the part has 64\.' $(COEF_TEST)/hook.log
 	@echo "COEFFICIENT HOOK FAILS ON THE RENAMED BUTTERFLY"
+
+# ----------------------------------------------------------------------------
+# RTL checks on broken copies
+# ----------------------------------------------------------------------------
+
+.PHONY: ring-check-bad
+
+# Each target copies rtl/, breaks one line of the copy, builds the part's
+# bench on it and runs one test, which must stop on the named RTL check.
+RTL_BAD := build/skiff_baq2/rtl-bad
+
+# rtl_bad_run(name, file, sed expression, test, check)
+define rtl_bad_run
+	rm -rf $(RTL_BAD)/$(1) && mkdir -p $(RTL_BAD)/$(1)
+	cp -r rtl $(RTL_BAD)/$(1)/rtl
+	sed -i $(3) $(RTL_BAD)/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(RTL_BAD)/$(1)/rtl/$(2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL $(call part_defines,designs/skiff_baq2.json) \
+	  --x-initial unique --x-assign unique --top-module skiff_baq_tb --Mdir $(RTL_BAD)/$(1)/obj -o bench -j 2 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Itb -I$(RTL_BAD)/$(1)/rtl -I. $(SRAM_MODELS) tb/cell_models.sv \
+	  $(addprefix $(RTL_BAD)/$(1)/,$(SOURCES_2)) tb/skiff_baq_tb.sv > $(RTL_BAD)/$(1)/build.log 2>&1 \
+	  || (tail -20 $(RTL_BAD)/$(1)/build.log; exit 1)
+	! timeout 600 $(RTL_BAD)/$(1)/obj/bench +test=$(4) > $(RTL_BAD)/$(1)/run.log 2>&1
+	grep -m 1 -E 'Assertion failed in .*\.$(5)' $(RTL_BAD)/$(1)/run.log
+endef
+
+# The load starts two words after the oldest word of the block, so the
+# next sample lands on a word that is still to be read.
+ring-check-bad:
+	$(call rtl_bad_run,ring,input_ring.sv,"s/ready_base   <= write_position + 10'd1;/ready_base   <= write_position + 10'd3;/",workload,ring_read_first)
+	@echo "RING CHECK FAILS ON THE LATE LOAD BASE"
+

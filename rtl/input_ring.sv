@@ -208,13 +208,17 @@ module input_ring (
   // Checks
   // --------------------------------------------------------------------------
 
-  // Every word of the block is read before a new sample overwrites it.
+  // Every word of the block is read before a new sample overwrites it. The
+  // soft reset ends the load in flight, as it clears the sequencer.
   logic        loading;
   logic [10:0] requested;
   logic [9:0]  write_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      loading   <= 1'b0;
+      requested <= '0;
+    end else if (soft_reset) begin
       loading   <= 1'b0;
       requested <= '0;
     end else if (load_start) begin
