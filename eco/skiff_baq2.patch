@@ -286,7 +286,7 @@ index dcfc3b6..de4bf78 100644
  endmodule
  
 diff --git a/rtl/skiff_core.sv b/rtl/skiff_core.sv
-index 5597708..5d6fb41 100644
+index 5597708..0cf2cca 100644
 --- a/rtl/skiff_core.sv
 +++ b/rtl/skiff_core.sv
 @@ -4,7 +4,10 @@
@@ -323,3 +323,72 @@ index 5597708..5d6fb41 100644
      .jtag_tck      (jtag_tck),
      .jtag_tms      (jtag_tms),
      .jtag_tdi      (jtag_tdi),
+@@ -276,6 +283,8 @@ module skiff_core #(
+   logic [63:0]      replica_word;
+ 
+   logic             butterfly_enable;
++  logic [1:0]       pass_decode;
++  logic             scale_decode;
+   logic [1:0]       butterfly_pass;
+   logic             butterfly_scale;
+   logic [1:0]       coef_replica;
+@@ -338,8 +347,8 @@ module skiff_core #(
+     .replica_addr      (replica_addr),
+     .replica_select    (replica_select),
+     .butterfly_enable  (butterfly_enable),
+-    .butterfly_pass    (butterfly_pass),
+-    .butterfly_scale   (butterfly_scale),
++    .butterfly_pass    (pass_decode),
++    .butterfly_scale   (scale_decode),
+     .coef_replica      (coef_replica),
+     .coef_high         (coef_high),
+     .result_data       (result_data),
+@@ -429,6 +438,48 @@ module skiff_core #(
+ 
+   logic butterfly_clk;
+ 
++  // Pass and scale register
++  //
++  // With two butterflies the decode of the stage register reaches both of
++  // them across the bar, so it is registered once. The decode changes only
++  // when the pipeline has drained, and the first operation of a stage is
++  // read in the cycle after, so the butterflies see the same values in
++  // every cycle in which they hold an operation.
++  if (BUTTERFLIES == 2) begin : g_pass_register
++    always_ff @(posedge clk or negedge core_rst_n) begin
++      if (!core_rst_n) begin
++        butterfly_pass  <= '0;
++        butterfly_scale <= 1'b0;
++      end else begin
++        butterfly_pass  <= pass_decode;
++        butterfly_scale <= scale_decode;
++      end
++    end
++
++    // Reads of the last 11 cycles, which cover the operation delay line
++    // from the read to the write of the result. The soft reset drops the
++    // operations in flight.
++    logic [11:1] recent_reads;
++
++    always_ff @(posedge clk or negedge core_rst_n) begin
++      if (!core_rst_n) begin
++        recent_reads <= '0;
++      end else if (soft_reset) begin
++        recent_reads <= '0;
++      end else begin
++        recent_reads <= {recent_reads[10:1], |read_enable};
++      end
++    end
++
++    pass_register_current: assert property (
++      @(posedge clk) disable iff (!core_rst_n || soft_reset)
++      recent_reads != '0 |-> butterfly_pass == pass_decode && butterfly_scale == scale_decode
++    );
++  end else begin : g_pass_register
++    assign butterfly_pass  = pass_decode;
++    assign butterfly_scale = scale_decode;
++  end
++
+   clock_gate u_butterfly_gate (
+     .clk         (clk),
+     .enable      (butterfly_enable),

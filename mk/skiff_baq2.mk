@@ -127,7 +127,7 @@ coef-hook-2-bad:
 # RTL checks on broken copies
 # ----------------------------------------------------------------------------
 
-.PHONY: ring-check-bad
+.PHONY: ring-check-bad pass-check-bad
 
 # Each target copies rtl/, breaks one line of the copy, builds the part's
 # bench on it and runs one test, which must stop on the named RTL check.
@@ -155,3 +155,8 @@ ring-check-bad:
 	$(call rtl_bad_run,ring,input_ring.sv,"s/ready_base   <= write_position + 10'd1;/ready_base   <= write_position + 10'd3;/",workload,ring_read_first)
 	@echo "RING CHECK FAILS ON THE LATE LOAD BASE"
 
+# The pass register holds its value while reads are issued, so the first
+# operations of each stage meet the previous stage's pass.
+pass-check-bad:
+	$(call rtl_bad_run,pass,skiff_core.sv,"s/butterfly_pass  <= pass_decode;/butterfly_pass  <= |read_enable ? butterfly_pass : pass_decode;/",passes,pass_register_current)
+	@echo "PASS REGISTER CHECK FAILS ON THE HELD REGISTER"
