@@ -581,14 +581,21 @@ placement (run 022) and of the rebuild of the releases (run 023).
        20 cycles into the load of block 0. The same check fails on
        ``skiff_baq`` with a soft reset forced into a load.
      - minor
-     - The ring and the frames are correct: with assertions off the run
-       passes with every frame word checked. The check's registers are not
-       built. The check is shared RTL of release 1.1, which this part
-       leaves unchanged, so it is not mended here (specification, section
-       10.3).
-     - The run stays in and fails, listed in ``signoff/pending`` with the
-       coverage that it stops (run 022). Open until the shared RTL is next
-       changed.
+     - The check now clears its load record on the soft reset, as the
+       sequencer does, and the ring's logic is unchanged (specification,
+       section 10.3). The sources of release 1.1 keep the old check until
+       the joint base-layer revision, so the release builds are unchanged.
+     - ``resets`` with seed 1 passes on ``skiff_baq2`` with assertions on,
+       and the part's coverage is judged: 99.4% of lines and 98.7% of
+       branches. ``make ring-check-bad`` starts the load two words late in
+       a copy of the ring and stops on ``ring_read_first``. The part's
+       synthesis from ``rtl/`` is byte-identical before and after the
+       edit. That of ``skiff_baq`` from ``rtl/`` is not: the same 4,859
+       registers, but ABC maps the logic differently (30,307 and 30,342
+       cells), and a second form of the same edit gave 30,197, so the
+       mapping follows any change of the elaborated design. The release
+       netlists come from the derived sources, which keep the old check,
+       and do not change (run 024). Closed.
 
 The minor points of the same reading are answered as follows.
 

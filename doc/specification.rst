@@ -718,6 +718,15 @@ at 12 Msample/s, and the block budget of 7,200 cycles leaves the margin for
 the turnaround at the line start. The workload run of the testbench feeds
 the ADC at 12 MHz and reports a BLOCK_CYCLES of 6,628 (run 022).
 
+With two butterflies the pass and scale that ``fft_ctrl`` decodes from its
+phase and stage are registered once in ``skiff_core`` before they reach
+both butterflies, because the decode and the butterfly's adder chain made
+one path across the bar. The decode changes only when the pipeline has
+drained, and the first read of a stage comes one cycle later, so the
+schedule is unchanged. The RTL assertion ``pass_register_current`` holds
+the register equal to the decode in every cycle within 11 cycles of a read.
+With one butterfly the decode is wired as before.
+
 10.2 Identity
 -------------
 
@@ -741,13 +750,12 @@ replica write on the load-start edge of a line's last block (section 6.2)
 behave on it as on ``skiff_baq``, and the same host rules apply. Both wait
 for a base-layer revision of both parts.
 
-The RTL check ``ring_read_first`` of ``input_ring``, which asserts that
-every word of a block is read before a new sample overwrites it, keeps its
-record of the load in flight through a soft reset. A soft reset during a
-block load therefore leaves the check expecting the cut load, and it fails
-on the first sample of the next line. The ring itself is cleared by the
-soft reset as section 7.2 states, and the frames after it are correct. The
-check's registers feed no logic and are not built, so the defect is one of
-verification only, shared by both parts and by release 1.1. It stays open
-until the shared RTL is next changed (design review, DR-30).
+The RTL check ``ring_read_first`` of ``input_ring`` asserts that every
+word of a block is read before a new sample overwrites it. In release 1.1
+it kept its record of the load in flight through a soft reset, so a soft
+reset during a block load left it expecting the cut load, and it failed on
+the first sample of the next line. The check now clears that record on the
+soft reset, as the sequencer does. The ring's logic is unchanged. The
+sources of release 1.1 keep the old check until the joint base-layer
+revision (design review, DR-30).
 

@@ -529,10 +529,11 @@ forward pass and closes before the inverse pass ends.
 4. Results
 ==========
 
-The bench of both parts was run on the RTL of commit 5905729 with the
-bench, model and cases of this section by the two commands below (signoff
-1.6d, Verilator 5.046, the tool's models of the kit cells, pads and
-macros), one after the other, on a machine shared with a layout run.
+The bench of both parts was run on the RTL of commit 440bbc4, which holds
+the corrected ring check and the pass register of ``skiff_baq2`` (run 024),
+with the bench, model and cases of this section, by the two commands below
+(signoff 1.6d, Verilator 5.046, the tool's models of the kit cells, pads
+and macros), one after the other, on a machine shared with layout runs.
 
     signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants
 
@@ -545,49 +546,37 @@ reports, with the twelve runs of a part started together.
 Run                      ``skiff_baq``                 ``skiff_baq2``
                          result, core cycles, wall (s) result, core cycles, wall (s)
 ======================== ============================= =================================
-``+test=workload``       pass      541,134     2.7     pass      474,390     1.7
-``+test=passes``         pass      567,240     3.2     pass      489,428     1.6
-``+test=stats``          pass      969,265     4.3     pass      743,453     2.7
-``+test=lines``          pass    1,170,304     5.4     pass      795,486     3.0
-``+test=refusals``       pass      912,208     4.1     pass      799,028     2.6
-``+test=overrun``        pass      603,348     3.3     pass      510,380     2.0
-``+test=resets +seed=1`` pass    1,342,334     6.5     fail at 6,858,861 ns (section 4.2)
-``+test=resets +seed=2`` pass    1,330,967     7.1     pass      943,297     3.3
-``+test=tap``            pass       52,411     0.3     pass       52,411     0.3
-``+test=bist_meet``      pass      374,293     1.9     pass      330,057     1.0
-``+test=scale``          pass      658,206     4.0     pass      529,822     2.1
-``+test=config``         pass      754,672     3.5     pass      590,212     2.8
+``+test=workload``       pass      541,134     1.8     pass      474,390     1.8
+``+test=passes``         pass      567,240     2.9     pass      489,428     2.2
+``+test=stats``          pass      969,265     3.7     pass      743,453     5.0
+``+test=lines``          pass    1,170,304     4.6     pass      795,486     4.9
+``+test=refusals``       pass      912,208     3.2     pass      799,028     4.9
+``+test=overrun``        pass      603,348     2.9     pass      510,380     3.9
+``+test=resets +seed=1`` pass    1,342,334     5.6     pass      925,799     9.8
+``+test=resets +seed=2`` pass    1,330,967     8.1     pass      943,297     7.6
+``+test=tap``            pass       52,411     0.1     pass       52,411     0.4
+``+test=bist_meet``      pass      374,293     2.1     pass      330,057     1.3
+``+test=scale``          pass      658,206     2.0     pass      529,822     4.9
+``+test=config``         pass      754,672     5.7     pass      590,212     4.6
 ======================== ============================= =================================
 
-The verdicts and figures of the two commands are listed below. The
-verdict and ``rtl_simulation_s`` of ``skiff_baq2`` are those of the same
-command run again at commit 420296e, once ``signoff/pending`` listed the
-failed run and the coverage that it leaves unjudged (run 022).
-``skiff_baq`` gave the same runs, core cycles, coverage, mutants and
-survivors as the release 1.1 bench check below, so the changes for the
-second part leave its results as they were. Its twelve runs took 43.3 s,
-and the tool noted them over the 40 s that the bench is allowed. An
-earlier run of the same command, on a bench that differed only in comments
-and in the fault-injection code, took 34.2 s with less load on the
-machine, so the time follows the load and not the simulated cycles, which
-are those of release 1.1. In the continuous-integration run of a clean
-checkout (run 023) the two benches took 34.6 s and 37.4 s. The eleven runs that pass on both parts take 21%
-fewer core cycles on ``skiff_baq2``, because its blocks and sample periods
-are half as long while every run loads the same tables over SPI.
+Both commands gave SIGNOFF PARTIAL with every check that they ran passed
+and ``signoff/pending`` empty. ``skiff_baq`` gave the core cycles of release
+1.1 in every run, so the shared edits leave its function as it was. The
+core cycles of ``skiff_baq2`` are those of run 022 in the eleven runs that
+passed then, so the pass register moves no cycle. The runs of
+``skiff_baq2`` take 21% fewer core cycles, because its blocks and sample
+periods are half as long while every run loads the same tables over SPI.
 
 ============================ ============================== ==============================
 Check or figure              ``skiff_baq``                  ``skiff_baq2``
 ============================ ============================== ==============================
-Verdict                      SIGNOFF PARTIAL, every check   SIGNOFF PARTIAL, bench and
-                             run passed                     coverage open on
-                                                            ``signoff/pending``
-bench                        pass, 12 of 12 runs            open, 11 of 12 runs
-``rtl_simulation_s``         43.3                           33.0 (the failed run stops
-                                                            early)
-coverage, lines              99.4% (1,396 of 1,405)         not judged, because the tool
-coverage, branches           98.7% (607 of 615)             needs every run to pass
+bench                        pass, 12 of 12 runs            pass, 12 of 12 runs
+``rtl_simulation_s``         32.1                           33.8
+coverage, lines              99.4% (1,399 of 1,408)         99.4% (1,418 of 1,427)
+coverage, branches           98.7% (608 of 616)             98.7% (614 of 622)
 mutants, all                 29 of 30 (bar 26)              28 of 30 (bar 26)
-mutants, control             17 of 20 (bar 14)              18 of 20 (bar 14)
+mutants, control             18 of 20 (bar 14)              17 of 20 (bar 14)
 ``block_cycles``             12,260 (limit 14,720)          6,628 (limit 7,200)
 phases                       517, 5,240, 1,036, 5,270, 197  517, 2,680, 524, 2,710, 197
 ``pass_latency``             12                             12
@@ -596,20 +585,12 @@ phases                       517, 5,240, 1,036, 5,270, 197  517, 2,680, 524, 2,7
 ``mbist_cycles``             10,299                         10,299
 ============================ ============================== ==============================
 
-The coverage of ``skiff_baq2`` was measured once more with a copy of its
-design description that leaves out the failed run, kept outside the
-repository, which is not a sign-off result. It reached 99.4% of the lines
-(1,401 of 1,410) and 98.7% of the branches (608 of 616). Every line and
-branch that only two butterflies build (the ``BUTTERFLIES == 2`` arms of
-``fft_ctrl`` and ``bank_array`` and the block ``g_second`` of
-``skiff_core``) was reached. What was not reached is the list of
-``skiff_baq`` below.
-
-The four survivors of ``skiff_baq`` are those of release 1.1, with the
-reasons given below. ``skiff_baq2`` drew two of them (the ``baq_coder``
-total sum and the ``sram_port`` read enable, both equivalent) and two of
-its own, listed below. Both are equivalent at the ports, so no test can
-catch them.
+The mutants are drawn afresh from the RTL as it stands, so the survivors
+differ from run 022's. ``skiff_baq`` kept three survivors of release 1.1
+(the ``outbuf`` fail flag, the ``baq_coder`` total sum and the
+``sram_port`` read enable). ``skiff_baq2`` drew the last two, the two of
+its own that run 022 found, and one more in control logic, listed below
+with the reasons. The bench is locked, so no run was added for them.
 
 ============================================ =================================
 Survivor of ``skiff_baq2``                   Reason
@@ -635,6 +616,14 @@ at 0 in the read crossbar of lane 3          lane 3 reads only banks 1 and 3
                                              lanes 0 and 2 alone, so its data
                                              reaches no written result or
                                              code.
+The soft-reset value of ``fft_ctrl``'s       Equivalent. ``coding`` then
+``coding`` register inverted                 stands at 1 from a soft reset to
+                                             the next coding phase. It is read
+                                             only together with ``code_done``
+                                             or ``code_read``, which the coder
+                                             raises only in a coding phase,
+                                             and the coding phase sets it at
+                                             its start as before.
 ============================================ =================================
 
 ``make bench-faults`` passed on both parts, built and run as its recipe
@@ -836,28 +825,22 @@ between edges 2 and 3                   taken       yes
 between edges 3 and 4 (in ``D``)        taken       yes
 ======================================= =========== ==============================
 
-4.2 Failure found
------------------
+4.2 Failures found
+------------------
 
-The run ``+test=resets +seed=1`` fails on ``skiff_baq2``. The assertion
-``ring_read_first`` of ``input_ring`` fails at 6,858,861 ns, on the first
-sample of the line that follows a soft reset at a random point of a run.
-The soft reset was taken at cycle 788,351 of the run, about 20 cycles into
-the load of block 0. The check tracks a load in ``loading`` and
-``requested``, which only ``rst_n`` and the end of a load clear, so after a
-soft reset that cuts a load it goes on to compare new samples with the cut
-load's base and count. The function is not at fault, because the soft
-reset ends the load and the next line starts at ring position 0. The same
-bench built with assertions off passed both ``resets`` runs of
-``skiff_baq2`` with every frame word checked (run 022), but in the sign-off
-build the run stops at the assertion and the frames after it are not
-checked. The check is shared logic of release 1.1. A copy of the bench,
-kept outside the repository, started the soft reset write three samples
-after block 0 became ready, so that it was taken in the load, and the same
-assertion failed on ``skiff_baq`` and ``skiff_baq2`` with both seeds. The
-committed runs of ``skiff_baq`` pass because their random points miss the
-load. The run stays in the run list, and ``signoff/pending`` lists it as
-open.
+The run ``+test=resets +seed=1`` failed on ``skiff_baq2`` in run 022. The
+assertion ``ring_read_first`` of ``input_ring`` failed at 6,858,861 ns, on
+the first sample of the line after a soft reset that was taken at cycle
+788,351, about 20 cycles into the load of block 0. The check tracked a
+load in ``loading`` and ``requested``, which only ``rst_n`` and the end of
+a load cleared, so after a soft reset that cut a load it compared new
+samples with the cut load's base and count. The function was not at
+fault, because the soft reset ends the load and the next line starts at
+ring position 0, and a build with assertions off passed the run with every
+frame word checked. The check now clears its record on the soft reset
+(DR-30), and the run passes on both parts (run 024). ``make
+ring-check-bad`` shows the corrected check failing on a ring whose load
+starts two words after the oldest word of the block.
 
 The release 1.1 runs below found no failure of an outcome that the
 specification states. The fault that the resets runs reported before, an SPI frame ignored when
@@ -918,6 +901,12 @@ Generator with the selects of one        the generator as ``make cases-check``
 butterfly (bank bits 0x00C)              runs it for ``skiff_baq2`` stops,
                                          because a BIST run leaves out working
                                          banks of the part
+``input_ring`` copy whose load base is   ``make ring-check-bad``: the workload
+two words late (``ready_base`` +3)       run of ``skiff_baq2`` stops on
+                                         ``ring_read_first`` (run 024)
+``skiff_core`` copy whose pass register  ``make pass-check-bad``: the passes
+holds while reads are issued             run of ``skiff_baq2`` stops on
+                                         ``pass_register_current`` (run 024)
 ======================================== ========================================
 
 Each check below was shown to fail on a faulty copy of one unit, built only
@@ -1213,12 +1202,11 @@ check, and the four-state reset simulation of DR-6 by ``make sim-reset``
 * The output buffer's stall and its space gate of 12 free words are never
   reached, so their mutants cannot be caught (CR-11). The frame-run monitor
   bounds the occupancy through the link only.
-* The bench checks of both parts ran lock, design, bench, coverage and
-  mutants. The changed bench has not been run on the synthesized or final
-  netlists of either part, which the sign-off command's gate-level check
-  does, and ``skiff_baq2`` has no netlist yet.
-* The coverage of ``skiff_baq2`` is not judged by the sign-off command
-  while its resets run with seed 1 fails (section 4.2).
+* The bench checks of both parts in section 4 ran lock, design, bench,
+  coverage and mutants. The gate-level runs of ``skiff_baq2`` belong to its
+  whole sign-off run.
+* ``pass_register_current`` is an assertion in simulation, not a proof.
+  It is checked in every run of the bench, within 11 cycles of every read.
 * Scan shift and the bist mode at other clock rates. The bench holds
   ``test_mode`` and ``scan_en`` low and does not override parameters.
 * A failing macro in the sign-off runs. It cannot be made from the ports,
