@@ -39,4 +39,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022,skiff_baq2 detailed placement,0.042,,,,,769785
 022,skiff_baq2 global route after repair,0.100,,0.051,0,,
 023,clean-checkout rebuild of releases 1.0 and 1.1 after the second part (digests equal),0.134,0.000,0.021,0,0,630225
-024,skiff_baq2 synthesis with the pass register (ring check and bench of both parts),,,,,,
+024,skiff_baq2 synthesis with the pass register (ring check and bench of both parts),,,,,,625364
