@@ -56,6 +56,78 @@ $(GRT_ODB_2): $(CTS_ODB_2) flow/grt_pre.tcl flow/grt_post.tcl
 	$(ORFS_2) do-5_1_grt
 
 # ----------------------------------------------------------------------------
+# Detailed routing to GDS
+# ----------------------------------------------------------------------------
+
+ROUTE_ODB_2  := $(RESULTS_2)/5_2_route.odb
+ECO1_ODB_2   := $(RESULTS_2)/5_3_eco.odb
+ECO2_ODB_2   := $(RESULTS_2)/5_4_eco.odb
+ECO3_ODB_2   := $(RESULTS_2)/5_5_eco.odb
+FINAL_ODB_2  := $(RESULTS_2)/6_final.odb
+MERGED_GDS_2 := $(RESULTS_2)/6_1_merged.gds
+FINAL_GDS_2  := $(RESULTS_2)/6_final.gds
+
+.PHONY: route-2 eco-2 final-2 gds-2
+
+route-2: $(ROUTE_ODB_2)
+eco-2: $(ECO3_ODB_2)
+final-2: $(FINAL_ODB_2)
+gds-2: $(FINAL_GDS_2)
+
+$(ROUTE_ODB_2): $(GRT_ODB_2) flow/decap.tcl
+	$(ORFS_2) do-5_2_route
+
+# Three rounds of the shared ECO stage: the first reads the flow's own
+# extraction of the routed stage, each later one the parasitics that the
+# round before extracted after its repair. The third repairs setup with a
+# margin of 0.15 ns, as the base's last rounds do.
+$(ECO1_ODB_2): $(ROUTE_ODB_2) flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/clock_slew.tcl \
+               constraints/flow.sdc
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+$(ECO2_ODB_2): $(ECO1_ODB_2)
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco
+
+$(ECO3_ODB_2): $(ECO2_ODB_2)
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
+	  ECO_SETUP_MARGIN=0.15
+
+$(FINAL_ODB_2): $(ECO3_ODB_2) flow/final_pre.tcl
+	cp $(RESULTS_2)/5_5_eco.odb $(RESULTS_2)/5_route.odb
+	cp $(RESULTS_2)/5_5_eco.sdc $(RESULTS_2)/5_route.sdc
+	$(ORFS_2) do-finish
+
+$(FINAL_GDS_2): $(FINAL_ODB_2) flow/fill_seal.py
+	$(ORFS_2) do-gds
+	$(KLAYOUT) -r flow/fill_seal.py -rd input=$(MERGED_GDS_2) -rd output=$(FINAL_GDS_2)
+
+# ----------------------------------------------------------------------------
+# Sign-off and the full pass
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-2 full-2 layout-png-2
+
+# The whole sign-off of the part in every mode and corner, then every own
+# check on its final database and netlist. A failing or missing check fails
+# the target, after all have run.
+SIGNOFF_OUT_2  := build/skiff_baq2/signoff-full
+SIGNOFF_ARGS_2 ?=
+
+signoff-2: $(FINAL_GDS_2)
+	status=0; \
+	signoff run signoff/skiff_baq2.toml --out $(SIGNOFF_OUT_2) $(SIGNOFF_ARGS_2) || status=1; \
+	for check in $(LAYOUT_CHECKS_2) $(NETLIST_CHECKS_2); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# From an empty build folder to GDS, sign-off and the own checks.
+full-2: signoff-2
+
+layout-png-2: $(FINAL_ODB_2)
+	CHECK_ODB=$(FINAL_ODB_2) PICTURE=$(CURDIR)/runs/skiff_baq2-routed.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -122,6 +194,8 @@ coef-hook-2-bad:
 	cat $(COEF_TEST)/hook.log
 	grep -E 'FLW-0934\] Found 32 butterfly coefficient registers where the part has 64\.' $(COEF_TEST)/hook.log
 	@echo "COEFFICIENT HOOK FAILS ON THE RENAMED BUTTERFLY"
+
+include mk/skiff_baq2_checks.mk
 
 # ----------------------------------------------------------------------------
 # RTL checks on broken copies

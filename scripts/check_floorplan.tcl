@@ -51,20 +51,51 @@ proc box_list {box} {
 # Inputs
 # ----------------------------------------------------------------------------
 
+# A part's flow settings may include those of skiff_baq, whose text then
+# comes first, so the last setting of a variable is the one that holds.
+proc read_config {path} {
+  set text [read_text $path]
+  set included {}
+  foreach {line relative} [regexp -all -inline -line {^include\s+\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)/(\S+)\)\s*$} $text] {
+    append included [read_config [file normalize [file join [file dirname $path] $relative]]]
+  }
+  return "$included\n$text"
+}
+
 set root [file dirname [file dirname [file normalize [info script]]]]
 if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
   result FAIL inputs "CHECK_ODB names no readable database"
   finish
 }
-set config_text [read_text [file join $root flow config.mk]]
+
+# Flow settings, limits and placed utilization band of each part. The core
+# is sized for 53% on the routed database, and the band is the plan's 51% to
+# 55% over the growth from placement to routing: 11.4% on skiff_baq (runs 007
+# to 010) and 11.8% on skiff_baq2.
+set parts {
+  skiff_baq   {flow/config.mk             signoff/skiff_baq.limits.toml   45.8 49.4}
+  skiff_baq2  {flow/skiff_baq2/config.mk  signoff/skiff_baq2.limits.toml  45.6 49.2}
+}
+set part skiff_baq
+if {[info exists ::env(CHECK_PART)]} { set part $::env(CHECK_PART) }
+if {![dict exists $parts $part]} {
+  result FAIL inputs "no settings for part $part"
+  finish
+}
+lassign [dict get $parts $part] config_file limits_file placed_min placed_max
+set config_text [read_config [file join $root $config_file]]
 set pad_text [read_text [file join $root flow pad_ring.tcl]]
 set route_text [read_text [file join $root flow fastroute.tcl]]
-set limits_text [read_text [file join $root signoff skiff_baq.limits.toml]]
+set limits_text [read_text [file join $root $limits_file]]
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+if {[$block getName] ne $part} {
+  result FAIL inputs "[file tail $::env(CHECK_ODB)] holds [$block getName], not $part"
+  finish
+}
 result PASS inputs "[file tail $::env(CHECK_ODB)], [llength [$block getInsts]] instances"
 
 # ----------------------------------------------------------------------------
@@ -148,18 +179,17 @@ if {$rows_in_notch == 0 && [llength $in_notch] == 0} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Standard-cell area without fill and decap over the placement rows. The core
-# is sized for 53% on the routed database, and the clock tree, repairs,
-# spares and diodes add 11.4% to the placed cell area (runs 007 to 010), so
-# the placed design must lie between 45.8% and 49.4% to land within 51% to
-# 55% once routed.
+# Standard-cell area without fill and decap over the placement rows. The
+# clock tree, repairs, spares and diodes are still to come, so the placed
+# design must lie within the part's band to land within 51% to 55% once
+# routed.
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set detail [format "%.2f%% (%d cells, %.0f um2 of cells on %.0f um2 of rows)" \
   $utilization $cells [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
-if {$utilization >= 45.8 && $utilization <= 49.4} {
+if {$utilization >= $placed_min && $utilization <= $placed_max} {
   result PASS utilization $detail
 } else {
-  result FAIL utilization "$detail, outside 45.8% to 49.4%"
+  result FAIL utilization "$detail, outside $placed_min% to $placed_max%"
 }
 
 # ----------------------------------------------------------------------------
@@ -293,38 +323,6 @@ if {[llength $order_faults] == 0} {
 # Macros
 # ----------------------------------------------------------------------------
 
-set macro_plan {
-  *u_ring0.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist
-  *u_ring1.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist
-  *u_bank0.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist
-  *u_bank1.u_macro    RM_IHPSG13_2P_512x32_c2_bm_bist
-  *u_replica0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
-  *u_replica1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
-  *u_twiddle.u_macro  RM_IHPSG13_1P_256x64_c2_bm_bist
-  *u_stats.u_macro    RM_IHPSG13_2P_256x32_c2_bm_bist
-  *u_outbuf.u_macro   RM_IHPSG13_2P_256x32_c2_bm_bist
-}
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
-}
-set macro_faults {}
-foreach {pattern master} $macro_plan {
-  set found [dict keys $macros $pattern]
-  if {[llength $found] != 1 || [[[dict get $macros [lindex $found 0]] getMaster] getName] ne $master} {
-    lappend macro_faults "$pattern matches [llength $found]"
-    continue
-  }
-  set role [string range [lindex [split $pattern .] 0] 3 end]
-  set role_inst($role) [dict get $macros [lindex $found 0]]
-}
-if {[dict size $macros] == 9 && [llength $macro_faults] == 0} {
-  result PASS macros "9 macros of the planned masters"
-} else {
-  result FAIL macros "[dict size $macros] macros; [join $macro_faults {, }]"
-  finish
-}
-
 # Edge that holds the signal pins of a master, and where it lies once placed.
 proc pin_edge {inst} {
   set master [$inst getMaster]
@@ -369,71 +367,12 @@ proc channel_rows {inst side} {
   return [expr {$covered / (double($x1 - $x0) * $probe)}]
 }
 
-set facing_faults {}
-set orient_faults {}
-foreach role [lsort [array names role_inst]] {
-  set inst $role_inst($role)
-  set side [pin_edge $inst]
-  if {$side ni {north south}} {
-    lappend orient_faults "$role $side"
-    continue
-  }
-  set share [channel_rows $inst $side]
-  if {$share < 0.5} {
-    lappend facing_faults [format "%s pins face %s onto %.0f%% rows" $role $side [expr {100 * $share}]]
-  }
-  set facing($role) $side
+set plan_file [file join $root scripts macro_plan_$part.tcl]
+if {![file readable $plan_file]} {
+  result FAIL macros "$plan_file cannot be read"
+  finish
 }
-if {[llength $orient_faults] == 0} {
-  result PASS orientation "every macro R0 or MX with its pins on one edge"
-} else {
-  result FAIL orientation [join $orient_faults ", "]
-}
-
-# Pairs share one channel: the lower macro faces north, the upper south.
-foreach {lower upper} {ring1 ring0 outbuf stats replica1 replica0 bank0 bank1} {
-  if {![info exists facing($lower)] || ![info exists facing($upper)]} continue
-  set lower_box [$role_inst($lower) getBBox]
-  set upper_box [$role_inst($upper) getBBox]
-  if {$facing($lower) ne "north" || $facing($upper) ne "south" || [$lower_box yMax] >= [$upper_box yMin]} {
-    lappend facing_faults "$lower and $upper do not face one channel"
-  }
-}
-if {[info exists facing(twiddle)] && $facing(twiddle) ne "south"} {
-  lappend facing_faults "twiddle does not face south"
-}
-if {[llength $facing_faults] == 0} {
-  result PASS pin_facing "pins face channels of rows; pairs face one channel"
-} else {
-  result FAIL pin_facing [join $facing_faults ", "]
-}
-
-# Regions of the plan.
-set region_faults {}
-set core_mid_x [expr {($core_x0 + $core_x1) / 2}]
-foreach role {ring0 ring1} {
-  if {[[$role_inst($role) getBBox] xMax] > $core_mid_x} { lappend region_faults "$role not in the west column" }
-}
-foreach role {stats outbuf} {
-  set box [$role_inst($role) getBBox]
-  if {[$box xMin] < $core_mid_x || [$box yMax] > $notch_y} { lappend region_faults "$role not east below the notch" }
-}
-set bank_left $core_x1
-foreach role {bank0 bank1} {
-  set box [$role_inst($role) getBBox]
-  set bank_left [expr {min($bank_left, [$box xMin])}]
-  if {[$box yMax] > $notch_y || [$box xMin] < $core_mid_x} { lappend region_faults "$role not east, south of the notch" }
-}
-foreach role {replica0 replica1 twiddle} {
-  set box [$role_inst($role) getBBox]
-  if {[$box xMax] > min($notch_x, $bank_left)} { lappend region_faults "$role not west of the notch and the banks" }
-}
-if {$core_y1 - [[$role_inst(replica0) getBBox] yMax] > 4 * $dbu} { lappend region_faults "replica0 not on the north edge" }
-if {[llength $region_faults] == 0} {
-  result PASS macro_regions "ring column west, banks and statistics east below the notch, replicas and twiddle beside it"
-} else {
-  result FAIL macro_regions [join $region_faults ", "]
-}
+source $plan_file
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -445,7 +384,8 @@ if {![regexp {\[routing\][^\[]*top_layer\s*=\s*"(\w+)"} $limits_text -> top_laye
   finish
 }
 foreach {key value} [list MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER $top_layer] {
-  if {![regexp "export $key\\s*=\\s*(\\w+)" $config_text -> found] || $found ne $value} {
+  set found [lindex [regexp -all -inline -line "^export $key\\s*=\\s*(\\w+)" $config_text] end]
+  if {$found ne $value} {
     lappend layer_faults "$key is not $value in config.mk"
   }
 }

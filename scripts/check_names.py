@@ -54,13 +54,13 @@ TABLE = [
      "u_butterfly[0-9]"),
     ("scripts/channel_report.tcl", "macro", "*u_bank2.u_macro", DERIVATIVE, 0, 1),
     ("scripts/channel_report.tcl", "macro", "*u_bank3.u_macro", DERIVATIVE, 0, 1),
-    ("scripts/check_floorplan.tcl", "instance", "u_pad_*", BASE, 68, None),
-    ("scripts/check_floorplan.tcl", "instance", "u_pad_mon_*", BASE, 4, None),
-    ("scripts/check_floorplan.tcl", "instance", "u_pad_vdd_*", BASE, 5, None),
-    ("scripts/check_floorplan.tcl", "instance", "u_pad_vss_*", BASE, 5, None),
-    ("scripts/check_floorplan.tcl", "register", "*u_jtag_tap.*", BASE, "base", None),
-    ("scripts/check_floorplan.tcl", "register", "*.u_stage0", BASE, "base", None),
-    ("scripts/check_floorplan.tcl", "made", "*scan_out_mux*", BASE, 0, None),
+    ("scripts/check_floorplan.tcl", "instance", "u_pad_*", BOTH, 68, 68),
+    ("scripts/check_floorplan.tcl", "instance", "u_pad_mon_*", BOTH, 4, 4),
+    ("scripts/check_floorplan.tcl", "instance", "u_pad_vdd_*", BOTH, 5, 5),
+    ("scripts/check_floorplan.tcl", "instance", "u_pad_vss_*", BOTH, 5, 5),
+    ("scripts/check_floorplan.tcl", "register", "*u_jtag_tap.*", BOTH, "base", "base"),
+    ("scripts/check_floorplan.tcl", "register", "*.u_stage0", BOTH, "base", "base"),
+    ("scripts/check_floorplan.tcl", "made", "*scan_out_mux*", BOTH, 0, 0),
     ("scripts/sim/scan_shift.tcl", "instance", "u_pad_link_data_*", BOTH, 8, 8),
     ("scripts/views/scan_description.tcl", "instance", "u_pad_link_data_*", BOTH, 8, 8),
 ]
@@ -69,22 +69,25 @@ PAD_GROUPS = [("u_pad_spi_*", 4), ("u_pad_jtag_*", 5), ("u_pad_adc_data_*", 12),
 
 for pattern, count in PAD_GROUPS:
     TABLE.append(("scripts/check_pads.tcl", "instance", pattern, BOTH, count, count))
-    TABLE.append(("scripts/check_floorplan.tcl", "instance", pattern, BASE, count, None))
+    TABLE.append(("scripts/check_floorplan.tcl", "instance", pattern, BOTH, count, count))
 for role in MACRO_ROLES:
     TABLE.append(("flow/floorplan.tcl", "macro", f"*{role}*", BASE, 1, None))
     TABLE.append(("scripts/channel_report.tcl", "macro", f"*{role}.u_macro", BOTH, 1, 1))
-    TABLE.append(("scripts/check_floorplan.tcl", "macro", f"*{role}.u_macro", BASE, 1, None))
+    TABLE.append(("scripts/macro_plan_skiff_baq.tcl", "macro", f"*{role}.u_macro", BASE, 1, None))
 for role in MACRO_ROLES + ["u_bank2", "u_bank3"]:
     base_count = 0 if role in ("u_bank2", "u_bank3") else 1
     TABLE.append(("flow/skiff_baq2/floorplan.tcl", "macro", f"*{role}*", DERIVATIVE, base_count, 1))
+    TABLE.append(("scripts/macro_plan_skiff_baq2.tcl", "macro", f"*{role}.u_macro", DERIVATIVE, base_count, 1))
 
-# Files that only skiff_baq runs. Every other scanned file serves both
-# parts, or skiff_baq2 alone under flow/skiff_baq2. A literal instance name
+# Files that only one part runs. Every other scanned file serves both parts,
+# or skiff_baq2 alone under flow/skiff_baq2. A literal instance name
 # in a scanned file must match exactly once on each part that runs it.
 PARTS_OF_FILE = {
     "flow/floorplan.tcl": BASE,
-    "scripts/check_floorplan.tcl": BASE,
-    "scripts/sim/mbist_tap.tcl": BASE,
+    "scripts/macro_plan_skiff_baq.tcl": BASE,
+    "scripts/macro_plan_skiff_baq2.tcl": DERIVATIVE,
+    "scripts/sim/mbist_skiff_baq.tcl": BASE,
+    "scripts/sim/mbist_skiff_baq2.tcl": DERIVATIVE,
 }
 
 SCANNED = ["flow/*.tcl", "flow/skiff_baq2/*.tcl", "scripts/*.tcl", "scripts/sim/*.tcl",

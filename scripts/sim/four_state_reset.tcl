@@ -3,7 +3,11 @@
 # Four-state reset simulation of the RTL or a netlist
 # ============================================================================
 
+# Usage: tclsh four_state_reset.tcl <rtl, netlist or database> [work folder]
 source [file join [file dirname [info script]] netsim.tcl]
+if {[llength $argv] > 1} {
+  set netsim::build [file normalize [lindex $argv 1]]
+}
 netsim::start RESET
 
 set design [lindex $argv 0]
@@ -24,13 +28,17 @@ if {$design eq "rtl"} {
       netsim::fail "$source from design.json cannot be read"
     }
   }
-  lappend options -gsupported-assertions
+  if {![regexp {"top"\s*:\s*"([^"]+)"} $text -> top]} {
+    netsim::fail "no top in design.json"
+  }
+  lappend options -gsupported-assertions -DCHIP_TOP=$top
   netsim::write_text $annotations ""
   set what "RTL ([llength $sources] files)"
 } else {
   set netlist [netsim::netlist $design]
   set instances [netsim::read_netlist $netlist]
   set flops [netsim::annotate_flops $annotations]
+  lappend options -DCHIP_TOP=$netsim::top
   set sources [list [file join $netsim::here bondpad_70x70.v] $netlist]
   set what "netlist [file tail $netlist] ($instances instances, $flops flip-flops annotated)"
 }

@@ -24,22 +24,13 @@ netsim::note "netlist $netlist, $instances instances"
 # Macros
 # ----------------------------------------------------------------------------
 
-# Select bits 4 and 5 belong to working banks 2 and 3, which one butterfly
-# does not build. The stuck bits sit at both ends of the address range and
-# of the word, at 0 and at 1.
-#   bit instance                                      word  bit  value
-set macros {
-    0  u_core.u_input_ring.u_ring0.u_macro              0    0    1
-    1  u_core.u_input_ring.u_ring1.u_macro            511   31    0
-    2  u_core.u_bank_array.g_banks.u_bank0.u_macro    165   17    1
-    3  u_core.u_bank_array.g_banks.u_bank1.u_macro    346    6    0
-    6  u_core.u_replica_store.u_replica0.u_macro      256   63    1
-    7  u_core.u_replica_store.u_replica1.u_macro      255    0    0
-    8  u_core.u_twiddle_table.u_twiddle.u_macro        90   37    1
-    9  u_core.u_baq_stats.u_stats.u_macro             255   31    0
-   10  u_core.u_out_buffer.u_outbuf.u_macro             0    1    1
+# The part's table gives each macro its select bit and stuck bit, and names
+# the select bits that have no macro.
+set table [file join $netsim::here mbist_$netsim::top.tcl]
+if {![file readable $table]} {
+  netsim::fail "no macro table for $netsim::top ($table)"
 }
-set empty_bits {4 5}
+source $table
 
 set stuck_models {
   RM_IHPSG13_2P_512x32_c2_bm_bist sram_2p_512x32_stuck.v
@@ -57,6 +48,9 @@ foreach {bit instance word stuck_bit value} $macros {
   set type($bit) $netsim::master($instance)
   if {![dict exists $stuck_models $type($bit)]} {
     netsim::fail "$instance is a $type($bit), which has no stuck model"
+  }
+  if {![regexp {_(\d+)x(\d+)_} $type($bit) -> words width] || $word >= $words || $stuck_bit >= $width} {
+    netsim::fail "stuck bit of select bit $bit (word $word, bit $stuck_bit) lies outside the $type($bit)"
   }
   set name($bit) [lindex [split $instance .] end-1]
   set row($bit) [list $instance $word $stuck_bit $value]
@@ -240,7 +234,7 @@ foreach {case planted model expected} $cases {
   set result($case) {}
   file delete [file join $folder mbist.vvp] [file join $folder compile.log] [file join $folder run.log]
   netsim::queue $seconds_compile 2 \
-    [list $icarus -g2012 -gspecify -o [file join $folder mbist.vvp] -s mbist_tap_tb \
+    [list $icarus -g2012 -gspecify -o [file join $folder mbist.vvp] -s mbist_tap_tb -DCHIP_TOP=$netsim::top \
        -I $folder -I $netsim::build {*}$files] \
     [list compile_done $case]
 }
@@ -276,6 +270,9 @@ set named {}
 foreach bit [lsort -integer [array names row]] {
   lappend named "bit $bit [lindex $row($bit) 0]"
 }
+set empty " Every select bit has a macro"
+if {[llength $empty_bits] > 0} {
+  set empty " Select bits [join $empty_bits { and }] have no macro"
+}
 netsim::pass "March C- through the TAP passes with no FAIL bit, and a stuck bit sets only its own\
-  FAIL bit in each of the [llength $named] macros ([join $named {, }]). Select bits [join $empty_bits { and }] have\
-  no macro ($flops flip-flops annotated)"
+  FAIL bit in each of the [llength $named] macros ([join $named {, }]).$empty ($flops flip-flops annotated)"

@@ -38,7 +38,8 @@ module mbist_tap_tb;
   wire        mon_ref;
   wire        mon_bias;
 
-  skiff_baq dut (
+  // CHIP_TOP is the top module that the simulation script reads.
+  `CHIP_TOP dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .adc_clk      (1'b0),

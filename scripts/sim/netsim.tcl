@@ -9,6 +9,7 @@ namespace eval netsim {
   variable build [file join $root build netsim]
   variable check ""
   variable started 0
+  variable top ""
 }
 
 # ----------------------------------------------------------------------------
@@ -176,6 +177,7 @@ proc netsim::read_netlist {path} {
   variable pin_net
   variable net_pins
   variable ports
+  variable top
   array unset master
   array unset pin_net
   array unset net_pins
@@ -191,7 +193,7 @@ proc netsim::read_netlist {path} {
     regsub {^endmodule\s*} $statement {} statement
     if {$statement eq ""} continue
 
-    if {[regexp {^module\s} $statement]} {
+    if {[regexp {^module\s+([^\s(]+)} $statement -> top]} {
       incr modules
       continue
     }
@@ -457,9 +459,9 @@ proc netsim::simulate {name files options seconds {plusargs {}}} {
 # A queued job is a command with a time limit, the cores it takes and a
 # callback, which is called with the exit code and the output once the job
 # ends and may queue more jobs. Jobs start in queue order while their cores
-# fit within job_cores.
+# fit within job_cores, which NETSIM_CORES can lower on a shared machine.
 namespace eval netsim {
-  variable job_cores 8
+  variable job_cores [expr {[info exists ::env(NETSIM_CORES)] ? $::env(NETSIM_CORES) : 8}]
   variable job_queue {}
   variable job_running {}
 }

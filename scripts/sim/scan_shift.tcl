@@ -484,7 +484,7 @@ set annotations [file join $netsim::build scan_annotate.svh]
 set flops [netsim::annotate_flops $annotations]
 
 set files [concat [list [file join $netsim::here scan_shift_tb.sv] [file join $netsim::here bondpad_70x70.v] $netlist] [netsim::kit_models]]
-set options [list -s scan_shift_tb -I $netsim::build]
+set options [list -s scan_shift_tb -I $netsim::build -DCHIP_TOP=$netsim::top]
 set lines [netsim::simulate scan_shift $files $options 280]
 foreach line [lsearch -all -inline $lines "chain*"] {
   netsim::note $line

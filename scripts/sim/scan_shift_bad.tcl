@@ -3,9 +3,12 @@
 # Scan shift run on altered copies of the description
 # ============================================================================
 
-# Usage: tclsh scan_shift_bad.tcl <netlist or database> <STIL description>
+# Usage: tclsh scan_shift_bad.tcl <netlist or database> <STIL description> [work folder]
 source [file join [file dirname [info script]] netsim.tcl]
 set netsim::build [file normalize [file join $netsim::root build netsim-scan bad]]
+if {[llength $argv] > 2} {
+  set netsim::build [file normalize [lindex $argv 2]]
+}
 set design [lindex $argv 0]
 set description [file normalize [lindex $argv 1]]
 netsim::start "SCAN BAD"

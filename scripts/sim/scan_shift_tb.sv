@@ -31,7 +31,8 @@ module scan_shift_tb;
   wire         mon_ref;
   wire         mon_bias;
 
-  skiff_baq dut (
+  // CHIP_TOP is the top module that the simulation script reads.
+  `CHIP_TOP dut (
     .clk          (clk),
     .rst_n        (setup_rst_n),
     .adc_clk      (1'b0),

@@ -165,7 +165,7 @@ set setup {"test_mode" = 1; "scan_en" = 1; "rst_n" = 1; "jtag_trst_n" = 0;}
 
 set text "STIL 1.0;\n\n"
 append text "Header {\n"
-append text "    Title \"skiff_baq scan description\";\n"
+append text "    Title \"[$block getName] scan description\";\n"
 append text "    Source \"$database\";\n"
 append text "    Ann {* Written by scripts/views/scan_description.tcl. *}\n"
 append text "}\n\n"
