@@ -49,10 +49,10 @@ $(PLACE_ODB_2): $(FLOOR_ODB_2) flow/skiff_baq2/gpl_post.tcl flow/gpl_post.tcl fl
 	$(ORFS_2) do-place
 
 $(CTS_ODB_2): $(PLACE_ODB_2) constraints/func.sdc constraints/flow.sdc flow/cts_pre.tcl flow/spares.tcl \
-              flow/cts_post.tcl flow/clock_slew.tcl
+              flow/cts_post.tcl flow/clock_slew.tcl flow/skiff_baq2/cts_pre.tcl flow/skiff_baq2/cts_post.tcl
 	$(ORFS_2) do-cts
 
-$(GRT_ODB_2): $(CTS_ODB_2) flow/grt_pre.tcl flow/grt_post.tcl
+$(GRT_ODB_2): $(CTS_ODB_2) flow/grt_pre.tcl flow/skiff_baq2/grt_pre.tcl flow/grt_post.tcl
 	$(ORFS_2) do-5_1_grt
 
 # ----------------------------------------------------------------------------
@@ -93,9 +93,12 @@ $(ECO3_ODB_2): $(ECO2_ODB_2)
 	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
 	  ECO_SETUP_MARGIN=0.15
 
-$(FINAL_ODB_2): $(ECO3_ODB_2) flow/final_pre.tcl
-	cp $(RESULTS_2)/5_5_eco.odb $(RESULTS_2)/5_route.odb
-	cp $(RESULTS_2)/5_5_eco.sdc $(RESULTS_2)/5_route.sdc
+# The last ECO round becomes the flow's routed result. ECO_STAGE_2 may name
+# an earlier round.
+ECO_STAGE_2 ?= 5_5_eco
+$(FINAL_ODB_2): $(RESULTS_2)/$(ECO_STAGE_2).odb flow/final_pre.tcl
+	cp $(RESULTS_2)/$(ECO_STAGE_2).odb $(RESULTS_2)/5_route.odb
+	cp $(RESULTS_2)/$(ECO_STAGE_2).sdc $(RESULTS_2)/5_route.sdc
 	$(ORFS_2) do-finish
 
 $(FINAL_GDS_2): $(FINAL_ODB_2) flow/fill_seal.py
