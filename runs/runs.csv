@@ -40,3 +40,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022,skiff_baq2 global route after repair,0.100,,0.051,0,,
 023,clean-checkout rebuild of releases 1.0 and 1.1 after the second part (digests equal),0.134,0.000,0.021,0,0,630225
 024,skiff_baq2 synthesis with the pass register (ring check and bench of both parts),,,,,,625364
+025,skiff_baq2 detailed route of run 022's layout,-1.025,-3.574,-0.044,,0,
+025,skiff_baq2 ECO round 1 of run 022's layout (stopped in round 2),-0.140,-0.315,-0.015,,,
+028,skiff_baq2 twiddle channel and butterfly boxes at global route (failed),,,,27953,,
