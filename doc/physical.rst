@@ -618,9 +618,9 @@ from release 1.0 elsewhere.
 working banks and 11 macros, in the pad ring, pad order and constraints of
 ``skiff_baq``. Its flow settings are ``flow/skiff_baq2/config.mk``, which
 takes the settings of ``skiff_baq`` and changes the names, the outline,
-the floorplan and placement hooks, the count of coefficient registers (64)
-and the thread count (6). The figures of this section come from run 022
-unless another run is named.
+the floorplan, placement, clock tree and global route hooks, the count of
+coefficient registers (64) and the thread count (8). The figures of this
+section come from run 022 unless another run is named.
 
 13.1 Die and core
 -----------------
@@ -633,14 +633,17 @@ Item                     Value                               Grid
 Die                      2,581.00 x 2,581.00 um
 Core bounding box        1,880.16 x 1,878.66 um              3,917 sites x 497 rows
 Core origin              (350.40, 351.54) um
-Notch                    564.00 x 563.22 um, from            1,175 sites x 149 rows
-                         (1,666.56, 1,666.98) um
-Core area (L)            3,214,525 um2
-Placement rows           1,612,310 um2                       after macro halos
+Notch                    564.48 x 567.00 um, from            1,176 sites x 150 rows
+                         (1,666.08, 1,663.20) um
+Core area (L)            3,212,121 um2
+Placement rows           1,609,915 um2                       after macro halos
 ======================== =================================== ===================
 
-The notch is 30.0% of the core width and height. The core edge stands
-350.44 um from the east edge and 350.80 um from the north edge of the die.
+The notch is the first whole count of sites and rows at or over 30% of
+the core width and height (30.02% and 30.18%). Run 022 had 1,175 sites by
+149 rows, 29.997% and 29.98%, which the part's floorplan check failed, so
+run 027 and later use the figures above. The core edge stands 350.44 um
+from the east edge and 350.80 um from the north edge of the die.
 
 13.2 Derivation
 ---------------
@@ -754,8 +757,14 @@ North, beside the notch  511.7      replica words from the replica channel
 The twiddle words leave their channel at its west end, which opens into the
 spine, on the horizontal layers. That mouth, 40 um of rows shared with the
 twiddle read registers, was the last place to overflow in global routing
-(run 022). The floorplan hook stops with an error when the spine is
-narrower than 160 um.
+(run 022). In the first placement of run 027, with the notch of section
+13.1, it kept 4 overflows after all 30 extra iterations, on the twiddle
+words and coefficient registers of the second butterfly, the write data of
+replica 0 and a coder clock net. The channel's rows are therefore capped at
+20% for global placement, about twice the twiddle read registers, like the
+north rows below. With the cap, global routing of run 027 converged after
+6 extra iterations with no overflow. The floorplan hook stops with an error
+when the spine is narrower than 160 um.
 
 The rows north of the spine, which are left open for the replica buses,
 took most of the second butterfly in the first placement of run 022, and
@@ -781,3 +790,48 @@ or where a pad's number, side, name, instance, cell, direction, drive or
 supply differs from ``skiff_baq``'s pinout, or where a bond pad centre does
 not stand 105 um inside the part's own die. Every bond pad centre differs
 from ``skiff_baq``'s, as the die is 170 um larger.
+
+13.6 Clock tree
+---------------
+
+The part keeps the register tree of ``skiff_baq`` (section 6.1) and feeds
+the macro clock pins in a hook of its own (``flow/skiff_baq2/cts_post.tcl``),
+which then runs the shared hook for the link balance, the slew check and
+the repair. The shared hook hangs each macro on the tree net whose arrival
+leaves it 0.5 ns ahead of the register mean, searched within 600 um. In
+run 022 the east column had no ungated net with a fitting arrival within
+that reach, because only leaves and gated butterfly nets run there. Bank 2
+was hung on the level-1 trunk (``clknet_1_1_1_clk_core_regs``, 520 um away)
+and led by 1.44 ns, and bank 3 on a late leaf
+(``clknet_leaf_156_clk_core_regs``, 3.298 ns) and trailed by 0.47 ns. The
+hook moves its target by each miss, and its last round measures without
+choosing again, so neither was corrected. The wide lead cost hold buffers
+at bank 2's inputs, 680 after the tree against 372 in ``skiff_baq``.
+
+The part's hook gives every macro a chain of its own. It lists the
+ungated nets of the register tree with fewer than eight loads as taps,
+and builds from the tap a chain of ``sg13g2_buf_2`` delay steps and
+``sg13g2_buf_8`` segments of at most 250 um to a buffer beside the clock
+pins. The tap, the steps and the segments come from a delay model, which
+each round corrects by each macro's measured miss. Before that it moves
+every register that stands more than 100 um down a branch net to a leaf,
+because such a register read 197 ps of clock slew after global routing in
+a trial where its placement estimate had been under 100 ps. Clock nets are
+routed with the default rule (``flow/skiff_baq2/grt_pre.tcl``), because a
+trial stopped on GRT-0183 while the global router routed the antenna
+repair of a tree whose non-default rules it had begun to drop.
+
+13.7 Floorplan trials
+---------------------
+
+A wider twiddle channel (80 um, 10 um from the statistics channel and 30 um
+from the east half of the bar) with a cap on its rows, and the butterflies
+held to boxes by cells moved after global placement, failed global routing
+with an overflow of 27,953 at the north edge of the bar, where the moved
+cells of the second butterfly stood in a band 40 um deep. Three places of
+its own for the coder failed at placement, with -4.07 to -8.40 ns on its
+product path, and the tool's regions made global placement diverge (run
+028). Run 027 therefore keeps the arrangement of sections 13.3 and 13.4,
+which routed clean in run 025. The coder's product path, which read
+-1.629 ns in a second global route of run 022, read -0.206 ns after
+detailed routing there.

@@ -120,4 +120,13 @@ set north_x [expr {[macro_edge $replica1 xMax] + $halo}]
 set north_y [macro_edge $bank1 yMin]
 create_blockage -region [list $north_x $north_y $notch_x $core_y1] -max_density $north_cap
 
+# The twiddle words leave their channel westwards along its rows. Left open,
+# the channel took the coder and the rows by its west mouth kept the last
+# overflow of global routing (runs 022 and 027), so global placement may
+# fill it to 20%, about twice the twiddle read registers.
+set twiddle_cap 20
+set twiddle_rows [list [expr {[macro_edge $twiddle xMin] - $halo}] [expr {[macro_edge $twiddle yMax] + $halo}] \
+                       $core_x1 [expr {[macro_edge $bank2 yMin] - $halo}]]
+create_blockage -region $twiddle_rows -max_density $twiddle_cap
+
 source [file join [file dirname [info script]] .. floorplan_finish.tcl]
