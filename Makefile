@@ -344,6 +344,8 @@ test-skiff_baq2: model-test-skiff_baq2 cases-check-skiff_baq2 bench-faults-skiff
 	signoff run signoff/skiff_baq2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/skiff_baq2
 	$(MAKE) place-2
 	$(MAKE) check-placed-2
+	$(MAKE) check-floorplan-2
+	$(MAKE) check-floorplan-2-bad
 	$(MAKE) early-2
 
 check-placed: $(PLACE_ODB)

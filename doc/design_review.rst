@@ -626,3 +626,68 @@ The minor points of the same reading are answered as follows.
    * - Releases were told apart by the IDCODE version alone.
      - The integration notes (section 8.4) and the interface description
        (section 3.1) key on the part number and the version together.
+
+
+5. Findings of the first full pass of the two-butterfly part
+============================================================
+
+The layout runs of ``skiff_baq2`` from its trial placement to its first
+GDS (runs 024 to 028) found the points below. Each was found by a check or
+a report of those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-31
+     - The notch of run 022 was 1,175 sites by 149 rows, 29.997% of the
+       core width and 29.98% of its height, under the 30% that the
+       requirements give the analog group. Found by the part's floorplan
+       check.
+     - minor
+     - The notch is 1,176 sites by 150 rows (physical design, section
+       13.1). The pad ring takes its rows from the notch, so 16 pads
+       moved by 1 to 3 um and the pinout was generated again.
+     - ``make check-floorplan-2`` passes its outline item (30.0% by
+       30.2%) and all 20 items on run 027's placement, and
+       ``check-floorplan-2-bad`` fails on a mirrored bank alone.
+       ``make pinout-2`` passes the order check. Closed.
+   * - DR-32
+     - The shared SRAM clock hook hung bank 2 on the level-1 trunk and
+       bank 3 on a late leaf (leads of 1.44 ns and -0.47 ns), because no
+       ungated net with a fitting arrival lies within 600 um of the east
+       column, and its last round measures without choosing again. Its
+       last clock slew reading (196 ps) was stale: a fresh session read
+       137 ps on the same database.
+     - serious
+     - The part feeds every macro from a chain of its own and moves
+       registers far down branch nets to leaves (physical design, section
+       13.6). The shared hook is a release input and is unchanged.
+     - Run 027: ten macros within 0.04 ns of the 0.5 ns lead after the
+       tree. Replica 0 leads by 0.358 ns, 0.142 ns short, because the
+       model's rounds alternate between two chains. Open for that macro.
+   * - DR-33
+     - The west mouth of the 40 um twiddle channel kept 4 overflows of
+       global routing after 30 extra iterations in run 027's first
+       placement, where the coder stood in the channel.
+     - serious
+     - The channel rows are capped at 20% for global placement (physical
+       design, section 13.4).
+     - Run 027: the channel holds 12.2% of its rows in cells, against
+       51.3% in run 022, and global routing converged with no overflow.
+       Closed.
+   * - DR-34
+     - The coder has no place of its own, and the second butterfly is
+       held to the bar only by the cap on the north rows: 86.2% of its
+       cell area lies in the bar in run 027.
+     - minor
+     - Three places for the coder failed at placement (-4.07 to -8.40
+       ns), regions made global placement diverge, and cells moved into
+       boxes made the bar unroutable (run 028). The coder's product path
+       is a placement problem: it meets timing in ``skiff_baq``.
+     - Open. Run 027's figures for both units are in its record.
