@@ -3,9 +3,9 @@
 =====================================================
 
 Run 026 rebuilt both releases of ``skiff_baq`` from a clean clone of commit
-440bbc4, the last commit of this pass that changes a shared file (the ring
-check of ``input_ring`` and the pass register of ``skiff_core``), into an
-empty build folder, with ``make base-check eco-check`` at 8 threads under
+440bbc4, the last commit of this pass that changes an input of the release
+builds (the ring check of ``input_ring`` and the pass register of
+``skiff_core``), into an empty build folder, with ``make base-check eco-check`` at 8 threads under
 ``nice``, beside the layout runs of ``skiff_baq2``. It started at 14:03 and
 ended with exit 0 after 2 h 13 min.
 
@@ -24,6 +24,9 @@ change of release 1.1.
    PASS  base           62 of 62 digests equal the release 1.1 reference
 
 Both releases are therefore unchanged by the edits to shared files, and the
-sources of release 1.1 keep the old ring check. The sign-off of release
+sources of release 1.1 keep the old ring check. The later commits of the
+pass change shared check scripts, the part's flow files, make targets that
+the release builds do not run, and documents, none of them an input of
+either build. The sign-off of release
 1.1 was not run again, because its inputs are byte-equal to those of run
 023, which gave SIGNOFF PASS.
