@@ -691,3 +691,16 @@ a report of those runs.
        boxes made the bar unroutable (run 028). The coder's product path
        is a placement problem: it meets timing in ``skiff_baq``.
      - Open. Run 027's figures for both units are in its record.
+   * - DR-35
+     - ``scripts/views/corner_libs.py`` read the corners and macros from
+       ``signoff/skiff_baq.toml``, which holds them only through its
+       included shared file since the second part was added (5905729). It
+       stopped with a key error, so the Liberty models of ``make views``
+       could not be written. Found when the part's clock report first
+       called it.
+     - minor
+     - The script follows the ``include`` list and takes the settings file
+       as an optional second argument.
+     - Both parts' settings give the six Liberty files of each corner, and
+       an unknown corner still stops it. ``make views`` itself was not run
+       again. Closed for the script.

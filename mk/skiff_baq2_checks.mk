@@ -20,7 +20,8 @@ NETSIM_2     ?= $(FINAL_ODB_2)
 CHECKS_2 := build/skiff_baq2/checks
 
 # Own checks that the part's sign-off runs after the sign-off command
-LAYOUT_CHECKS_2  := check-floorplan-2 check-utilization-2 check-decap-2 check-spares-2 check-pads-2 check-tm2-2
+LAYOUT_CHECKS_2  := check-floorplan-2 check-utilization-2 check-decap-2 check-spares-2 check-pads-2 check-tm2-2 \
+                    clock-report-2
 NETLIST_CHECKS_2 := sim-scan-2 sim-mbist-2 sim-reset-2
 
 # ----------------------------------------------------------------------------
@@ -113,3 +114,40 @@ sim-mbist-2-bad:
 
 sim-reset-2:
 	tclsh scripts/sim/four_state_reset.tcl $(NETSIM_2) build/skiff_baq2/netsim-reset
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+.PHONY: clock-report-2 clock-report-2-bad
+
+# Register clock slew against 150 ps, register arrivals and the lead of each
+# macro's clock pins, read on the final database with the parasitics of the
+# last ECO round, in every mode and corner, one session each.
+CLOCK_WORK_2    := build/skiff_baq2/clock-report
+CLOCK_CORNERS_2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_MODES_2   := func shift bist
+CLOCK_SPEF_2     = $(RESULTS_2)/$(ECO_STAGE_2)$(if $(filter slow%,$(1)),.slow,$(if $(filter fast%,$(1)),.fast,)).spef
+CLOCK_RUN_2      = CLOCK_LIBS="$$(python3 scripts/views/corner_libs.py $(1) signoff/skiff_baq2.toml)" \
+                   CLOCK_ODB=$(3) CLOCK_SDC=constraints/$(2).sdc CLOCK_SPEF=$(call CLOCK_SPEF_2,$(1)) \
+                   CLOCK_MODE=$(2) CLOCK_CORNER=$(1) openroad -no_splash -exit -threads 4 scripts/clock_report.tcl
+
+clock-report-2:
+	rm -rf $(CLOCK_WORK_2) && mkdir -p $(CLOCK_WORK_2)
+	status=0; \
+	$(foreach corner,$(CLOCK_CORNERS_2),$(foreach mode,$(CLOCK_MODES_2), \
+	  $(call CLOCK_RUN_2,$(corner),$(mode),$(FINAL_ODB_2)) > $(CLOCK_WORK_2)/$(mode)-$(corner).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(CLOCK_WORK_2)/$(mode)-$(corner).log || status=1;)) \
+	test $$(cat $(CLOCK_WORK_2)/*.log | grep -cE '^PASS +slew/') -eq 9 || status=1; \
+	exit $$status
+
+# A copy of the final database whose fullest clock leaf drives its registers
+# from sg13g2_buf_1 must fail on slew at the slow corner.
+clock-report-2-bad:
+	rm -rf $(CLOCK_WORK_2)-bad && mkdir -p $(CLOCK_WORK_2)-bad
+	WEAK_SOURCE_ODB=$(FINAL_ODB_2) WEAK_ODB=$(CLOCK_WORK_2)-bad/weak_leaf.odb \
+	  openroad -no_splash -exit scripts/weaken_clock_leaf.tcl
+	! $(call CLOCK_RUN_2,slow_1p08V_125C,func,$(CLOCK_WORK_2)-bad/weak_leaf.odb) > $(CLOCK_WORK_2)-bad/check.log 2>&1
+	grep -E '^(PASS|FAIL) ' $(CLOCK_WORK_2)-bad/check.log
+	grep -E '^FAIL +slew/func/slow_1p08V_125C +worst [0-9.]+ ps' $(CLOCK_WORK_2)-bad/check.log
+	@echo "CLOCK REPORT FAILS ON THE WEAK LEAF"
