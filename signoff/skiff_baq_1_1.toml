@@ -20,3 +20,15 @@ start  = "build/flow/results/ihp-sg13g2/skiff_baq/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 reconnects spare gates on Metal1 to Metal5 and keeps everything else of release 1.0"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Synthesis keeps one register for the top Gray bit and the top binary bit
+# of each ADC FIFO pointer, named after the binary pointer in this part.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray",
+          "u_core.u_adc_rx.read_binary[3]", "u_core.u_adc_rx.write_binary[3]"]
+reason = "Gray pointers of the ADC FIFO; the top Gray bit equals the top binary bit, and synthesis keeps one register for both under the binary name"

@@ -4,7 +4,8 @@
 
 # skiff_baq and skiff_baq2 have the same modes, macros, corners, pads,
 # power window, scan and crossings, and the same core hierarchy under the
-# top (u_core and below). Each part's configuration includes its locked
+# top (u_core and below). Only the names of the ADC FIFO's merged pointer
+# registers differ, so that crossing stands in each part's file. Each part's configuration includes its locked
 # limits and this file, and names its design description and files.
 
 # ------------------------------------------------------------------------------
@@ -102,12 +103,6 @@ reason = "scan flops, chain stitching and the chain-end muxes before link_data a
 scheme = "synchroniser"
 from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "SPI pins oversampled on clk through sync_2ff"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_adc_rx.read_gray", "u_core.u_adc_rx.write_gray",
-          "u_core.u_adc_rx.read_binary[3]", "u_core.u_adc_rx.write_binary[3]"]
-reason = "Gray pointers of the ADC FIFO; the top Gray bit equals the top binary bit, and synthesis keeps one register for both under the binary name"
 
 [[crossing]]
 scheme = "qualified"
