@@ -676,6 +676,28 @@ The planned routed cells come to 52.9% of the rows built. The placed design
 must therefore lie between 45.6% and 49.2%, the band of 51% to 55% divided
 by the growth of 11.8%. Run 022 placed 769,785 um2 of cells, which is 47.7%.
 
+Run 027 took the part through to a routed database with the notch of
+section 13.1 and the RTL of the pass register. Its figures against the plan
+are listed below.
+
+============================================== ============= =============
+Step                                           Plan          Run 027
+============================================== ============= =============
+Standard cells at synthesis                    43,230        42,890
+Cell area at synthesis (um2)                   627,400       625,364
+Placed cells (um2)                             763,470       765,867
+Routed cells (um2)                             853,450       856,968
+Growth from placement to routing               1.1179        1.1189
+Rows built (um2)                               1,612,310     1,609,915
+Utilization, routed                            52.9%         53.23%
+============================================== ============= =============
+
+The outline of sections 13.1 and 13.2, a die of 2,581 um by 2,581 um with
+an L-shaped core of 1,880.16 um by 1,878.66 um and a notch of 564.48 um by
+567.00 um, is the outline of the part at its RTL freeze. It holds the
+routed cells of run 027 at 53.23%, within the 51% to 55% band around the
+53% target, so no new outline is derived.
+
 13.3 Macros
 -----------
 

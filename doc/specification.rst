@@ -697,8 +697,8 @@ Block budget        14,720 cycles            7,200 cycles
 Rated ADC rate      6 Msample/s (6 MHz)      12 Msample/s (12 MHz)
 IDCODE              0x25B4_0001 (1.1)        0x15B4_2001
 SPI ID register     0x5B40_0001              0x5B42_0001
-Cells at synthesis  30,307 (release 1.1)     43,230 (run 022)
-Die                 2,411 x 2,411 um         2,581 x 2,581 um (run 022)
+Cells at synthesis  30,307 (release 1.1)     42,890 (run 024)
+Die                 2,411 x 2,411 um         2,581 x 2,581 um (run 027)
 =================== ======================== ===============================
 
 The cell counts are the flow's synthesis reports less the pads and macros.

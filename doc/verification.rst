@@ -539,6 +539,11 @@ and macros), one after the other, on a machine shared with layout runs.
 
     signoff run signoff/skiff_baq2.toml --only lock,design,bench,coverage,mutants
 
+The RTL of ``skiff_baq2`` is frozen at commit 440bbc4, the RTL of these
+runs, which run 027 took through layout to its first whole sign-off. Any
+later change to ``rtl/`` that reaches the part needs a reason from a report,
+a review or a failing test, as for ``skiff_baq`` after its freeze.
+
 The runs gave the results below. The wall time is the one that each run
 reports, with the twelve runs of a part started together.
 

@@ -134,7 +134,7 @@ layout-png-2: $(FINAL_ODB_2)
 # Reports
 # ----------------------------------------------------------------------------
 
-.PHONY: early-2 path-report-2 path-report-grt-2 channel-report-2 layout-picture-2
+.PHONY: early-2 path-report-2 path-report-grt-2 path-report-eco-2 channel-report-2 layout-picture-2
 
 early-2: $(PLACE_ODB_2)
 	signoff run signoff/skiff_baq2.toml --early $(PLACE_ODB_2) --out build/skiff_baq2/early
@@ -145,6 +145,11 @@ path-report-2: $(PLACE_ODB_2)
 path-report-grt-2: $(GRT_ODB_2)
 	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl PATH_STAGE=5_1_grt \
 	  | tee $(REPORTS_2)/5_1_grt_path_pairs.rpt
+
+# The worst paths by unit of the last ECO round, on its own parasitics.
+path-report-eco-2:
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl PATH_STAGE=$(ECO_STAGE_2) \
+	  | tee $(REPORTS_2)/$(ECO_STAGE_2)_path_pairs.rpt
 
 channel-report-2: $(PLACE_ODB_2)
 	CHECK_ODB=$(PLACE_ODB_2) openroad -no_splash -exit scripts/channel_report.tcl | tee $(REPORTS_2)/3_place_channels.rpt

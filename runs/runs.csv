@@ -44,3 +44,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 025,skiff_baq2 ECO round 1 of run 022's layout (stopped in round 2),-0.140,-0.315,-0.015,,,
 028,skiff_baq2 twiddle channel and butterfly boxes at global route (failed),,,,27953,,
 026,clean-checkout rebuild of releases 1.0 and 1.1 after the shared RTL edits (digests equal),0.134,0.000,0.021,0,0,630225
+027,skiff_baq2 detailed placement,0.415,0.000,,,,765867
+027,skiff_baq2 global route after repair,0.101,0.000,0.050,0,,
+027,skiff_baq2 detailed route,-0.532,-1.113,-0.170,,0,
+027,skiff_baq2 ECO round 3 (final database),0.163,0.000,0.005,,0,856968

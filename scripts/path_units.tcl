@@ -14,6 +14,12 @@ if {$stage eq "5_1_grt"} {
   source $::env(FASTROUTE_TCL)
   global_route
   estimate_parasitics -global_routing
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.slow.spef]} {
+  # A routed stage is timed with the corner parasitics that it was written
+  # with, on the routed clock tree.
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow corner_spef.tcl]
+  read_corner_spefs $::env(RESULTS_DIR)/$stage
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
