@@ -65,5 +65,5 @@ What it decided
 
 Layout C of run 022 routes clean, and the ECO rounds of the base part take
 its worst paths to within 0.14 ns in one round. Run 027 therefore keeps
-that floorplan. A round takes about an hour at this size on a shared
-machine, so the part keeps three rounds.
+that floorplan. A round took about an hour at this size on a shared
+machine.
