@@ -28,7 +28,8 @@ SRAM macros         9                        11
 Block budget        14,720 cycles            7,200 cycles
 Rated ADC rate      6 Msample/s              12 Msample/s
 Die                 2,411 x 2,411 um         2,581 x 2,581 um
-Status              release 1.1              in development, not signed off
+Status              release 1.1              first full pass (run 027), not
+                                             signed off
 =================== ======================== ==========================
 
 Both parts have the function of release 1.1, so the host rules of this
@@ -112,6 +113,11 @@ Figure             Value          Limit      Run
 Workload power     104.68 mW      none       020
 IR drop            0.45% (5.4 mV) 1.6%       020
 ================== ============== ========== =====
+
+The first full pass of ``skiff_baq2`` (run 027), which is not signed off,
+read 139.7 mW over the butterfly passes of a steady-state block with the
+ADC at 12 Msample/s (51.3 us), and an IR drop of 0.73% (8.7 mV) on VDD
+and 0.45% on VSS, on the same five VDD and five VSS pads.
 
 3. Board timing
 ===============

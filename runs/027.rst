@@ -169,4 +169,107 @@ Sign-off
 ========
 
 ``signoff run signoff/skiff_baq2.toml --out build/skiff_baq2/signoff-full``
-was started on the final database at 17:46.
+read the final database from 17:46 and took 39 min 56 s:
+
+.. code-block:: text
+
+   FAIL  crossings    10 of 11 items passed, 109 s
+   FAIL  drc          3 of 6 items passed, 2391 s
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ... 25.00' at (1200.00, 1200.00)
+           fail rule/M3Fil.k: 1 of '5.18. M3Fil.k: Max. Metal3 and Metal3:filler coverage ratio ... 75.00.' at (2000.00, 2000.00)
+           fail rule/M4Fil.h: 2 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio ... 25.00' at (1200.00, 1200.00), (1200.00, 1600.00)
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... synth_cells=42934 die_area_um2=6.6616e+06 cell_area_um2=8.5697e+05 wire_length_um=3.6451e+06
+            power_mw=139.72 setup_slack_ns=0.16332 hold_slack_ns=0.005416 ...
+   SIGNOFF FAIL skiff_baq2 (not signed off): 27 passed; failed: crossings, drc, record
+
+Every other check passed: lock, design, size, placement, structure,
+antenna, equiv, bench, grid, corners, clocks, constrained, exceptions, sdc,
+coverage, gatesim, macros, power, mutants, routing, rtl, IR drop, LVS,
+parasitics, slack, electrical and goals. The timing of each mode and corner
+is listed below (ns).
+
+========= ================= ============ ============
+Mode      Corner            Setup        Hold
+========= ================= ============ ============
+func      slow              +0.163       +0.029
+func      typical           +3.491       +0.059
+func      fast              +5.300       +0.024
+shift     slow              +5.639       +0.029
+shift     typical           +6.170       +0.021
+shift     fast              +6.484       +0.005
+bist      slow              +0.163       +0.029
+bist      typical           +3.491       +0.059
+bist      fast              +5.300       +0.024
+========= ================= ============ ============
+
+The worst setup path in the functional and BIST modes is the pass register
+to the second butterfly's ``lower_out[25]``, and the worst hold path the
+data register of bank 2's port A to the scan input of a coefficient
+register of the second butterfly in shift mode at the fast corner.
+
+* **Crossings.** The shared entry for the ADC FIFO pointers named
+  ``read_binary[3]``, which this netlist keeps as ``read_gray[3]``. The
+  entry now stands in each part's configuration with the names of its
+  netlist, and ``signoff run --only crossings`` passed 11 of 11 on this
+  database and on release 1.1 afterwards (commit 44ad686).
+* **DRC.** Three density rules fail in 800 um windows, which the larger
+  die places differently from ``skiff_baq``'s. Metal2 and Metal4 fall
+  under 25% in windows over the east bank column and the notch, because
+  fill keeps out of the macros and the shared script fills Metal4 with its
+  sparse pattern. Metal3 exceeds 75% in the northeast corner window, where
+  the dense Metal3 pattern fills the empty notch beside the pad ring. No
+  marker lies outside the density rules, and the 921 markers inside black
+  boxes where bond pads meet I/O cells are the kit's, as in ``skiff_baq``.
+* **Record.** ``runs/signoff.csv`` has no row of the part, which a whole
+  run with ``--record`` writes. It was not run with ``--record``, because
+  the part is not signed off.
+
+The power at the workload is 139.7 mW at the typical corner in the
+functional mode, against the plan's estimate of about 150 mW and 104.68 mW
+for ``skiff_baq``. The static IR drop is 0.73% on VDD and 0.45% on VSS
+against 1.6%, on the five VDD and five VSS pads of ``skiff_baq``. LVS
+passed 28 of 28 items. The three density misses and the record are listed
+in ``signoff/pending``.
+
+Against run 022
+===============
+
+================================ ================== ==================
+Figure                           Run 022            Run 027
+================================ ================== ==================
+Cells at synthesis               43,230             42,890
+Setup after placement (ns)       +0.042             +0.415
+Leads after the tree (ns)        -0.467 to +1.440   +0.358 to +0.539
+Register clock slew after tree   196 ps (137 fresh) 109 ps
+Hold buffers after the tree      680                583
+Global route overflow            0 (13 iterations)  0 (6 iterations)
+Setup, hold after global route   +0.100, +0.051     +0.101, +0.050
+Hold buffers at global route     70                 185
+Detailed routing                 not run            0 violations
+Setup, slow, all modes           not run            +0.163
+Hold, worst mode and corner      not run            +0.005 (shift, fast)
+Utilization, routed              not run            53.23%
+Clock slew, slow/typ/fast        not run            145.3/95.8/70.1 ps
+Register arrival spread, slow    not run            1.364 ns
+DRC                              not run            3 density rules
+LVS                              not run            pass
+IR drop                          not run            0.73%
+Power at the workload            not run            139.7 mW
+================================ ================== ==================
+
+Not run or not met
+==================
+
+* The whole sign-off gave SIGNOFF FAIL. The crossing entry is corrected,
+  and the three density rules and the record stay open.
+* The spare share is 1.97% against 2%.
+* Replica 0's clock lead is 0.193 ns and replica 1's 0.374 ns on the
+  routed tree, against the planned 0.5 ns. Hold at the macro inputs took
+  most of the 783 hold buffers.
+* The coder has no place of its own and the second butterfly is held to
+  the bar by the north cap alone (86.2% of its area in the bar), after the
+  failed trials of run 028.
+* The own checks ran beside the sign-off run, each by its target, and not
+  in sequence by ``make signoff-2``.
+* The hand-off views of the part were not written.

@@ -19,8 +19,8 @@ pins and TAP, and the function of release 1.1.
 
 | Part | Butterflies | Macros | Block budget, rated ADC rate | Die | State | Figures from |
 |---|---|---|---|---|---|---|
-| `skiff_baq` | 1 | 9 | 14,720 cycles, 6 Msample/s | 2,411 x 2,411 um | release 1.1, signed off | run 021, builds rechecked in run 023 |
-| `skiff_baq2` | 2 | 11 | 7,200 cycles, 12 Msample/s | 2,581 x 2,581 um | in development, not signed off | run 022 |
+| `skiff_baq` | 1 | 9 | 14,720 cycles, 6 Msample/s | 2,411 x 2,411 um | release 1.1, signed off | run 021, builds rechecked in runs 023 and 026 |
+| `skiff_baq2` | 2 | 11 | 7,200 cycles, 12 Msample/s | 2,581 x 2,581 um | first full pass, RTL frozen at 440bbc4, not signed off | run 027 |
 
 Software tells them apart by the IDCODE part number and version together
 (`doc/interface.rst`, section 3.1): 0x15B4_0001 is `skiff_baq` release 1.0,
@@ -72,31 +72,42 @@ rate is 6 Msample/s, and the ADC interface stays timed at 12 MHz.
 
 ## skiff_baq2
 
-`skiff_baq2` is in development and not signed off. It has been brought to
-a trial placement and global route (run 022, `runs/022.rst`) on a bench
-that serves both parts. Its targets, from `signoff/skiff_baq2.limits.toml`
-and the specification (section 10), stand as follows.
+`skiff_baq2` has been taken through its first full pass, from synthesis to
+a filled and sealed GDS and the whole sign-off in every mode and corner
+(run 027, `runs/027.rst`), and is not signed off. Its RTL is frozen at
+commit 440bbc4. Its targets, from `signoff/skiff_baq2.limits.toml` and the
+specification (section 10), stand as follows.
 
-| Target | Specification | Measured (run 022) |
-|---|---|---|
-| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 |
-| Standard cells | plan 43,000, ceiling 86,000 | 43,230 at the first synthesis |
-| Testbench | every run passes | 11 of 12; `resets` with seed 1 fails on a shared RTL check (DR-30), listed in `signoff/pending` |
-| Coverage | 90% of lines and branches | not judged while that run fails; 99.4% and 98.7% without it |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 |
-| Bench time | 40 s | 33.0 s |
-| Utilization | 53% on the routed database | 52.9% planned; 47.7% placed, in the band of 45.6% to 49.2% |
-| Butterflies in their channel | whole | 99.2% and 91.5% of their cell area, channel at 57.8% |
-| Global route | no overflow | 0 on every layer |
-| Core clock, slow corner | 8.695 ns | +0.100 ns after the flow's repair at global route (trial) |
-| Early sign-off | pass | constraints, SDC and exceptions pass in every mode |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 | 024 |
+| Pass latency | at most 12 | 12 | 024 |
+| Standard cells | plan 43,000, ceiling 86,000 | 42,890 at synthesis | 024 |
+| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.4% lines, 98.7% branches, 28 of 30 and 17 of 20 | 024, 027 |
+| Core clock, every mode and corner | setup and hold met | setup +0.163 ns (slow), hold +0.005 ns (shift, fast) | 027 |
+| Clock slew | 150 ps | 145.3 ps slow, 95.8 ps typical, 70.1 ps fast, every mode | 027 |
+| Utilization | 53% on the routed database | 53.23% | 027 |
+| Routing, antennas, LVS | clean | 0 violations, pass, pass | 027 |
+| DRC | clean | 3 density rules fail (M2Fil.h, M3Fil.k, M4Fil.h) | 027 |
+| IR drop, power | 1.6%, plan about 150 mW | 0.73%, 139.7 mW | 027 |
+| Decap, spares | 80%, 2% within 150 um | 90.4%; 1.97%, within 123.7 um | 027 |
+| Scan, MBIST, reset on the final netlist | pass | 8 chains of 761 and 762 at 25 MHz, a stuck bit in each of the 11 macros sets its own FAIL bit, four-state reset pass | 027 |
+| Pads, floorplan | 68 pads in order, 30% notch | pass, 20 of 20 | 027 |
 
-The flow is `flow/skiff_baq2/config.mk` with the targets of
-`mk/skiff_baq2.mk` (`synth-2` to `grt-2`, `early-2`), and the physical
-description gives the derivation of its outline and macro arrangement
-(`doc/physical.rst`, section 13). Detailed routing, closure and release
-follow, on the bench as it stands now. The long paths and open points of
-the trial placement are listed at the end of run 022.
+`make full-2` builds the part from an empty build folder to GDS in
+`build/skiff_baq2/flow` at 8 threads (`flow/skiff_baq2/config.mk`, targets
+in `mk/skiff_baq2.mk`), then runs `signoff run signoff/skiff_baq2.toml` and
+every own check of the part (`mk/skiff_baq2_checks.mk`), and fails after
+all have run if any failed. The physical description gives the derivation
+of its outline and its clock tree (`doc/physical.rst`, section 13).
+
+The sign-off of run 027 gave SIGNOFF FAIL with 27 checks passed. Its
+crossings failure came from a shared entry that named a register the part's
+netlist keeps under another name, and passes with the part's own entry.
+The three density rules, the spare share and the sign-off record stay
+open, as do the clock lead of the two replica macros (0.19 and 0.37 ns on
+the routed tree against 0.5 ns), a place of its own for the coder and a
+tighter binding of the second butterfly (design review, DR-32 and DR-34).
 
 ## State
 
@@ -114,9 +125,9 @@ before their RTL (CR-1 to CR-14), and release 1.0 was built from synthesis
 with them. Release 1.1 is a metal-only change on that layout, reviewed as
 planned (DR-20 to DR-25).
 
-`signoff/pending` holds two rows, both of `skiff_baq2`: its failing
-`resets` run and the coverage that the failure leaves unjudged (DR-30).
-Nothing of `skiff_baq` is pending.
+`signoff/pending` holds four rows, all of `skiff_baq2` (run 027): three
+density rules of its DRC and its sign-off record. Nothing of `skiff_baq`
+is pending.
 
 Open, and listed in the documents:
 - a `jtag_trst_n` pulse that falls between the first and second `clk`
@@ -133,10 +144,9 @@ Open, and listed in the documents:
 - ECO rounds 3 to 5 of the 1.0 flow each reroute one to three cells while
   they repair toward their 0.15 ns setup margin, without moving the worst
   slack;
-- the RTL check `ring_read_first` of `input_ring` keeps its load state
-  through a soft reset and fails when a soft reset cuts a block load
-  (DR-30). The ring and the frames are correct, and the check is not
-  built. It is shared RTL of release 1.1 and is left unchanged.
+- the sources of release 1.1 keep the RTL check `ring_read_first` that
+  failed when a soft reset cut a block load (DR-30). `rtl/` holds the
+  corrected check, which the next base-layer revision takes.
 
 ## Release 1.1
 
@@ -241,12 +251,15 @@ runs both parts side by side. For each part it runs the model's own tests,
 checks the committed cases against the generator, runs the MBIST
 fault-injection bench (`make bench-faults`), runs `signoff run
 signoff/<part>.toml --only lock,design,bench,coverage,mutants`, places the
-part, holds the placed database to the macro and supply checks (and
-`skiff_baq`'s to its floorplan checks), and runs the early sign-off on it.
+part, holds the placed database to the macro, supply and floorplan checks,
+and runs the early sign-off on it.
 The name patterns of the flow and scripts are then counted on both parts'
 netlists (`make check-names-2`, with its failing demonstration), and the
-pinout of `skiff_baq2` is checked against `skiff_baq`'s. A clean checkout
-passed `.ci/run` in 19 min 13 s on a shared machine (run 023).
+pinout of `skiff_baq2` is checked against `skiff_baq`'s. The part's
+floorplan check and its failing demonstration run on its placement. A clean
+checkout of commit fb5f6b9 passed `.ci/run` in 19 min 15 s on a machine
+shared with run 027, and its placement of `skiff_baq2` was byte-identical
+to run 027's.
 `make signoff` rebuilds
 everything to GDS, writes and checks the hand-off views, and runs the whole
 sign-off of release 1.1 with the project's layout checks and netlist
