@@ -273,3 +273,8 @@ Not run or not met
 * The own checks ran beside the sign-off run, each by its target, and not
   in sequence by ``make signoff-2``.
 * The hand-off views of the part were not written.
+* A first fill step of the part's own, run after the shared fill, put
+  squares of 1.2 um on two grids of 1.7 um over the whole core on Metal2
+  and Metal4 and the sparse pattern on Metal3 in the notch. It had not
+  finished after 30 minutes and was stopped, so it was not committed. A
+  next one should fill only the failing windows.
