@@ -259,7 +259,8 @@ pinout of `skiff_baq2` is checked against `skiff_baq`'s. The part's
 floorplan check and its failing demonstration run on its placement. A clean
 checkout of commit fb5f6b9 passed `.ci/run` in 19 min 15 s on a machine
 shared with run 027, and its placement of `skiff_baq2` was byte-identical
-to run 027's.
+to run 027's. A clean checkout of d583ced, with the records of run 027,
+passed in 13 min 15 s on a quieter machine.
 `make signoff` rebuilds
 everything to GDS, writes and checks the hand-off views, and runs the whole
 sign-off of release 1.1 with the project's layout checks and netlist
