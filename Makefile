@@ -18,7 +18,7 @@ PLACE_ODB   := $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
 .PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
-.PHONY: check-pads check-tm2 layout-checks signoff release layout-png
+.PHONY: check-pads check-tm2 layout-checks signoff release signoff-1 release-1 layout-png
 .PHONY: check-spares-bad check-xor-bad
 
 # ----------------------------------------------------------------------------
@@ -188,15 +188,19 @@ check-tm2: $(SIGNED_GDS)
 SPARES_TEST := build/check-spares-bad
 XOR_TEST    := build/check-xor-bad
 
-check-spares-bad:
-	rm -rf $(SPARES_TEST) && mkdir -p $(SPARES_TEST)
-	SPARE_SOURCE_ODB=$(FINAL_ODB) SPARE_GROUP=07 SPARE_USED_ODB=$(SPARES_TEST)/group_07_used.odb \
+# spares_bad(database, folder)
+define spares_bad
+	rm -rf $(2) && mkdir -p $(2)
+	SPARE_SOURCE_ODB=$(1) SPARE_GROUP=07 SPARE_USED_ODB=$(2)/group_07_used.odb \
 	  openroad -no_splash -exit scripts/use_spare_group.tcl
-	! CHECK_ODB=$(SPARES_TEST)/group_07_used.odb openroad -no_splash -exit scripts/check_spares.tcl \
-	  > $(SPARES_TEST)/check.log
-	cat $(SPARES_TEST)/check.log
-	grep -E '^FAIL +spare_groups .* emptied: 07$$' $(SPARES_TEST)/check.log
+	! CHECK_ODB=$(2)/group_07_used.odb openroad -no_splash -exit scripts/check_spares.tcl > $(2)/check.log
+	cat $(2)/check.log
+	grep -E '^FAIL +spare_groups .* emptied: 07$$' $(2)/check.log
 	@echo "SPARES CHECK FAILS ON THE EMPTIED GROUP"
+endef
+
+check-spares-bad:
+	$(call spares_bad,$(FINAL_ODB),$(SPARES_TEST))
 
 check-xor-bad:
 	rm -rf $(XOR_TEST) && mkdir -p $(XOR_TEST)
@@ -223,16 +227,25 @@ layout-checks: $(SIGNED_GDS)
 	status=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+# Both parts side by side, each flow at its own pinned 8 threads. Each
+# part's target runs every step and fails at the end if one failed.
+# SIGNOFF_ARGS=--record renews each part's row of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-1 signoff-2 SIGNOFF_ARGS_2="$(SIGNOFF_ARGS)"
+
+release:
+	$(MAKE) --no-print-directory -k -j2 release-1 release-2
+
+# Release 1.1 of skiff_baq
+signoff-1: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
 	status=0; \
 	for check in views views-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/skiff_baq_1_1.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(LAYOUT_CHECKS) $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-release: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
+release-1: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
 	signoff run signoff/skiff_baq_1_1.toml --release --out build/signoff-release
 
 # ----------------------------------------------------------------------------

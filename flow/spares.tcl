@@ -89,9 +89,10 @@ utl::info FLW 940 "Spare groups: [llength $sites] sites, $added of them beyond t
 # ----------------------------------------------------------------------------
 
 # The groups take 2.3% of the placed cell area, to stay above 2% of the
-# area after the clock tree and hold repair. Each group is filled from this
-# list in turn. The flop is not dont_touch, because the tree builder stops
-# on a dont_touch register.
+# area after the clock tree and hold repair, or the share that SPARE_SHARE
+# gives a part whose cells grow more. Each group is filled from this list
+# in turn. The flop is not dont_touch, because the tree builder stops on a
+# dont_touch register.
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -99,7 +100,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
-set group_area [expr {0.023 * $cell_area / [llength $sites]}]
+set share [expr {[info exists ::env(SPARE_SHARE)] ? $::env(SPARE_SHARE) : 0.023}]
+set group_area [expr {$share * $cell_area / [llength $sites]}]
 set kinds {
   sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4
   sg13g2_mux2_1 sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_o21ai_1 sg13g2_nand3_1

@@ -80,7 +80,10 @@ $(ROUTE_ODB_2): $(GRT_ODB_2) flow/decap.tcl
 # Three rounds of the shared ECO stage: the first reads the flow's own
 # extraction of the routed stage, each later one the parasitics that the
 # round before extracted after its repair. The third repairs setup with a
-# margin of 0.15 ns, as the base's last rounds do.
+# margin of 0.15 ns, as the base's last rounds do, and hold with 0.04 ns.
+# Run 027's sign-off read +0.005 ns of hold in shift mode at the fast corner
+# on a scan hop from a bank register on the register tree to a butterfly
+# register on the gated tree, whose leaf lies 0.22 ns later there.
 $(ECO1_ODB_2): $(ROUTE_ODB_2) flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/clock_slew.tcl \
                constraints/flow.sdc
 	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route
@@ -91,7 +94,7 @@ $(ECO2_ODB_2): $(ECO1_ODB_2)
 
 $(ECO3_ODB_2): $(ECO2_ODB_2)
 	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
-	  ECO_SETUP_MARGIN=0.15
+	  ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.04
 
 # The last ECO round becomes the flow's routed result. ECO_STAGE_2 may name
 # an earlier round.
@@ -109,7 +112,7 @@ $(FINAL_GDS_2): $(FINAL_ODB_2) flow/fill_seal.py
 # Sign-off and the full pass
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-2 full-2 layout-png-2
+.PHONY: signoff-2 full-2 release-2 layout-png-2
 
 # The whole sign-off of the part in every mode and corner, then every own
 # check on its final database and netlist. A failing or missing check fails
@@ -125,6 +128,9 @@ signoff-2: $(FINAL_GDS_2)
 
 # From an empty build folder to GDS, sign-off and the own checks.
 full-2: signoff-2
+
+release-2: $(FINAL_GDS_2)
+	signoff run signoff/skiff_baq2.toml --release --out build/skiff_baq2/signoff-release
 
 layout-png-2: $(FINAL_ODB_2)
 	CHECK_ODB=$(FINAL_ODB_2) PICTURE=$(CURDIR)/runs/skiff_baq2-routed.png \

@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: check-floorplan-2 check-floorplan-2-bad
-.PHONY: check-utilization-2 check-decap-2 check-spares-2 check-pads-2 check-tm2-2
+.PHONY: check-utilization-2 check-decap-2 check-spares-2 check-spares-2-bad check-pads-2 check-tm2-2
 .PHONY: scan-description-2 sim-scan-2 sim-scan-2-bad sim-mbist-2 sim-mbist-2-bad sim-reset-2
 
 # The checks read these databases but do not depend on them, so that make
@@ -64,6 +64,9 @@ check-decap-2:
 
 check-spares-2:
 	CHECK_ODB=$(FINAL_ODB_2) openroad -no_splash -exit scripts/check_spares.tcl
+
+check-spares-2-bad:
+	$(call spares_bad,$(FINAL_ODB_2),$(CHECKS_2)/spares-bad)
 
 check-pads-2:
 	CHECK_ODB=$(FINAL_ODB_2) openroad -no_splash -exit scripts/check_pads.tcl

@@ -48,6 +48,11 @@ export COEF_REGISTERS        = 64
 export PRE_CTS_TCL  = $(PROJECT)/flow/skiff_baq2/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/skiff_baq2/cts_post.tcl
 
+# Spare groups at 2.75% of the placed cells. Run 027's cells grew by 9.7%
+# from placement to the final database, which took the shared 2.3% to
+# 1.97%; this share leaves about 2.35% at the end.
+export SPARE_SHARE = 0.0275
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
