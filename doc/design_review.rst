@@ -624,7 +624,7 @@ The minor points of the same reading are answered as follows.
        run once a part from its own description. The fault run covers all
        11 macros of ``skiff_baq2`` (run 022).
    * - Releases were told apart by the IDCODE version alone.
-     - The integration notes (section 8.4) and the interface description
+     - The integration notes (section 8.6) and the interface description
        (section 3.1) key on the part number and the version together.
 
 

@@ -34,7 +34,9 @@ Status              release 1.1              first full pass (run 027), not
 
 Both parts have the function of release 1.1, so the host rules of this
 document hold for both unless a section names one part. Pad coordinates
-differ with the die, so each part has its own pinout (section 9).
+differ with the die, so each part has its own pinout (section 9). Section
+10 gives the figures of ``skiff_baq2`` where they differ from those of
+``skiff_baq``.
 
 The pads are shared out as below. The order on each side is given in the
 physical design (Skiff-BAQ physical design, section 2), and the ports in
@@ -114,10 +116,7 @@ Workload power     104.68 mW      none       020
 IR drop            0.45% (5.4 mV) 1.6%       020
 ================== ============== ========== =====
 
-The first full pass of ``skiff_baq2`` (run 027), which is not signed off,
-read 139.7 mW over the butterfly passes of a steady-state block with the
-ADC at 12 Msample/s (51.3 us), and an IR drop of 0.73% (8.7 mV) on VDD
-and 0.45% on VSS, on the same five VDD and five VSS pads.
+The figures of ``skiff_baq2`` are given in section 10.2.
 
 3. Board timing
 ===============
@@ -347,7 +346,7 @@ before the first line. The order below brings the chip into operation.
    running. ``adc_clk`` and ``jtag_tck`` may be stopped. Keep
    ``test_mode`` and ``scan_en`` low.
 2. Optionally read ID over SPI and IDCODE over the TAP, and tell the part
-   and release from them (section 8.4).
+   and release from them (section 8.6).
 3. Optionally run the memory BIST through the TAP (section 8). A BIST run
    leaves every macro's contents undefined, so it comes before the loads.
 4. Write TABLE_ADDR with TARGET 0 and WORD 0, then 256 table words (512
@@ -394,7 +393,7 @@ processed, which happens when the ADC runs faster than the rated rate,
 6 Msample/s on ``skiff_baq`` and 12 Msample/s on ``skiff_baq2``. At that
 rate a block brings its 768 samples in 14,720 and 7,360 core cycles. The
 worst block of the workload run took 12,260 cycles on ``skiff_baq``
-(run 020) and 6,628 cycles on ``skiff_baq2`` (run 022). A
+(run 020), and section 10.1 gives the figures of ``skiff_baq2``. A
 dropped block sends no frame. OVERRUN_COUNT gives the number of dropped
 blocks, and each frame header carries its line number and block index, so
 the receiver sees the gap.
@@ -485,7 +484,8 @@ chain7   ``adc_data[7]``      ``link_data[7]``       593
 ======== ==================== =================== ======
 
 On the final netlist of run 020 the eight chains shifted a 0011 pattern and
-a walking one through every described cell at 25 MHz.
+a walking one through every described cell at 25 MHz. The chains of
+``skiff_baq2`` are given in section 10.5.
 
 8. Memory BIST
 ==============
@@ -513,7 +513,7 @@ The data registers hold the fields below.
 ============== ======= ============================================================
 Register       Bits    Field
 ============== ======= ============================================================
-IDCODE         [31:28] version (section 8.4)
+IDCODE         [31:28] version (section 8.6)
                [27:12] part, 0x5B40 on ``skiff_baq``, 0x5B42 on ``skiff_baq2``
                [11:1]  manufacturer, 0x000
                [0]     1
@@ -540,7 +540,7 @@ Bit *n* of SELECT chooses the macro below, and bit *n* of FAIL reports it.
 On ``skiff_baq`` bits 4 and 5 have no macro and their FAIL bits read zero,
 and the working banks are 512x32 macros. On ``skiff_baq2`` bits 2 to 5
 select the four working banks, each an ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-named ``u_core.u_bank_array.g_banks.u_bank<n-2>.u_macro``.
+named ``u_core.u_bank_array.g_banks.u_bank<n-2>.u_macro`` (section 10.6).
 
 === =============================================== ===================================
 Bit Macro instance                                  Macro
@@ -659,7 +659,7 @@ SOFT_RESET and ENABLE at 0), or the first line after the run takes the
 previous line's sums from the overwritten macro. Software may issue the
 soft reset on every part.
 
-8.4 Parts and releases
+8.6 Parts and releases
 ----------------------
 
 Software tells the parts and releases apart by the IDCODE part number and
@@ -682,8 +682,11 @@ or release, whose notes give its rules.
 9. Hand-off views
 =================
 
-The views of the final database are listed below, each with its file.
-``make views`` writes them.
+9.1 skiff_baq
+-------------
+
+The views of the final database of release 1.1 are listed below, each with
+its file. ``make views`` writes them.
 
 .. list-table::
    :header-rows: 1
@@ -743,9 +746,229 @@ widths. The supply pads of the pinout are compared with the LEF's power
 pins and the netlist with supplies. ``make signoff`` builds the views and
 runs the check.
 
-The views above are those of ``skiff_baq``. The pinout of ``skiff_baq2``
-is ``doc/pinout/skiff_baq2_pinout.csv``, written by ``make pinout-2`` from
-the part's own database. It lists the same pads in the same order, on the
-same sides and with the same names and cells as ``skiff_baq``'s, which the
-target checks, with the bond-pad centres of the 2,581 um die. The part's
-other views follow with its release.
+9.2 skiff_baq2
+--------------
+
+``make views-2`` writes the views of ``skiff_baq2`` into
+``build/skiff_baq2/views/`` with the scripts, corners and modes of section
+9.1. The files carry the part's name in place of ``skiff_baq``
+(``skiff_baq2.lef``, ``skiff_baq2_typ_1p20V_25C.lib`` and so on), and the
+bases and limits of the table above hold for them. The target reads the
+final database and GDS named by ``FINAL_ODB_2`` and ``FINAL_GDS_2``, which
+default to the part's flow results, and it writes every view again on each
+call. It also writes the scan description (``make scan-description-2``,
+section 10.5) and the pinout (``make pinout-2``, section 10.3).
+
+``make views-check-2`` holds the part's views to each other in the same
+way as ``make views-check``. ``make views-check-2-bad`` must see it fail on
+a copy of the LEF without its first pin and on a copy of the typical
+Liberty file with its first input turned into an output.
+
+The views written from the final database of run 027 passed the check.
+The session that writes each timing model reports the worst slack of the
+functional mode on the views' own parasitics, which agrees with the
+sign-off of run 027 as listed below (ns).
+
+========= ================= ================= =================
+Corner    Model session,    Sign-off, setup   Model session,
+          setup             (run 027)         hold
+========= ================= ================= =================
+slow      +0.164            +0.163            +0.029
+typical   +3.491            +3.491            +0.059
+fast      +5.300            +5.300            +0.024
+========= ================= ================= =================
+
+The hold slacks equal those of the sign-off. The slow setup slack differs
+by less than 1 ps. The model sessions read the views' own extraction of the
+final database and the sign-off reads its own parasitics, and the two were
+not compared.
+
+The release of the part will carry a digest file,
+``release/skiff_baq2-1.0.sha256``, which ``make views-digest-2`` writes
+from the signed-off build once the views pass their check. It holds the
+SHA-256 of every view above, of the scan description and pinout and of the
+final database as ODB and DEF, and the versions of OpenROAD, Yosys, KLayout
+and ``signoff`` as each prints them. ``make views-digest-check-2`` compares
+a build with the digest and fails on any file or tool that differs, is
+missing or is not listed. ``make views-digest-check-2-bad`` must see it
+fail on a copy of the LEF with one pin direction changed, and on that file
+alone. Note that each SPEF carries the time at which it was written, so
+views written again give new SPEF digests. No digest of the part is
+committed yet, because the part is not signed off.
+
+
+10. skiff_baq2
+==============
+
+``skiff_baq2`` carries two butterflies and four 256x32 working banks, and
+it processes a block in about half the cycles of ``skiff_baq`` at the same
+115 MHz core clock. Its pads, ports, registers, modes and host rules are
+those of ``skiff_baq`` release 1.1, so the sections above hold for it
+except where this section gives its own values. Its layout figures come
+from its first full pass to GDS (run 027), which is not signed off, and
+they are to be replaced by those of the part's closing layout.
+
+The part is told apart from ``skiff_baq`` by its part number 0x5B42. It
+reads IDCODE 0x15B4_2001 and SPI ID 0x5B42_0001, and its first release,
+version 1, needs no soft reset after a BIST run (section 8.6).
+
+10.1 Throughput
+---------------
+
+The second butterfly halves the stage and the multiply, so the rated ADC
+rate doubles. The figures of both parts are listed below. The worst block
+is the largest BLOCK_CYCLES of the testbench's workload run on the RTL,
+with the ADC at the part's rated rate (Skiff-BAQ verification, section 4,
+run 024).
+
+=================================== ==================== ====================
+Figure                              ``skiff_baq``        ``skiff_baq2``
+=================================== ==================== ====================
+Rated ADC rate                      6 Msample/s          12 Msample/s
+``adc_clk``                         up to 6 MHz          up to 12 MHz
+768 samples at the rated rate       14,720 cycles        7,360 cycles
+Block budget                        14,720 cycles        7,200 cycles
+Worst block (run 024)               12,260 cycles        6,628 cycles
+                                    (106.6 us)           (57.6 us)
+Margin to the budget                2,460 cycles         572 cycles
+=================================== ==================== ====================
+
+The budget of ``skiff_baq2`` lies 160 cycles under the time in which a
+block arrives, which leaves the turnaround at the line start (Skiff-BAQ
+range compressor and coder, section 10.1). On this part the ADC interface
+of section 3.2 is used up to its full 12 MHz, and only samples faster than
+12 Msample/s make blocks overrun the ring (section 5).
+
+10.2 Power and supplies
+-----------------------
+
+The supply pads are those of ``skiff_baq``. The part's pinout lists five
+VDD, five VSS, seven IOVDD and seven IOVSS pads with the names, cells and
+sides of section 2. The core ring and mesh are drawn by the same script
+over the larger core.
+
+The whole sign-off run of run 027 read the power and static IR drop below
+on the part's final layout, at the typical corner in the functional mode,
+over the butterfly passes of block 2 of the first line of the workload run
+(51.3 us) with the ADC at 12 Msample/s.
+
+================== =================== ========== =====
+Figure             Value               Limit      Run
+================== =================== ========== =====
+Workload power     139.7 mW            none       027
+IR drop, VDD       0.73% (8.7 mV)      1.6%       027
+IR drop, VSS       0.45% (5.4 mV)      1.6%       027
+================== =================== ========== =====
+
+10.3 Pinout
+-----------
+
+The pinout is ``doc/pinout/skiff_baq2_pinout.csv``, which ``make
+pinout-2`` writes from the part's floorplan database. The target fails
+where the committed copy differs from a new one, or where a pad's number,
+side, name, instance, cell, direction, drive or supply differs from the
+pinout of ``skiff_baq``, or where a bond-pad centre does not stand 105 um
+inside the 2,581 um die. Every bond-pad centre differs from that of
+``skiff_baq``, because the die is 170 um larger. The final database of run
+027 gives the same pinout as the floorplan.
+
+10.4 Board timing
+-----------------
+
+The part is held to the port budgets of section 3 by the same
+constraints. The worst slack of each interface is listed below, read from
+the timing reports of the whole sign-off run of run 027 over its three
+corners in the functional mode, which the bist mode equals. Each figure is
+the worst path that starts or ends at a port of the interface, with the
+corner at which it occurs.
+
+================================ ================================ ================ ================
+Ports                            Budget at the pins (section 3)   Setup slack      Hold slack
+================================ ================================ ================ ================
+``adc_data``, ``adc_valid``      valid 16.0 ns and changed 2.0 ns +18.015 ns, slow +2.195 ns, fast
+                                 after the launching edge
+``link_data``, ``link_valid``    15.0 ns setup and 0.0 ns hold at +9.099 ns, slow  +7.500 ns, slow
+                                 ``link_clk``
+``jtag_tdi``, ``jtag_tms``       valid 40.0 ns after the falling  +5.639 ns, slow  not listed
+                                 TCK edge
+``jtag_tdo``                     45.0 ns to the next falling      +44.756 ns, slow +2.217 ns, fast
+                                 edge, 0.0 ns hold
+``spi_sclk``, ``spi_cs_n``,      8.695 ns to the synchronizer     +7.361 ns, slow  no hold check
+``spi_mosi``
+``rst_n``                        8.695 ns to the first register   +5.776 ns, slow  no hold check
+``status_irq``,                  8.695 ns from the register       +1.461 ns, slow  no hold check
+``status_busy``,
+``status_error``, ``spi_miso``
+================================ ================================ ================ ================
+
+The reports keep the worst path of each endpoint. At the TDI and TMS
+registers that path starts at another register, so the hold slack of
+``jtag_tdi`` and ``jtag_tms`` is not listed, and neither is any path from
+``jtag_trst_n``. The ``rst_n`` figure is the recovery check at the TAP
+registers. The least margin at the pins is that of ``status_irq``. In scan
+shift (40 ns) the scan inputs on ``adc_data`` hold by +0.205 ns at the fast
+corner and the scan outputs on ``link_data`` meet their 20.0 ns budget by
++9.463 ns at the slow corner.
+
+10.5 Scan
+---------
+
+The scan description is ``build/skiff_baq2/views/skiff_baq2_scan.stil``,
+which ``make scan-description-2`` writes from the final database. Its
+form, test setup, pins and waveform table are those of section 7. The
+chains of the final layout of run 027 are listed below from the
+description. They hold 6,090 scan registers, against 4,741 on
+``skiff_baq``.
+
+======== ==================== =================== ======
+Chain    Scan-in              Scan-out            Length
+======== ==================== =================== ======
+chain0   ``adc_data[0]``      ``link_data[0]``       761
+chain1   ``adc_data[1]``      ``link_data[1]``       761
+chain2   ``adc_data[2]``      ``link_data[2]``       761
+chain3   ``adc_data[3]``      ``link_data[3]``       762
+chain4   ``adc_data[4]``      ``link_data[4]``       761
+chain5   ``adc_data[5]``      ``link_data[5]``       761
+chain6   ``adc_data[6]``      ``link_data[6]``       761
+chain7   ``adc_data[7]``      ``link_data[7]``       762
+======== ==================== =================== ======
+
+On the final netlist of run 027 the eight chains shifted a 0011 pattern and
+a walking one through every described cell at 25 MHz (``make
+sim-scan-2``). A scan load of the longest chain takes 762 ``clk`` cycles,
+30.48 us at 25 MHz, against 593 cycles (23.72 us) on ``skiff_baq``.
+
+10.6 Memory BIST
+----------------
+
+The TAP, instructions and procedure of section 8 hold unchanged, and every
+select bit has a macro. The macros and the stuck bits that the netlist
+check plants in each, one at a time, are listed below.
+
+=== =============================================== =================================== ===== ======================
+Bit Macro instance                                  Macro                               Words Stuck bit planted
+                                                                                              (word, bit, value)
+=== =============================================== =================================== ===== ======================
+0   ``u_core.u_input_ring.u_ring0.u_macro``         ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 512   0, 0, 1
+1   ``u_core.u_input_ring.u_ring1.u_macro``         ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 512   511, 31, 0
+2   ``u_core.u_bank_array.g_banks.u_bank0.u_macro`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256   165, 17, 1
+3   ``u_core.u_bank_array.g_banks.u_bank1.u_macro`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256   255, 6, 0
+4   ``u_core.u_bank_array.g_banks.u_bank2.u_macro`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256   0, 31, 1
+5   ``u_core.u_bank_array.g_banks.u_bank3.u_macro`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256   128, 0, 0
+6   ``u_core.u_replica_store.u_replica0.u_macro``   ``RM_IHPSG13_1P_512x64_c2_bm_bist`` 512   256, 63, 1
+7   ``u_core.u_replica_store.u_replica1.u_macro``   ``RM_IHPSG13_1P_512x64_c2_bm_bist`` 512   255, 0, 0
+8   ``u_core.u_twiddle_table.u_twiddle.u_macro``    ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 256   90, 37, 1
+9   ``u_core.u_baq_stats.u_stats.u_macro``          ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256   255, 31, 0
+10  ``u_core.u_out_buffer.u_outbuf.u_macro``        ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256   0, 1, 1
+=== =============================================== =================================== ===== ======================
+
+The engine sweeps 512 addresses in every March element. A 256-word macro
+takes part at addresses 0 to 255 only and is idle above them, so the
+stuck bits of the four banks lie at words 0 to 255, and the run length is
+that of ``skiff_baq``. DONE rises on the 10,253rd rising ``clk`` edge
+after the Update-DR rise on both parts, a limit that the testbench checks
+and that held on both in run 024 (Skiff-BAQ verification, sections 3 and
+4). That is 89.15 us at 115 MHz, and 410.1 us if the tester runs
+``clk`` at the 25 MHz of scan shift. On the final netlist of run 027 a run
+with every select bit set passed, and a stuck bit in each of the 11 macros
+set that macro's FAIL bit alone (``make sim-mbist-2``, at 115 MHz only).

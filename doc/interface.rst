@@ -172,10 +172,8 @@ at the next start that is taken. MBIST_STATUS is
 captured at Capture-DR. FAIL bits are valid once DONE is set and are
 cleared at the next start. Bits of the macro select and of FAIL follow this
 order: ``ring0``, ``ring1``, ``bank0`` to ``bank3``, ``replica0``,
-``replica1``, ``twiddle``, ``stats``, ``outbuf``. On ``skiff_baq``, which
-has one butterfly and two working banks, bits 4 and 5 have no macro and
-their FAIL bits read zero. On ``skiff_baq2`` they select ``bank2`` and
-``bank3``.
+``replica1``, ``twiddle``, ``stats``, ``outbuf``. Bits 4 and 5 depend on
+the part (section 4).
 
 3.1 Identity
 ------------
@@ -198,3 +196,47 @@ skiff_baq2, first  0x5B42       1       0x15B4_2001    0x5B42_0001
 The version is not unique across parts. Release 1.0 of ``skiff_baq`` needs
 a soft reset after a BIST run that selects the statistics macro, and the
 first release of ``skiff_baq2`` does not, although both are version 1.
+
+
+4. Parts
+========
+
+Both parts are built from ``skiff_core`` with the parameter
+``BUTTERFLIES``, which is 1 in the top ``skiff_baq`` and 2 in the top
+``skiff_baq2`` (Skiff-BAQ range compressor and coder, section 10). Each top
+also sets the identity parameters ``IDCODE`` and ``CHIP_ID``. The ports,
+the register map, the TAP instructions and the frame are the same on both
+parts. The values that differ are listed below, each under the
+``BUTTERFLIES`` count it holds for, with the unit or parameter it is read
+from.
+
+=============================== ======================= ======================= ===============================
+Item                            ``BUTTERFLIES`` = 1     ``BUTTERFLIES`` = 2     Read from
+                                (``skiff_baq``)         (``skiff_baq2``)
+=============================== ======================= ======================= ===============================
+IDCODE                          0x25B4_0001             0x15B4_2001             ``IDCODE`` of the top
+                                (release 1.1)
+ID register                     0x5B40_0001             0x5B42_0001             ``CHIP_ID`` of the top
+Working banks                   two 512x32 macros       four 256x32 macros      ``bank_array``, two banks a
+                                                                                butterfly
+MBIST_CTRL select and           no macro, FAIL reads    ``bank2`` and ``bank3`` ``bank_array`` (``g_banks``)
+MBIST_STATUS FAIL, bits 4 and 5 zero
+Stage of the forward and        512 cycles              256 cycles              ``fft_ctrl``
+inverse passes
+FORWARD_CYCLES and              5,120 to 5,280          2,560 to 2,720          ``fft_ctrl``, 10 stages and
+INVERSE_CYCLES                                                                  their turnarounds
+MULTIPLY_CYCLES                 1,024 to 1,040, one     512 to 528, two bins    ``fft_ctrl``
+                                bin a cycle             a cycle
+BLOCK_CYCLES at the rated rate  at most 14,720          at most 7,200           block budget (specification,
+                                                                                section 10)
+Rated ADC rate                  6 Msample/s             12 Msample/s            specification, section 10
+                                (``adc_clk`` up to      (``adc_clk`` up to
+                                6 MHz)                  12 MHz)
+=============================== ======================= ======================= ===============================
+
+LOAD_CYCLES, CODING_CYCLES, PASS_LATENCY, the table sizes of TABLE_ADDR and
+the MBIST run length are the same on both parts. The ranges of the phase
+registers are those that the testbench checks (Skiff-BAQ verification,
+section 3). With two butterflies ``skiff_core`` registers the pass and scale
+once before they reach both butterflies. This changes no cycle count,
+because the first read of a stage comes one cycle after the decode changes.

@@ -114,14 +114,15 @@ $(FINAL_GDS_2): $(FINAL_ODB_2) flow/fill_seal.py
 
 .PHONY: signoff-2 full-2 release-2 layout-png-2
 
-# The whole sign-off of the part in every mode and corner, then every own
-# check on its final database and netlist. A failing or missing check fails
+# The part's views, the whole sign-off in every mode and corner, then every
+# own check on its final database and netlist. A failing or missing check fails
 # the target, after all have run.
 SIGNOFF_OUT_2  := build/skiff_baq2/signoff-full
 SIGNOFF_ARGS_2 ?=
 
 signoff-2: $(FINAL_GDS_2)
 	status=0; \
+	for check in views-2 views-check-2; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/skiff_baq2.toml --out $(SIGNOFF_OUT_2) $(SIGNOFF_ARGS_2) || status=1; \
 	for check in $(LAYOUT_CHECKS_2) $(NETLIST_CHECKS_2); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

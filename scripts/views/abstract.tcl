@@ -5,8 +5,9 @@
 
 read_db $::env(VIEW_ODB)
 set views $::env(VIEWS)
+set part [[ord::get_db_block] getName]
 
-write_abstract_lef $views/skiff_baq.lef
+write_abstract_lef $views/$part.lef
 
 # Physical-only cells (decap, fill, diodes, bond pads, pad fillers) are left
 # out of the netlist without supplies, as in the flow's own final netlist.
@@ -19,5 +20,5 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $views/skiff_baq.v
-write_verilog -include_pwr_gnd $views/skiff_baq_pg.v
+write_verilog -remove_cells $physical $views/$part.v
+write_verilog -include_pwr_gnd $views/${part}_pg.v

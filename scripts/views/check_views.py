@@ -12,6 +12,7 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "shift", "bist"]
 
 folder = sys.argv[1]
+part = sys.argv[2] if len(sys.argv) > 2 else "skiff_baq"
 failures = 0
 
 
@@ -61,7 +62,7 @@ def read_liberty(path):
             attribute = re.match(r"\s*(direction|bus_type|bit_from|bit_to)\s*:\s*\"?(\w+)\"?\s*;", line)
             if attribute and stack:
                 stack[-1].append(attribute.groups())
-    if stack or cells != ["skiff_baq"]:
+    if stack or cells != [part]:
         raise ValueError(f"cells {cells}, {len(stack)} groups left open")
     # A bus gives its width, and a pin of its own overrides the bus direction.
     found = {}
@@ -77,7 +78,7 @@ def read_liberty(path):
 
 def read_netlist(path):
     text = open(path).read()
-    module = re.search(r"^module skiff_baq\b(.*?)^endmodule", text, re.S | re.M).group(1)
+    module = re.search(rf"^module {part}\b(.*?)^endmodule", text, re.S | re.M).group(1)
     ports = {}
     for direction, msb, lsb, names in re.findall(
             r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module, re.M):
@@ -135,10 +136,10 @@ def read(name, reader):
 
 
 # Files
-names = ["skiff_baq.gds", "skiff_baq.lef", "skiff_baq.v", "skiff_baq_pg.v", "skiff_baq_func_model.sdc",
-         "skiff_baq_scan.stil", "skiff_baq_pinout.csv"]
-names += [f"skiff_baq_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-names += [f"skiff_baq_{mode}.sdc" for mode in MODES]
+names = [f"{part}.gds", f"{part}.lef", f"{part}.v", f"{part}_pg.v", f"{part}_func_model.sdc",
+         f"{part}_scan.stil", f"{part}_pinout.csv"]
+names += [f"{part}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+names += [f"{part}_{mode}.sdc" for mode in MODES]
 for name in names:
     path = os.path.join(folder, name)
     size = os.path.getsize(path) if os.path.isfile(path) else 0
@@ -148,28 +149,28 @@ for name in names:
 # Supply pads are not signal ports. A port named after a supply net of the
 # pinout is set aside in every view, and the supply nets are compared on
 # their own between the pinout, the LEF and the netlist with supplies.
-reference = read("skiff_baq.v", read_netlist) or {}
-pinout = read("skiff_baq_pinout.csv", read_pinout)
+reference = read(f"{part}.v", read_netlist) or {}
+pinout = read(f"{part}_pinout.csv", read_pinout)
 pinout_ports, supplies, pads = pinout or ({}, set(), 0)
-print(f"      reference   skiff_baq.v                      {summary(reference)[0]} port bits, "
+print(f"      reference   {part + '.v':<32} {summary(reference)[0]} port bits, "
       f"pinout of {pads} pads with supplies {' '.join(sorted(supplies)) or '-'}")
 if pinout is not None:
-    compare("skiff_baq_pinout.csv", pinout_ports, reference)
+    compare(f"{part}_pinout.csv", pinout_ports, reference)
 
-lef = read("skiff_baq.lef", read_lef)
+lef = read(f"{part}.lef", read_lef)
 if lef is not None:
-    compare("skiff_baq.lef", {name: kind for name, kind in lef[0].items() if name not in supplies}, reference)
-    result(lef[1] == supplies, "supplies", "skiff_baq.lef", " ".join(sorted(lef[1])) or "none")
+    compare(f"{part}.lef", {name: kind for name, kind in lef[0].items() if name not in supplies}, reference)
+    result(lef[1] == supplies, "supplies", f"{part}.lef", " ".join(sorted(lef[1])) or "none")
 
-power_netlist = read("skiff_baq_pg.v", read_netlist)
+power_netlist = read(f"{part}_pg.v", read_netlist)
 if power_netlist is not None:
-    compare("skiff_baq_pg.v", {name: kind for name, kind in power_netlist.items() if name not in supplies},
+    compare(f"{part}_pg.v", {name: kind for name, kind in power_netlist.items() if name not in supplies},
             reference)
     found = set(power_netlist) & supplies
-    result(found == supplies, "supplies", "skiff_baq_pg.v", " ".join(sorted(found)) or "none")
+    result(found == supplies, "supplies", f"{part}_pg.v", " ".join(sorted(found)) or "none")
 
 for corner in CORNERS:
-    name = f"skiff_baq_{corner}.lib"
+    name = f"{part}_{corner}.lib"
     liberty = read(name, read_liberty)
     if liberty is not None:
         compare(name, {bit: kind for bit, kind in liberty.items() if bit not in supplies}, reference)

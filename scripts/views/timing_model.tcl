@@ -18,4 +18,6 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name skiff_baq_$::env(VIEW_CORNER) -cell_name skiff_baq $::env(VIEW_LIB)
+
+set part [[ord::get_db_block] getName]
+write_timing_model -library_name ${part}_$::env(VIEW_CORNER) -cell_name $part $::env(VIEW_LIB)
