@@ -104,9 +104,26 @@ $(FINAL_ODB_2): $(RESULTS_2)/$(ECO_STAGE_2).odb flow/final_pre.tcl
 	cp $(RESULTS_2)/$(ECO_STAGE_2).sdc $(RESULTS_2)/5_route.sdc
 	$(ORFS_2) do-finish
 
-$(FINAL_GDS_2): $(FINAL_ODB_2) flow/fill_seal.py
+# The shared fill leaves Metal2 and Metal4 under their minimum in the 800 um
+# windows over the macros, and Metal3 over its maximum in the notch (run
+# 027). The part's own step fills the windows that need it, and reads the
+# kit's density rules, so these are prerequisites too. The shared script
+# exits with status 0 where it stops, so its output is tested.
+FILL_SEAL_GDS_2 := $(RESULTS_2)/6_2_fill_seal.gds
+KIT_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DENSITY_RULES   := $(KIT_DRC)/rule_decks/density.drc $(KIT_DRC)/rule_decks/sg13g2_maximal.drc \
+                   $(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+$(FILL_SEAL_GDS_2): $(FINAL_ODB_2) flow/fill_seal.py
 	$(ORFS_2) do-gds
-	$(KLAYOUT) -r flow/fill_seal.py -rd input=$(MERGED_GDS_2) -rd output=$(FINAL_GDS_2)
+	rm -f $@
+	$(KLAYOUT) -r flow/fill_seal.py -rd input=$(MERGED_GDS_2) -rd output=$@
+	test -s $@
+
+$(FINAL_GDS_2): $(FILL_SEAL_GDS_2) flow/skiff_baq2/fill_density.py $(DENSITY_RULES)
+	$(KLAYOUT) -r flow/skiff_baq2/fill_density.py -rd input=$(FILL_SEAL_GDS_2) -rd output=$@ \
+	  | tee $(REPORTS_2)/6_fill_density.rpt
 
 # ----------------------------------------------------------------------------
 # Sign-off and the full pass
