@@ -607,9 +607,11 @@ The minor points of the same reading are answered as follows.
      - Answer
    * - The die area joins the part's limits only when its RTL freeze is
        declared at its first full pass. The bench lock is not the freeze.
-     - No die-area goal stands for ``skiff_baq2`` yet. The bench is locked
-       before layout work, and the freeze is declared at the first full
-       pass.
+     - The bench is locked before layout work, and the freeze was
+       declared at the first full pass (run 027). The locked limits of
+       ``skiff_baq2`` now hold its outline as a goal, a die area of at most
+       6,662,000 um2, and ``signoff run --only lock`` passes on both
+       parts.
    * - The host rules for CR-8 and DR-25 hold on a part that fixes them.
      - ``skiff_baq2`` ships the verified 1.1 function, so both items and
        their host rules hold on it (specification, section 10.3). The
@@ -670,7 +672,18 @@ a report of those runs.
        13.6). The shared hook is a release input and is unchanged.
      - Run 027: ten macros within 0.04 ns of the 0.5 ns lead after the
        tree. Replica 0 leads by 0.358 ns, 0.142 ns short, because the
-       model's rounds alternate between two chains. Open for that macro.
+       model's rounds alternate between two chains. On the routed tree
+       replica 0 led by 0.193 ns and replica 1 by 0.374 ns. Run 030 traced
+       both to chains laid straight over bank 1 and replica 1, whose last
+       net the router took round the macros (0.2 pF), and to segments
+       counted on the straight line. Chains laid along the path round the
+       macros held every macro within 0.046 ns after the tree, but six
+       macros missed the aim of 0.07 ns on the routed tree (0.364 to
+       0.542 ns), because chains of eight cells lost 0.11 to 0.16 ns from
+       global to detailed routing. Those hooks were not taken. Run 029
+       keeps run 027's chains: replica 0 0.276 ns, replica 1 0.363 ns, the
+       other nine 0.451 to 0.535 ns, with 727 hold buffers against 783.
+       Open, as a plan figure.
    * - DR-33
      - The west mouth of the 40 um twiddle channel kept 4 overflows of
        global routing after 30 extra iterations in run 027's first
@@ -702,5 +715,81 @@ a report of those runs.
      - The script follows the ``include`` list and takes the settings file
        as an optional second argument.
      - Both parts' settings give the six Liberty files of each corner, and
-       an unknown corner still stops it. ``make views`` itself was not run
-       again. Closed for the script.
+       an unknown corner still stops it. ``make views`` and ``make
+       views-check`` ran again on the working build of ``skiff_baq`` after
+       the split and passed in 51 s, and ``views-2`` wrote the part's
+       views from run 027's database. Closed.
+
+6. Findings of the closure of the two-butterfly part
+=====================================================
+
+The closure runs of ``skiff_baq2`` (runs 029 to 031) found the points
+below. Each was found by a check, a report or a script of those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-36
+     - Run 027's sign-off read +0.005 ns of hold in shift mode at the fast
+       corner, from the data register of bank 2's port A straight to the
+       scan input of a coefficient register of the second butterfly. The
+       launch hangs on a leaf of the register tree (1.15 ns) and the
+       capture on the butterfly's gated tree (1.37 ns), and the scan order
+       by location joins the two across the edge of the bar. The ECO's
+       hold margin of 0.02 ns on its own extraction left 5 ps at sign-off.
+     - minor
+     - The part's last ECO round repairs hold to 0.04 ns. The scan order
+       and the gated tree are shared with the release builds and are
+       unchanged.
+     - Run 029: hold +0.040 ns or more in every mode and corner, and the
+       path is no longer among the ten worst. Closed.
+   * - DR-37
+     - The spare share of run 027 was 1.97%, under the 2% of the own check,
+       because the part's cells grew 9.7% after placement against the
+       shared share of 2.3%.
+     - minor
+     - The part sets ``SPARE_SHARE`` to 2.75% (physical design, section
+       13.8). The shared script keeps 2.3% without it.
+     - Run 029: 2.38% of 859,521 um2, farthest cell 123.9 um from a group.
+       ``make check-spares-2-bad`` empties group 07 of the part's final
+       database and fails. Closed.
+   * - DR-38
+     - Three density rules failed in 800 um windows on run 027's GDS:
+       Metal2 23.4% and Metal4 21.4% against a minimum of 25% over the
+       east bank column and the notch, and Metal3 77.0% against a maximum
+       of 75% in the northeast window.
+     - serious
+     - The part's own fill step reads the kit's density deck and fills or
+       thins only the windows that need it, to 1.5 points inside each
+       rule (physical design, section 13.9).
+     - Run 029: the worst windows read 29.94%, 61.18% and 36.49%, and the
+       sign-off DRC found no marker. The pending rows went in commit
+       00a1758. Closed.
+   * - DR-39
+     - ``flow/fill_seal.py`` stops with ``sys.exit`` and a message where the
+       kit's PCell library is missing, and KLayout then exits with status
+       0 and no message, so make would go on without a GDS.
+     - minor
+     - The script is a release input and is unchanged. The part's GDS
+       target tests that its output exists and is not empty, and the part's
+       fill step prints its message and exits with status 1.
+     - Found by the fill step's trials (run 029). The base's GDS target
+       has no such test. Open for the base.
+   * - DR-40
+     - The kit's rule files give the metal filler width and space
+       (MFil.a1, MFil.b) as 2.0 and 0.6 um, while its full deck checks 1.0
+       and 0.42 um. The shared fill's 1.2 um squares at 0.5 um spaces keep
+       the deck's values.
+     - minor
+     - The part's fill step keeps 1.0 um of width and 0.42 um of space.
+     - The kit's main deck (tables metaln, metalnfiller, offgrid and
+       angle) found no metal or filler marker on a trial output of the
+       step on run 027's GDS. MFil.a1, MFil.b and MFil.d of the full deck
+       were not run, and an own flat check of 1.0 um width and 0.42 um
+       space on the new fill stands in. Open.

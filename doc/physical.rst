@@ -857,3 +857,44 @@ product path, and the tool's regions made global placement diverge (run
 which routed clean in run 025. The coder's product path, which read
 -1.629 ns in a second global route of run 022, read -0.206 ns after
 detailed routing there.
+
+13.8 Spare cells
+----------------
+
+The part places its spare groups with the shared script on the shared
+200 um grid, and sets their share to 2.75% of the placed cell area
+(``SPARE_SHARE`` in ``flow/skiff_baq2/config.mk``) in place of the 2.3% of
+``skiff_baq``. In run 027 the cells grew by 9.7% from placement to the
+final database, through the tree, the hold repair and the ECO rounds, so
+the groups of 2.3% (2.21% as built, 16,905 um2) fell to 1.97% of 856,968
+um2. A share of 2.75% builds 2.67% (20,417 um2 of 765,867 um2 in run 029)
+and leaves about 2.35% at the end with the same growth. The 121 groups and
+their reach are unchanged.
+
+13.9 Density fill
+-----------------
+
+The shared fill of section 9 is drawn first. On the 2,581 um die it left
+Metal2 at 23.4% and Metal4 at 21.4% in the 800 um windows over the east
+bank column and the notch, under the minimum of 25%, because fill keeps
+out of the macros and Metal4 takes only the sparse pattern, and Metal3 at
+77.0% in the northeast window, over the maximum of 75%, where the dense
+pattern fills the empty notch beside the pad ring (run 027).
+
+``flow/skiff_baq2/fill_density.py`` then reads every density rule of the
+kit's density deck, with its window size and step and the values of the
+kit's rule files, and measures each window as the deck builds it, macro
+metal included. A window under its minimum takes fill cut from its free
+area by a 0.42 um mesh at a pitch of 5.42 um, which keeps 1.0 um of width
+and 0.42 um of space, and a window over its maximum has its earlier fill
+replaced by 4 um squares, one to a mesh cell. Every window of every layer
+must end 1.5 points inside its rule, or the step stops without writing a
+GDS. The filler width and space of 1.0 and 0.42 um are those that the
+kit's full deck checks (MFil.a1 and MFil.b), and the shared fill's 1.2 um
+squares at 0.5 um spaces keep them too. The kit's rule files give 2.0 and
+0.6 um under the same names (DR-40). The step is a stage of the part's GDS target and
+writes its table of the worst windows to ``6_fill_density.rpt``. On the GDS
+of run 027 it took 5 min 43 s at 8 threads, and the kit's density deck
+then found no marker. In run 029 it took 6 min 11 s, the worst windows
+read 29.94% on Metal2, 61.18% on Metal3 and 36.49% on Metal4, and the
+sign-off DRC found no marker.

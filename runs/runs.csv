@@ -48,3 +48,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027,skiff_baq2 global route after repair,0.101,0.000,0.050,0,,
 027,skiff_baq2 detailed route,-0.532,-1.113,-0.170,,0,
 027,skiff_baq2 ECO round 3 (final database),0.163,0.000,0.005,,0,856968
+029,skiff_baq2 global route after repair,0.103,0.000,0.050,0,,
+029,skiff_baq2 detailed route,-0.492,-8.955,-0.028,,0,
+029,skiff_baq2 ECO round 3 (final database),0.191,0.000,0.040,,0,859521
+030,skiff_baq2 replica lead trial B global route after repair,0.105,0.000,0.050,0,,

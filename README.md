@@ -72,42 +72,51 @@ rate is 6 Msample/s, and the ADC interface stays timed at 12 MHz.
 
 ## skiff_baq2
 
-`skiff_baq2` has been taken through its first full pass, from synthesis to
-a filled and sealed GDS and the whole sign-off in every mode and corner
-(run 027, `runs/027.rst`), and is not signed off. Its RTL is frozen at
-commit 440bbc4. Its targets, from `signoff/skiff_baq2.limits.toml` and the
-specification (section 10), stand as follows.
+`skiff_baq2` was built from an empty build folder in a clean clone to a
+filled and sealed GDS and run through the whole sign-off in every mode and
+corner and every own check of the part (run 029, `runs/029.rst`). Its RTL
+is frozen at commit 440bbc4. Its targets, from
+`signoff/skiff_baq2.limits.toml` and the specification (section 10), stand
+as follows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 | 024 |
-| Pass latency | at most 12 | 12 | 024 |
-| Standard cells | plan 43,000, ceiling 86,000 | 42,890 at synthesis | 024 |
-| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.4% lines, 98.7% branches, 28 of 30 and 17 of 20 | 024, 027 |
-| Core clock, every mode and corner | setup and hold met | setup +0.163 ns (slow), hold +0.005 ns (shift, fast) | 027 |
-| Clock slew | 150 ps | 145.3 ps slow, 95.8 ps typical, 70.1 ps fast, every mode | 027 |
-| Utilization | 53% on the routed database | 53.23% | 027 |
-| Routing, antennas, LVS | clean | 0 violations, pass, pass | 027 |
-| DRC | clean | 3 density rules fail (M2Fil.h, M3Fil.k, M4Fil.h) | 027 |
-| IR drop, power | 1.6%, plan about 150 mW | 0.73%, 139.7 mW | 027 |
-| Decap, spares | 80%, 2% within 150 um | 90.4%; 1.97%, within 123.7 um | 027 |
-| Scan, MBIST, reset on the final netlist | pass | 8 chains of 761 and 762 at 25 MHz, a stuck bit in each of the 11 macros sets its own FAIL bit, four-state reset pass | 027 |
-| Pads, floorplan | 68 pads in order, 30% notch | pass, 20 of 20 | 027 |
+| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 | 024, 029 |
+| Pass latency | at most 12 | 12 | 024, 029 |
+| Standard cells | plan 43,000, ceiling 86,000 | 42,934 at synthesis | 029 |
+| Die area (goal) | at most 6,662,000 um2 | 6,661,600 um2 | 029 |
+| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.4% lines, 98.7% branches, 28 of 30 and 17 of 20 | 024, 029 |
+| Core clock, every mode and corner | setup and hold met | setup +0.191 ns (slow), hold +0.040 ns (fast) | 029 |
+| Clock slew | 150 ps | 149.4 ps slow, 98.3 ps typical, 72.0 ps fast, every mode | 029 |
+| Utilization | 53% on the routed database | 53.39% | 029 |
+| Routing, antennas, LVS | clean | 0 violations, pass, pass | 029 |
+| DRC and density | clean | no marker; every density window 1.5 points inside its rule | 029 |
+| IR drop, power | 1.6%, plan about 150 mW | 0.72%, 139.7 mW | 029 |
+| Decap, spares | 80%, 2% within 150 um | 90.4%; 2.38%, within 123.9 um | 029 |
+| Scan, MBIST, reset on the final netlist | pass | 8 chains of 761 and 762 at 25 MHz, a stuck bit in each of the 11 macros sets its own FAIL bit, four-state reset pass | 029 |
+| Pads, floorplan | 68 pads in order, 30% notch | pass, 20 of 20 | 029 |
 
 `make full-2` builds the part from an empty build folder to GDS in
 `build/skiff_baq2/flow` at 8 threads (`flow/skiff_baq2/config.mk`, targets
-in `mk/skiff_baq2.mk`), then runs `signoff run signoff/skiff_baq2.toml` and
-every own check of the part (`mk/skiff_baq2_checks.mk`), and fails after
-all have run if any failed. The physical description gives the derivation
-of its outline and its clock tree (`doc/physical.rst`, section 13).
+in `mk/skiff_baq2.mk`), writes and checks its hand-off views (`make
+views-2`, `make views-check-2`), then runs `signoff run
+signoff/skiff_baq2.toml` and every own check of the part
+(`mk/skiff_baq2_checks.mk`), and fails after all have run if any failed.
+The physical description gives the derivation of its outline, its clock
+tree, its spare share and its density fill (`doc/physical.rst`, section
+13).
 
-The sign-off of run 027 gave SIGNOFF FAIL with 27 checks passed. Its
-crossings failure came from a shared entry that named a register the part's
-netlist keeps under another name, and passes with the part's own entry.
-The three density rules, the spare share and the sign-off record stay
-open, as do the clock lead of the two replica macros (0.19 and 0.37 ns on
-the routed tree against 0.5 ns), a place of its own for the coder and a
-tighter binding of the second butterfly (design review, DR-32 and DR-34).
+The sign-off of run 029 gave SIGNOFF FAIL with 27 checks passed and the
+record open. Its DRC found no marker and failed only on the three density
+rows of run 027 that were still pending, which were then removed with the
+record row (commit 00a1758). The part's row of `runs/signoff.csv` is
+written by a whole run with `--record`, which the release run of both parts
+gives. Open for the part: the clock lead of the two replica macros (0.28
+and 0.36 ns on the routed tree against the plan's 0.5 ns, DR-32), a place
+of its own for the coder and a tighter binding of the second butterfly
+(DR-34), and the filler width and space rules of the kit's full deck, which
+were not run (DR-40). The register clock slew at the slow corner is
+0.6 ps inside its limit.
 
 ## State
 
@@ -125,9 +134,16 @@ before their RTL (CR-1 to CR-14), and release 1.0 was built from synthesis
 with them. Release 1.1 is a metal-only change on that layout, reviewed as
 planned (DR-20 to DR-25).
 
-`signoff/pending` holds four rows, all of `skiff_baq2` (run 027): three
-density rules of its DRC and its sign-off record. Nothing of `skiff_baq`
-is pending.
+`signoff/pending` is empty (commit 00a1758). `skiff_baq2` is not yet
+signed off: run 029 passed every check but the DRC, which failed only on
+its stale pending rows, and the record, which a run with `--record`
+writes.
+
+`make signoff` now runs both parts side by side, each flow at its pinned
+8 threads: `signoff-1` builds and signs off release 1.1 of `skiff_baq` as
+listed below, and `signoff-2` builds `skiff_baq2` from an empty folder
+through its views, sign-off and own checks. `make release` runs the release
+bars of both. Each fails at the end if one of its steps failed.
 
 Open, and listed in the documents:
 - a `jtag_trst_n` pulse that falls between the first and second `clk`
@@ -162,8 +178,9 @@ Release 1.1 changes one function and the identity, in metal only:
 `rtl/` is the one source of both parts. The release builds take the files
 that `eco/rtl-1.1.sha256` names and reverse `eco/skiff_baq2.patch`, the
 edits of `skiff_baq2` to those files, to give the 1.1 sources, checked
-against their digests (`scripts/release_sources.sh`). `make signoff` builds
-release 1.1 in these steps, each a make target:
+against their digests (`scripts/release_sources.sh`). `make signoff-1`,
+the first half of `make signoff`, builds release 1.1 in these steps, each a
+make target:
 
 1. The release 1.0 layout is rebuilt from synthesis on the 1.0 sources,
    which `eco/release-1.1.patch` gives back from the 1.1 sources, again
