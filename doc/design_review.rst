@@ -770,7 +770,8 @@ below. Each was found by a check, a report or a script of those runs.
        rule (physical design, section 13.9).
      - Run 029: the worst windows read 29.94%, 61.18% and 36.49%, and the
        sign-off DRC found no marker. The pending rows went in commit
-       00a1758. Closed.
+       00a1758, and run 031 passed the DRC and the whole sign-off with
+       ``signoff/pending`` empty. Closed.
    * - DR-39
      - ``flow/fill_seal.py`` stops with ``sys.exit`` and a message where the
        kit's PCell library is missing, and KLayout then exits with status

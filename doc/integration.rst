@@ -28,8 +28,8 @@ SRAM macros         9                        11
 Block budget        14,720 cycles            7,200 cycles
 Rated ADC rate      6 Msample/s              12 Msample/s
 Die                 2,411 x 2,411 um         2,581 x 2,581 um
-Status              release 1.1              first full pass (run 027), not
-                                             signed off
+Status              release 1.1              release 1.0, signed off
+                                             (run 031)
 =================== ======================== ==========================
 
 Both parts have the function of release 1.1, so the host rules of this
@@ -793,8 +793,8 @@ a build with the digest and fails on any file or tool that differs, is
 missing or is not listed. ``make views-digest-check-2-bad`` must see it
 fail on a copy of the LEF with one pin direction changed, and on that file
 alone. Note that each SPEF carries the time at which it was written, so
-views written again give new SPEF digests. No digest of the part is
-committed yet, because the part is not signed off.
+views written again give new SPEF digests. The digest of release 1.0 was
+written from the build of run 031.
 
 
 10. skiff_baq2
@@ -804,9 +804,11 @@ committed yet, because the part is not signed off.
 it processes a block in about half the cycles of ``skiff_baq`` at the same
 115 MHz core clock. Its pads, ports, registers, modes and host rules are
 those of ``skiff_baq`` release 1.1, so the sections above hold for it
-except where this section gives its own values. Its layout figures come
-from its first full pass to GDS (run 027), which is not signed off, and
-they are to be replaced by those of the part's closing layout.
+except where this section gives its own values. Release 1.0 of the part
+is signed off by run 031. Its power and IR figures come from that run, and
+its board timing, scan and BIST figures from its first full pass (run 027),
+whose synthesis and placement databases are byte for byte those of run
+031. Run 031's own scan, MBIST and reset simulations passed as well.
 
 The part is told apart from ``skiff_baq`` by its part number 0x5B42. It
 reads IDCODE 0x15B4_2001 and SPI ID 0x5B42_0001, and its first release,
@@ -847,7 +849,7 @@ VDD, five VSS, seven IOVDD and seven IOVSS pads with the names, cells and
 sides of section 2. The core ring and mesh are drawn by the same script
 over the larger core.
 
-The whole sign-off run of run 027 read the power and static IR drop below
+The whole sign-off of run 031 read the power and static IR drop below
 on the part's final layout, at the typical corner in the functional mode,
 over the butterfly passes of block 2 of the first line of the workload run
 (51.3 us) with the ADC at 12 Msample/s.
@@ -855,9 +857,9 @@ over the butterfly passes of block 2 of the first line of the workload run
 ================== =================== ========== =====
 Figure             Value               Limit      Run
 ================== =================== ========== =====
-Workload power     139.7 mW            none       027
-IR drop, VDD       0.73% (8.7 mV)      1.6%       027
-IR drop, VSS       0.45% (5.4 mV)      1.6%       027
+Workload power     139.7 mW            none       031
+IR drop, VDD       0.72% (8.7 mV)      1.6%       031
+IR drop, VSS       0.45% (5.4 mV)      1.6%       031
 ================== =================== ========== =====
 
 10.3 Pinout

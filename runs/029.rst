@@ -23,8 +23,8 @@ Changes against run 027
 Placement and clock tree
 ========================
 
-Synthesis, floorplan and placement gave the same databases as run 027,
-whose inputs they share. The tree stage placed 121 spare groups of 20,417
+Synthesis, floorplan and placement gave byte for byte the databases of
+run 027, whose inputs they share. The tree stage placed 121 spare groups of 20,417
 um2, 2.67% of 765,867 um2 of cells:
 
 .. code-block:: text

@@ -52,3 +52,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029,skiff_baq2 detailed route,-0.492,-8.955,-0.028,,0,
 029,skiff_baq2 ECO round 3 (final database),0.191,0.000,0.040,,0,859521
 030,skiff_baq2 replica lead trial B global route after repair,0.105,0.000,0.050,0,,
+031,make signoff: skiff_baq release 1.1 (digests equal),0.134,0.000,0.021,,0,630225
+031,make signoff: skiff_baq2 release 1.0 (final database of run 029),0.191,0.000,0.040,,0,859521

@@ -23,3 +23,27 @@ skiff_baq,setup_slack_ns,0.133769
 skiff_baq,synth_cells,30351
 skiff_baq,timed_endpoints,26352
 skiff_baq,wire_length_um,2.53971e+06
+skiff_baq2,bench_block_cycles,6628
+skiff_baq2,bench_coding_cycles,197
+skiff_baq2,bench_forward_cycles,2680
+skiff_baq2,bench_inverse_cycles,2710
+skiff_baq2,bench_load_cycles,517
+skiff_baq2,bench_mbist_cycles,10299
+skiff_baq2,bench_multiply_cycles,524
+skiff_baq2,bench_pass_latency,12
+skiff_baq2,bench_power_from_ns,3.67241e+06
+skiff_baq2,bench_power_to_ns,3.72369e+06
+skiff_baq2,cell_area_um2,859521
+skiff_baq2,core_area_um2,3.53218e+06
+skiff_baq2,die_area_um2,6.66156e+06
+skiff_baq2,excepted_endpoints,2978
+skiff_baq2,exceptions,47
+skiff_baq2,hold_slack_ns,0.040174
+skiff_baq2,max_delays_ns,8.695
+skiff_baq2,multicycles,6
+skiff_baq2,period_ns,8.695
+skiff_baq2,power_mw,139.713
+skiff_baq2,setup_slack_ns,0.19087
+skiff_baq2,synth_cells,42934
+skiff_baq2,timed_endpoints,32672
+skiff_baq2,wire_length_um,3.64599e+06

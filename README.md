@@ -72,29 +72,33 @@ rate is 6 Msample/s, and the ADC interface stays timed at 12 MHz.
 
 ## skiff_baq2
 
-`skiff_baq2` was built from an empty build folder in a clean clone to a
-filled and sealed GDS and run through the whole sign-off in every mode and
-corner and every own check of the part (run 029, `runs/029.rst`). Its RTL
-is frozen at commit 440bbc4. Its targets, from
+Release 1.0 of `skiff_baq2` (IDCODE 0x15B4_2001) is signed off. Run 031,
+a `make signoff SIGNOFF_ARGS=--record` of both parts from a clean clone on
+an empty build folder (`runs/031.rst`), built it from synthesis to a filled
+and sealed GDS, gave SIGNOFF PASS with `signoff/pending` empty, wrote its
+row of `runs/signoff.csv`, and every own check of the part passed. Its
+final database and netlist are byte for byte those of run 029, the closure
+run that preceded it (`runs/029.rst`). Its RTL is frozen at commit
+440bbc4, and its flow files are those of commit f592fd7. Its targets, from
 `signoff/skiff_baq2.limits.toml` and the specification (section 10), stand
 as follows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 | 024, 029 |
-| Pass latency | at most 12 | 12 | 024, 029 |
-| Standard cells | plan 43,000, ceiling 86,000 | 42,934 at synthesis | 029 |
-| Die area (goal) | at most 6,662,000 um2 | 6,661,600 um2 | 029 |
-| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.4% lines, 98.7% branches, 28 of 30 and 17 of 20 | 024, 029 |
-| Core clock, every mode and corner | setup and hold met | setup +0.191 ns (slow), hold +0.040 ns (fast) | 029 |
-| Clock slew | 150 ps | 149.4 ps slow, 98.3 ps typical, 72.0 ps fast, every mode | 029 |
-| Utilization | 53% on the routed database | 53.39% | 029 |
-| Routing, antennas, LVS | clean | 0 violations, pass, pass | 029 |
-| DRC and density | clean | no marker; every density window 1.5 points inside its rule | 029 |
-| IR drop, power | 1.6%, plan about 150 mW | 0.72%, 139.7 mW | 029 |
-| Decap, spares | 80%, 2% within 150 um | 90.4%; 2.38%, within 123.9 um | 029 |
-| Scan, MBIST, reset on the final netlist | pass | 8 chains of 761 and 762 at 25 MHz, a stuck bit in each of the 11 macros sets its own FAIL bit, four-state reset pass | 029 |
-| Pads, floorplan | 68 pads in order, 30% notch | pass, 20 of 20 | 029 |
+| Block cycles | at most 7,200, ADC at 12 MHz | 6,628 | 024, 031 |
+| Pass latency | at most 12 | 12 | 024, 031 |
+| Standard cells | plan 43,000, ceiling 86,000 | 42,934 at synthesis | 031 |
+| Die area (goal) | at most 6,662,000 um2 | 6,661,560 um2 | 031 |
+| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.4% lines, 98.7% branches, 28 of 30 and 17 of 20 | 024, 031 |
+| Core clock, every mode and corner | setup and hold met | setup +0.191 ns (slow), hold +0.040 ns (fast) | 031 |
+| Clock slew | 150 ps | 149.4 ps slow, 98.3 ps typical, 72.0 ps fast, every mode | 031 |
+| Utilization | 53% on the routed database | 53.39% | 031 |
+| Routing, antennas, LVS | clean | 0 violations, pass, pass | 031 |
+| DRC and density | clean | no marker; every density window 1.5 points inside its rule | 031 |
+| IR drop, power | 1.6%, plan about 150 mW | 0.72%, 139.7 mW | 031 |
+| Decap, spares | 80%, 2% within 150 um | 90.4%; 2.38%, within 123.9 um | 031 |
+| Scan, MBIST, reset on the final netlist | pass | 8 chains of 761 and 762 at 25 MHz, a stuck bit in each of the 11 macros sets its own FAIL bit, four-state reset pass | 031 |
+| Pads, floorplan | 68 pads in order, 30% notch | pass, 20 of 20 | 031 |
 
 `make full-2` builds the part from an empty build folder to GDS in
 `build/skiff_baq2/flow` at 8 threads (`flow/skiff_baq2/config.mk`, targets
@@ -106,17 +110,16 @@ The physical description gives the derivation of its outline, its clock
 tree, its spare share and its density fill (`doc/physical.rst`, section
 13).
 
-The sign-off of run 029 gave SIGNOFF FAIL with 27 checks passed and the
-record open. Its DRC found no marker and failed only on the three density
-rows of run 027 that were still pending, which were then removed with the
-record row (commit 00a1758). The part's row of `runs/signoff.csv` is
-written by a whole run with `--record`, which the release run of both parts
-gives. Open for the part: the clock lead of the two replica macros (0.28
-and 0.36 ns on the routed tree against the plan's 0.5 ns, DR-32), a place
-of its own for the coder and a tighter binding of the second butterfly
-(DR-34), and the filler width and space rules of the kit's full deck, which
-were not run (DR-40). The register clock slew at the slow corner is
-0.6 ps inside its limit.
+The closure run 029 gave SIGNOFF FAIL only because the three density rows
+of run 027 were still pending and its DRC found no marker; the rows were
+removed (commit 00a1758) before run 031's sign-off. Open for the part, as
+plan figures or unrun checks: the clock lead of the two replica macros
+(0.28 and 0.36 ns on the routed tree against the plan's 0.5 ns, DR-32), a
+place of its own for the coder and a tighter binding of the second
+butterfly (DR-34), and the filler width and space rules of the kit's full
+deck, which were not run (DR-40). The register clock slew at the slow
+corner is 0.6 ps inside its limit. The part's release digest is
+`release/skiff_baq2-1.0.sha256` (`make views-digest-check-2`).
 
 ## State
 
@@ -134,10 +137,10 @@ before their RTL (CR-1 to CR-14), and release 1.0 was built from synthesis
 with them. Release 1.1 is a metal-only change on that layout, reviewed as
 planned (DR-20 to DR-25).
 
-`signoff/pending` is empty (commit 00a1758). `skiff_baq2` is not yet
-signed off: run 029 passed every check but the DRC, which failed only on
-its stale pending rows, and the record, which a run with `--record`
-writes.
+Release 1.0 of `skiff_baq2` is signed off by run 031, the same `make
+signoff` of both parts from a clean clone, which passed again every step
+of release 1.1 of `skiff_baq` (35 and 62 digests, SIGNOFF PASS, every
+script). `signoff/pending` is empty.
 
 `make signoff` now runs both parts side by side, each flow at its pinned
 8 threads: `signoff-1` builds and signs off release 1.1 of `skiff_baq` as
@@ -276,9 +279,10 @@ pinout of `skiff_baq2` is checked against `skiff_baq`'s. The part's
 floorplan check and its failing demonstration run on its placement. A clean
 checkout of commit fb5f6b9 passed `.ci/run` in 19 min 15 s on a machine
 shared with run 027, and its placement of `skiff_baq2` was byte-identical
-to run 027's. A clean checkout of d583ced, with the records of run 027,
-passed in 13 min 15 s on a quieter machine.
-`make signoff` rebuilds
-everything to GDS, writes and checks the hand-off views, and runs the whole
-sign-off of release 1.1 with the project's layout checks and netlist
-simulations. `make release` runs the release bars on the same build.
+to run 027's. A clean checkout of c5aaa33, with the records of run 029,
+passed in 16 min 42 s on a machine shared with the sign-off of run 031.
+`make signoff` rebuilds both parts to GDS side by side, writes and checks
+their hand-off views, and runs the whole sign-off of release 1.1 and of
+`skiff_baq2` with the project's layout checks and netlist simulations. Run
+031 took 3 h 38 min from an empty build folder. `make release` runs the
+release bars of both parts on the same build.
