@@ -703,7 +703,12 @@ a report of those runs.
        ns), regions made global placement diverge, and cells moved into
        boxes made the bar unroutable (run 028). The coder's product path
        is a placement problem: it meets timing in ``skiff_baq``.
-     - Open. Run 027's figures for both units are in its record.
+     - Runs 029 and 031 keep run 027's placement byte for byte, so 86.2%
+       of the second butterfly lies in the bar. On the final database the
+       coder's own path (``return_group[4]`` to ``code_bits[16]``, 48
+       levels) is the worst of the design at +0.191 ns, and the pass
+       register to the second butterfly reads +0.272 ns (run 029). No new
+       floorplan trial was run, since both meet timing. Open.
    * - DR-35
      - ``scripts/views/corner_libs.py`` read the corners and macros from
        ``signoff/skiff_baq.toml``, which holds them only through its
