@@ -95,6 +95,23 @@ A clean checkout of commit c5aaa33 passed ``.ci/run`` in 16 min 42 s during
 this run. The commits after it change documents, records and the digest
 file only.
 
+Release bars
+============
+
+``make release`` then ran the release bars of both parts on the same
+build, side by side, and ended with status 0 after 28 min 44 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS skiff_baq: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS skiff_baq2: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The part's record check read its figures back from the row that the
+sign-off had just written. A clean checkout of commit 562c33a, the last of
+the records before these bars, passed ``.ci/run`` in 25 min 53 s while they
+ran.
+
 Against the README
 ==================
 

@@ -76,7 +76,9 @@ Release 1.0 of `skiff_baq2` (IDCODE 0x15B4_2001) is signed off. Run 031,
 a `make signoff SIGNOFF_ARGS=--record` of both parts from a clean clone on
 an empty build folder (`runs/031.rst`), built it from synthesis to a filled
 and sealed GDS, gave SIGNOFF PASS with `signoff/pending` empty, wrote its
-row of `runs/signoff.csv`, and every own check of the part passed. Its
+row of `runs/signoff.csv`, and every own check of the part passed. `make
+release` then passed the release bars of both parts on the same build
+(SIGNOFF PASS, 29 checks for the part with its record). Its
 final database and netlist are byte for byte those of run 029, the closure
 run that preceded it (`runs/029.rst`). Its RTL is frozen at commit
 440bbc4, and its flow files are those of commit f592fd7. Its targets, from
@@ -280,7 +282,8 @@ floorplan check and its failing demonstration run on its placement. A clean
 checkout of commit fb5f6b9 passed `.ci/run` in 19 min 15 s on a machine
 shared with run 027, and its placement of `skiff_baq2` was byte-identical
 to run 027's. A clean checkout of c5aaa33, with the records of run 029,
-passed in 16 min 42 s on a machine shared with the sign-off of run 031.
+passed in 16 min 42 s on a machine shared with the sign-off of run 031,
+and one of 562c33a in 25 min 53 s beside its release bars.
 `make signoff` rebuilds both parts to GDS side by side, writes and checks
 their hand-off views, and runs the whole sign-off of release 1.1 and of
 `skiff_baq2` with the project's layout checks and netlist simulations. Run
