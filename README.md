@@ -19,8 +19,8 @@ pins and TAP, and the function of release 1.1.
 
 | Part | Butterflies | Macros | Block budget, rated ADC rate | Die | State | Figures from |
 |---|---|---|---|---|---|---|
-| `skiff_baq` | 1 | 9 | 14,720 cycles, 6 Msample/s | 2,411 x 2,411 um | release 1.1, signed off | run 021, builds rechecked in runs 023 and 026 |
-| `skiff_baq2` | 2 | 11 | 7,200 cycles, 12 Msample/s | 2,581 x 2,581 um | first full pass, RTL frozen at 440bbc4, not signed off | run 027 |
+| `skiff_baq` | 1 | 9 | 14,720 cycles, 6 Msample/s | 2,411 x 2,411 um | release 1.1, signed off | run 021, builds rechecked in runs 023, 026 and 031 |
+| `skiff_baq2` | 2 | 11 | 7,200 cycles, 12 Msample/s | 2,581 x 2,581 um | release 1.0, signed off, RTL frozen at 440bbc4 | run 031 |
 
 Software tells them apart by the IDCODE part number and version together
 (`doc/interface.rst`, section 3.1): 0x15B4_0001 is `skiff_baq` release 1.0,
