@@ -233,20 +233,20 @@ include mk/skiff_baq2_checks.mk
 # RTL checks on broken copies
 # ----------------------------------------------------------------------------
 
-.PHONY: ring-check-bad pass-check-bad
+.PHONY: ring-check-bad pass-check-bad mbist-order-check-bad mbist-flags-check-bad
 
 # Each target copies rtl/, breaks one line of the copy, builds the part's
 # bench on it and runs one test, which must stop on the named RTL check.
 RTL_BAD := build/skiff_baq2/rtl-bad
 
-# rtl_bad_run(name, file, sed expression, test, check)
+# rtl_bad_run(name, file, sed expression, test, check[, defines])
 define rtl_bad_run
 	rm -rf $(RTL_BAD)/$(1) && mkdir -p $(RTL_BAD)/$(1)
 	cp -r rtl $(RTL_BAD)/$(1)/rtl
 	sed -i $(3) $(RTL_BAD)/$(1)/rtl/$(2)
 	! cmp -s rtl/$(2) $(RTL_BAD)/$(1)/rtl/$(2)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL $(call part_defines,designs/skiff_baq2.json) \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL $(6) $(call part_defines,designs/skiff_baq2.json) \
 	  --x-initial unique --x-assign unique --top-module skiff_baq_tb --Mdir $(RTL_BAD)/$(1)/obj -o bench -j 2 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Itb -I$(RTL_BAD)/$(1)/rtl -I. $(SRAM_MODELS) tb/cell_models.sv \
 	  $(addprefix $(RTL_BAD)/$(1)/,$(SOURCES_2)) tb/skiff_baq_tb.sv > $(RTL_BAD)/$(1)/build.log 2>&1 \
@@ -266,3 +266,15 @@ ring-check-bad:
 pass-check-bad:
 	$(call rtl_bad_run,pass,skiff_core.sv,"s/butterfly_pass  <= pass_decode;/butterfly_pass  <= |read_enable ? butterfly_pass : pass_decode;/",passes,pass_register_current)
 	@echo "PASS REGISTER CHECK FAILS ON THE HELD REGISTER"
+
+# FAIL is loaded at the edge that sets DONE, as though the load and DONE
+# were one, so the check that FAIL stands two cycles before DONE stops.
+mbist-order-check-bad:
+	$(call rtl_bad_run,mbist-order,mbist_ctrl.sv,"s/assign fail_load = seq_active .*;/assign fail_load = finish;/",stats,fail_before_done)
+	@echo "MBIST ORDER CHECK FAILS ON FAIL LOADED WITH DONE"
+
+# FAIL is loaded when the run is taken, before any compare, so the stuck
+# bits that the wrappers flag later never reach it.
+mbist-flags-check-bad:
+	$(call rtl_bad_run,mbist-flags,mbist_ctrl.sv,"s/assign fail_load = seq_active .*;/assign fail_load = go;/",mbist_faults,fail_flags_final,-DMBIST_FAULTS)
+	@echo "MBIST FLAG CHECK FAILS ON FAIL LOADED AT THE START"

@@ -398,6 +398,7 @@ class Chip:
         self.ring = Ring()
         self.stats = {}
         self.counts = [0, 0]
+        self.owners = [None, None]
         self.frames = []
 
     def block_config(self):
@@ -410,10 +411,13 @@ class Chip:
 
     def start_line(self, line):
         self.counts[line & 1] = 0
+        self.owners[line & 1] = line
         self.ring.start_line()
 
     def block_summed(self, line, line_dropped):
-        if not line_dropped:
+        # The count of a parity belongs to the last line of that parity to
+        # start, and grows only for that line's own blocks.
+        if not line_dropped and self.owners[line & 1] == line:
             self.counts[line & 1] += BAQ_PER_BLOCK
 
     def has_previous(self, parity, b):

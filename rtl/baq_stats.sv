@@ -33,6 +33,7 @@ module baq_stats (
 
   logic       block_parity;
   logic [6:0] block_base;
+  logic       block_line_gone;
   logic [6:0] count [2];
   logic       stats_bist;
   logic       count_clear;
@@ -66,7 +67,22 @@ module baq_stats (
     end
   end
 
-  // A block adds its 12 entries only if every earlier block of the line did
+  // A block belongs to the line that was running at its load start. A later
+  // line of the same parity takes that parity's count over, so a line start
+  // of the block's parity while the block is in flight keeps the block out
+  // of the new line's count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_line_gone <= 1'b0;
+    end else if (count_clear || block_start) begin
+      block_line_gone <= 1'b0;
+    end else if (line_start && line_parity == block_parity) begin
+      block_line_gone <= 1'b1;
+    end
+  end
+
+  // A block adds its 12 entries only if every earlier block of its own line
+  // did
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count[0] <= '0;
@@ -78,7 +94,8 @@ module baq_stats (
       for (int parity = 0; parity < 2; parity++) begin
         if (line_start && line_parity == parity[0]) begin
           count[parity] <= '0;
-        end else if (block_summed && block_parity == parity[0] && count[parity] == block_base) begin
+        end else if (block_summed && !block_line_gone && block_parity == parity[0] &&
+                     count[parity] == block_base) begin
           count[parity] <= count[parity] + 7'd12;
         end
       end

@@ -35,6 +35,7 @@ module cfg_regs #(
   input  logic        link_busy,
   input  logic        line_replica,
   input  logic        line_active,
+  input  logic        block_ready,
   input  logic        line_start,
   input  logic        line_done,
   input  logic        overrun,
@@ -97,16 +98,19 @@ module cfg_regs #(
   assign write_irq_enable    = reg_write & (reg_addr == ADDR_IRQ_ENABLE);
 
   // Busy and replica use
-  // A block still in flight from the previous line keeps its replica in use
-  // after a new line has latched the other one, so the block's replica is
-  // held here from the cycle the engine turns busy.
+  // A line's replica is in use while the line runs, in the cycle between
+  // its last block becoming ready and the load of that block starting, and
+  // while the engine is busy. A block still in flight from the previous
+  // line keeps its replica in use after a new line has latched the other
+  // one, so the block's replica is held here from the cycle the engine
+  // turns busy.
   logic busy;
   logic engine_busy_prev;
   logic block_replica;
   logic line_in_use;
 
   assign busy        = cfg_enable | engine_busy | link_busy;
-  assign line_in_use = line_active | engine_busy;
+  assign line_in_use = line_active | block_ready | engine_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

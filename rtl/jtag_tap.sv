@@ -107,8 +107,11 @@ module jtag_tap #(
   end
 
   // MBIST status from the core clock domain
-  // The fail bits settle several core cycles before done rises, so a capture
-  // that sees done also sees the final fail bits.
+  // Each bit has its own two-stage synchronizer. The engine loads its FAIL
+  // register two core cycles before DONE rises and holds it while DONE is
+  // set, so every FAIL bit has settled in its synchronizer when DONE can
+  // first be captured, and a capture that shows DONE shows the final FAIL
+  // bits.
   logic [13:0] status_async;
   logic [13:0] status_sync;
 

@@ -60,8 +60,11 @@ module mbist_ctrl (
   assign start_rise = low_seen & start_sync & ~start_prev;
 
   // Start decision
-  // The select bits are taken one cycle after the start edge, by when their
-  // own synchronizers have settled on the value written with START.
+  // SELECT stands in the TAP before START rises (integration notes, section
+  // 8.3), so the select synchronizers hold the mask written with START when
+  // the start edge is seen. The mask is taken at that edge, with the start,
+  // so that a TAP reset that clears SELECT after the start has entered its
+  // synchronizer cannot change the mask of the run.
   // Host writes are refused from the cycle in which a start is taken, so an
   // ENABLE write and a start that meet are never both taken, and a start
   // refused for a busy chip refuses no host write.
@@ -72,6 +75,8 @@ module mbist_ctrl (
   logic finish;
   logic seq_active;
   logic seq_active_prev;
+  logic fail_load;
+  logic [10:0] start_select;
 
   assign chip_busy = engine_busy | link_busy | cfg_enable;
   assign go        = pending & ~chip_busy & ~running;
@@ -86,8 +91,12 @@ module mbist_ctrl (
       refused         <= 1'b0;
       fail            <= 11'd0;
       bist_select     <= 11'd0;
+      start_select    <= 11'd0;
     end else begin
       pending         <= start_rise;
+      if (start_rise) begin
+        start_select <= select_sync;
+      end
       seq_active_prev <= seq_active;
       bist_refused    <= pending & ~go;
       if (go) begin
@@ -95,14 +104,16 @@ module mbist_ctrl (
         done        <= 1'b0;
         refused     <= 1'b0;
         fail        <= 11'd0;
-        bist_select <= select_sync;
+        bist_select <= start_select;
       end else if (pending) begin
         refused <= 1'b1;
+      end
+      if (fail_load) begin
+        fail <= bist_fail & bist_select;
       end
       if (finish) begin
         running <= 1'b0;
         done    <= 1'b1;
-        fail    <= bist_fail & bist_select;
       end
     end
   end
@@ -249,10 +260,34 @@ module mbist_ctrl (
     end
   end
 
+  // The wrappers' fail flags are final once the tail has passed the last
+  // read to the compare. FAIL is loaded from them at the first exit edge,
+  // two edges before DONE rises, so that every FAIL bit stands still while
+  // the TAP's synchronizers take DONE, and a capture that shows DONE shows
+  // the final FAIL bits.
+  assign fail_load = seq_active & (seq_state == SEQ_EXIT) & (wait_count == 2'd1);
+
   // Checks
   // A macro access is never issued without BIST mode.
   always_ff @(posedge clk) begin
     assert ((bist_cmd[1] & ~bist_cmd[0]) !== 1'b1);
+  end
+
+  // FAIL does not change in the two cycles before DONE rises, and the
+  // wrappers' flags have not changed since FAIL was loaded from them.
+  logic [10:0] fail_prev;
+
+  always_ff @(posedge clk) begin
+    fail_prev <= fail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && finish) begin
+      fail_before_done: assert (fail == fail_prev && !fail_load)
+        else $error("MBIST FAIL changed in the two cycles before DONE rises");
+      fail_flags_final: assert (fail == (bist_fail & bist_select))
+        else $error("MBIST fail flags changed after FAIL was loaded");
+    end
   end
 
 endmodule

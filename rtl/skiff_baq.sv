@@ -10,8 +10,8 @@ module skiff_baq (
 `include "skiff_top_ports.svh"
 );
 
-  // One butterfly and two 512x32 working banks. The identity is that of
-  // release 1.1: IDCODE version 2, part 0x5B40.
+  // One butterfly and two 512x32 working banks. The identity is IDCODE
+  // version 2, part 0x5B40, that of release 1.1, which release 1.2 keeps.
   localparam int          BUTTERFLIES = 1;
   localparam logic [31:0] IDCODE      = 32'h25B4_0001;
   localparam logic [31:0] CHIP_ID     = 32'h5B40_0001;

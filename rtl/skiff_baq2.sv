@@ -11,8 +11,8 @@ module skiff_baq2 (
 );
 
   // Two butterflies and four 256x32 working banks, with the function of
-  // skiff_baq release 1.1. The identity is its own: IDCODE version 1,
-  // part 0x5B42, and the SPI ID register reads the same part.
+  // skiff_baq. The identity is its own: IDCODE version 1, part 0x5B42, and
+  // the SPI ID register reads the same part.
   localparam int          BUTTERFLIES = 2;
   localparam logic [31:0] IDCODE      = 32'h15B4_2001;
   localparam logic [31:0] CHIP_ID     = 32'h5B42_0001;

@@ -78,6 +78,7 @@ module skiff_core #(
   logic        link_busy;
   logic        line_replica;
   logic        line_active;
+  logic        block_ready;
   logic        line_start;
   logic        line_done;
   logic        overrun;
@@ -129,6 +130,7 @@ module skiff_core #(
     .link_busy          (link_busy),
     .line_replica       (line_replica),
     .line_active        (line_active),
+    .block_ready        (block_ready),
     .line_start         (line_start),
     .line_done          (line_done),
     .overrun            (overrun),
@@ -223,7 +225,6 @@ module skiff_core #(
 
   logic        line_parity;
   logic [7:0]  line_number;
-  logic        block_ready;
   logic [3:0]  ready_block_index;
   logic        ready_block_last;
   logic        load_start;

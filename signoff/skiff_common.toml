@@ -109,11 +109,23 @@ scheme = "qualified"
 from   = ["u_core.u_adc_rx.entry"]
 reason = "ADC FIFO words, read only below the synchronized write pointer"
 
+# START and SELECT: the host writes SELECT before it sets START, and the
+# engine takes the mask from the select synchronizers at the edge at which
+# it sees START rise, so the two cross as one.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_jtag_tap.mbist_ctrl", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.fail",
+from   = ["u_core.u_jtag_tap.mbist_ctrl"]
+reason = "MBIST SELECT and START from the TAP, one synchronizer a bit; SELECT stands before START rises, and the mask is taken at the edge that sees the start"
+
+# DONE, FAIL, REFUSED and RUNNING: FAIL is loaded two clk cycles before DONE
+# rises and held while DONE is set, so the bits are not independent at the
+# capture that first shows DONE. The mbist_ctrl assertion on FAIL before
+# DONE checks the order in every bench run.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.fail",
           "u_core.u_mbist_ctrl.refused", "u_core.u_mbist_ctrl.run_status"]
-reason = "MBIST select, start and status levels between the TAP and the engine"
+reason = "MBIST status levels into the TAP, one synchronizer a bit; FAIL stands two clk cycles before DONE rises and while DONE is set, so a capture that shows DONE shows the final FAIL bits"
 
 [[crossing]]
 scheme = "other"

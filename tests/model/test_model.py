@@ -270,5 +270,27 @@ def line_counts(bad):
     assert used == expected, f"with block 0:1 dropped, previous sums used {used}"
 
 
+class CountOfAnyLine(model.Chip):
+
+    def block_summed(self, line, line_dropped):
+        if not line_dropped:
+            self.counts[line & 1] += model.BAQ_PER_BLOCK
+
+
+@check
+def count_owner(bad):
+    # Lines 1 and 2 start while block 0 of line 0 is still in flight, so the
+    # block is summed after line 2 has taken the count of its parity over.
+    # The block counts for line 0 alone, and line 3 finds no previous sums.
+    chip = (CountOfAnyLine if bad else model.Chip)(model.twiddle_table(),
+                                                   [model.identity_replica()] * 2, model.Config(1))
+    for line in range(3):
+        chip.start_line(line)
+    chip.block_summed(0, False)
+    chip.start_line(3)
+    assert chip.counts == [0, 0], f"counts {chip.counts} after a block summed for an ended line"
+    assert not chip.has_previous(1, 0), "line 3 uses the sums of line 0"
+
+
 if __name__ == "__main__":
     sys.exit(main())
