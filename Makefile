@@ -19,7 +19,7 @@ PLACE_ODB   := $(RESULTS)/3_place.odb
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
 .PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
 .PHONY: check-pads check-tm2 layout-checks signoff release signoff-1 release-1 layout-png
-.PHONY: check-spares-bad check-xor-bad
+.PHONY: check-spares-bad
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -29,29 +29,13 @@ synth: $(SYNTH_ODB)
 floorplan: $(FLOOR_ODB)
 place: $(PLACE_ODB)
 
-# The layout is built on the release 1.0 sources. rtl/ is the one source of
-# both parts: scripts/release_sources.sh copies the files that the release
-# source digests name, applies in reverse eco/skiff_baq2.patch (the
-# two-butterfly part's edits to them) to give the release 1.1 sources, and
-# then eco/release-1.1.patch to give the release 1.0 sources, checking each
-# against its digests. It rewrites a set only when its content changes, so a
-# release is rebuilt only when its sources change.
-RELEASE_NAMES := $(shell awk '!/^\#/ && NF == 2 { print $$2 }' eco/rtl-1.1.sha256)
-BASE_RTL      := $(CURDIR)/build/rtl-1.0
-REL11_RTL     := $(CURDIR)/build/rtl-1.1
-BASE_SOURCES  := $(BASE_RTL)/sources.sha256
-REL11_SOURCES := $(REL11_RTL)/sources.sha256
+# The layout is built from rtl/, the one source of both parts, with the
+# files that the design description names.
+SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: release-sources FORCE
-release-sources: $(BASE_SOURCES)
-
-$(BASE_SOURCES): FORCE
-	scripts/release_sources.sh build
-
-$(REL11_SOURCES): $(BASE_SOURCES)
-
-$(SYNTH_ODB): $(BASE_SOURCES) constraints/func.sdc flow/config.mk flow/synth.tcl flow/abc.script
-	$(ORFS) VERILOG_FILES="$(sort $(addprefix $(BASE_RTL)/rtl/,$(RELEASE_NAMES)))" \
+$(SYNTH_ODB): design.json $(SOURCES) $(wildcard rtl/*.svh) constraints/func.sdc flow/config.mk \
+              flow/synth.tcl flow/abc.script
+	$(ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(SOURCES))" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
 # Macros are placed by the floorplan hook, so the flow's own macro placer
@@ -142,10 +126,13 @@ $(FINAL_ODB): $(RESULTS)/$(ECO_STAGE).odb flow/final_pre.tcl
 	cp $(RESULTS)/$(ECO_STAGE).sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 
-# Seal ring and density fill go into the top cell of the streamed GDS.
+# Seal ring and density fill go into the top cell of the streamed GDS. The
+# fill script exits with status 0 where it stops, so its output is tested.
 $(FINAL_GDS): $(FINAL_ODB) flow/fill_seal.py
 	$(ORFS) do-gds
+	rm -f $@
 	$(KLAYOUT) -r flow/fill_seal.py -rd input=$(MERGED_GDS) -rd output=$(FINAL_GDS)
+	test -s $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -160,11 +147,10 @@ early: $(PLACE_ODB)
 path-report: $(PLACE_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_units.tcl
 
-# The layout checks read the signed-off layout, which is release 1.1.
-include mk/eco.mk
-
-SIGNED_ODB := $(ECO_ODB)
-SIGNED_GDS := $(ECO_GDS)
+# The layout checks read the signed-off layout, the flow's final database
+# and GDS.
+SIGNED_ODB := $(FINAL_ODB)
+SIGNED_GDS := $(FINAL_GDS)
 
 check-utilization: $(SIGNED_ODB)
 	CHECK_ODB=$(SIGNED_ODB) openroad -no_splash -exit scripts/check_utilization.tcl
@@ -182,11 +168,9 @@ check-tm2: $(SIGNED_GDS)
 	$(PYTHON_EXE) scripts/check_tm2.py $(SIGNED_GDS)
 
 # The spare check must fail on a copy of the final database in which every
-# gate of group 07 drives a net, and the XOR on a copy of the GDS with one
-# Activ fill square moved by one grid step (5 nm). The layout is read but is
-# no prerequisite, so that make does not rebuild it for a test.
+# gate of group 07 drives a net. The layout is read but is no prerequisite,
+# so that make does not rebuild it for a test.
 SPARES_TEST := build/check-spares-bad
-XOR_TEST    := build/check-xor-bad
 
 # spares_bad(database, folder)
 define spares_bad
@@ -202,25 +186,13 @@ endef
 check-spares-bad:
 	$(call spares_bad,$(FINAL_ODB),$(SPARES_TEST))
 
-check-xor-bad:
-	rm -rf $(XOR_TEST) && mkdir -p $(XOR_TEST)
-	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  fill = layout.top_cell().shapes(layout.layer(1, 22)); square = next(iter(fill.each())); \
-	  square.transform(db.Trans(db.Vector(5, 0))); layout.write(sys.argv[2])' \
-	  $(FINAL_GDS) $(XOR_TEST)/activ_fill_moved.gds
-	! $(PYTHON_EXE) scripts/check_xor.py $(FINAL_GDS) $(XOR_TEST)/activ_fill_moved.gds > $(XOR_TEST)/check.log
-	cat $(XOR_TEST)/check.log
-	grep -E '^FAIL +gds:1/22 ' $(XOR_TEST)/check.log
-	test $$(grep -cE '^FAIL +gds:' $(XOR_TEST)/check.log) -eq 1
-	@echo "XOR CHECK FAILS ON THE MOVED FILL SQUARE ALONE"
-
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The simulations on the final netlist are targets of their own, named here.
 # A missing one fails the run like a failing one.
-LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2 check-xor
+LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2
 NETLIST_CHECKS := sim-scan sim-mbist sim-reset
 
 layout-checks: $(SIGNED_GDS)
@@ -237,16 +209,17 @@ signoff:
 release:
 	$(MAKE) --no-print-directory -k -j2 release-1 release-2
 
-# Release 1.1 of skiff_baq
-signoff-1: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
+# skiff_baq from synthesis: its views, the whole sign-off, and every own
+# check on its final database and netlist
+signoff-1: $(SIGNED_GDS)
 	status=0; \
 	for check in views views-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/skiff_baq_1_1.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/skiff_baq.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(LAYOUT_CHECKS) $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-release-1: $(SIGNED_GDS) $(SYNTH_11) $(REL11_CHECK)/pass
-	signoff run signoff/skiff_baq_1_1.toml --release --out build/signoff-release
+release-1: $(SIGNED_GDS)
+	signoff run signoff/skiff_baq.toml --release --out build/signoff-release
 
 # ----------------------------------------------------------------------------
 # Views

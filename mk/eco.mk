@@ -3,6 +3,10 @@
 # Release 1.1 metal-only change on the release 1.0 database
 # ============================================================================
 
+# Release 1.2 is laid out from synthesis on the sources in rtl/, so this
+# file is no longer part of the build or of CI. It runs with the Makefile of
+# commit 6b0e85e, whose sources its digests name.
+
 .PHONY: base-check base-check-bad synth-1.1 eco-1.1 eco-check eco-check-bad check-xor
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 .PHONY: views views-check views-check-bad pinout pinout-update
 .PHONY: views-2 views-check-2 views-check-2-bad views-digest-2 views-digest-check-2 views-digest-check-2-bad
+.PHONY: views-digest views-digest-check
 
 VIEWS        := build/views
 VIEWS_2      := build/skiff_baq2/views
@@ -223,14 +224,25 @@ views-check-2-bad:
 # Release digest of skiff_baq2
 # ----------------------------------------------------------------------------
 
-# The digest is written from the signed-off build and committed with the
-# release. It holds every view, the final database in both forms and the
-# tool versions, and its check compares all of them.
-DIGEST_2      ?= release/skiff_baq2-1.0.sha256
-FINAL_DEF_2   ?= $(basename $(FINAL_ODB_2)).def
-DIGEST_FILES_2 = $(VIEW_FILES_2) $(addprefix $(VIEWS_2)/skiff_baq2_,func_model.sdc scan.stil pinout.csv) \
-                 $(FINAL_ODB_2) $(FINAL_DEF_2)
-DIGEST_TEST_2 := build/views-dev/digest-2
+# Each part's digest is written from the signed-off build and committed
+# with the release. It holds every view, the final database in both forms
+# and the tool versions, and its check compares all of them. The digests of
+# earlier releases stay in release/ as their record.
+# digest_files(folder, part, database)
+digest_files = $(call view_files,$(1),$(2)) $(addprefix $(1)/$(2)_,func_model.sdc scan.stil pinout.csv) \
+               $(3) $(basename $(3)).def
+
+DIGEST_1       ?= release/skiff_baq-1.2.sha256
+DIGEST_FILES_1  = $(call digest_files,$(VIEWS),skiff_baq,$(SIGNED_ODB))
+DIGEST_2       ?= release/skiff_baq2-1.1.sha256
+DIGEST_FILES_2  = $(call digest_files,$(VIEWS_2),skiff_baq2,$(FINAL_ODB_2))
+DIGEST_TEST_2  := build/views-dev/digest-2
+
+views-digest: views-check
+	python3 scripts/views/view_digest.py write $(DIGEST_1) $(DIGEST_FILES_1)
+
+views-digest-check:
+	python3 scripts/views/view_digest.py check $(DIGEST_1) $(DIGEST_FILES_1)
 
 views-digest-2: views-check-2
 	python3 scripts/views/view_digest.py write $(DIGEST_2) $(DIGEST_FILES_2)

@@ -6,8 +6,10 @@ include = ["signoff/skiff_baq.limits.toml", "signoff/skiff_common.toml"]
 name    = "skiff_baq"
 design  = "design.json"
 
-# The netlist of release 1.1 is the synthesis of rtl/, and the layout is
-# the release 1.0 database with the metal-only change of eco/.
+# The netlist of release 1.1 is the synthesis of its sources, and the
+# layout is the release 1.0 database with the metal-only change of eco/.
+# Release 1.2 is signed off with signoff/skiff_baq.toml; this file is run
+# with the Makefile of commit 6b0e85e (mk/eco.mk).
 [files]
 synth = "build/synth-1.1/results/ihp-sg13g2/skiff_baq/base/1_2_yosys.v"
 odb   = "build/eco/flow/results/ihp-sg13g2/skiff_baq/base/6_final.odb"
