@@ -9,7 +9,9 @@ SHELL := /bin/bash
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_WORK   := $(CURDIR)/build/flow
 RESULTS     := $(FLOW_WORK)/results/ihp-sg13g2/skiff_baq/base
-ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps named in one call depend on each other in order, so the
+# flow runs serially even under make -j, each step at its pinned threads.
+ORFS        := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
 SYNTH_ODB   := $(RESULTS)/1_synth.odb

@@ -7,7 +7,7 @@ FLOW_CONFIG_2 := $(CURDIR)/flow/skiff_baq2/config.mk
 FLOW_WORK_2   := $(CURDIR)/build/skiff_baq2/flow
 RESULTS_2     := $(FLOW_WORK_2)/results/ihp-sg13g2/skiff_baq2/base
 REPORTS_2     := $(FLOW_WORK_2)/reports/ihp-sg13g2/skiff_baq2/base
-ORFS_2        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_2        := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(FLOW_CONFIG_2) WORK_HOME=$(FLOW_WORK_2)
 
 SYNTH_ODB_2 := $(RESULTS_2)/1_synth.odb
