@@ -123,6 +123,9 @@ $(VIEWS)/skiff_baq_%.lib: $(VIEWS)/skiff_baq_%.spef $(VIEWS)/skiff_baq_func_mode
 # name, and make would then build the flow up to it.
 VIEW_SPEFS_2 := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_2)/skiff_baq2_$(corner).spef)
 
+.PHONY: FORCE
+FORCE:
+
 views-2: scan-description-2 pinout-2 $(VIEW_FILES_2)
 
 $(VIEWS_2)/skiff_baq2.gds: FORCE
