@@ -317,18 +317,17 @@ specification text, and none changed the RTL beyond the planned change.
    * - CR-8
      - ``jtag_trst_n`` during the start part had no stated outcome.
      - minor
-     - Section 8.2 states it.
+     - Section 8.2 states it. The engine takes its macro mask from the
+       select synchronizers with the start, so a TAP reset after the
+       start has entered its synchronizer leaves the run the mask that
+       SELECT named with START.
      - Bench run ``bist_meet``: ``jtag_trst_n`` after the start is taken
        leaves the run to end at its DONE edge. Bench run ``stats``:
        ``jtag_trst_n`` at four places in the start part with the chip
-       idle. Before the first ``clk`` edge after Update-DR no run starts.
-       Between the first and second edges a run starts with SELECT
-       already cleared. It leaves out the statistics macro that SELECT
-       named and ends with DONE and no FAIL bit. From the second edge on
-       the statistics macro is in the run (release 1.1 bench check).
-       Section 8.2 now states this outcome and the host's read-back of
-       SELECT after DONE. No metal fix exists, so the defect itself is
-       open for a base-layer revision.
+       idle. Before the first ``clk`` edge after Update-DR no run starts,
+       and from the first edge on the run is taken with the statistics
+       macro in it, which the bench requires of every run that is taken
+       (run 032). Closed.
    * - CR-9
      - The claim that levels can be compared from the frame alone was too
        broad: replica reloads and saturation are not shown, and a sum
@@ -479,13 +478,15 @@ its run record (run 021).
        block is coded with it. One edge earlier or later the write is
        refused. Found by the bench of release 1.1.
      - minor
-     - In the cycle before that edge the line has ended and the block has
-       not started to load, so neither condition of section 6.2 holds.
-       The host must not write the replica of the running line until the
-       line's last block has been coded. No metal fix was made in release
-       1.1.
-     - A bench copy outside the sign-off runs shows it (verification
-       record, section 4.2). Open for a base-layer revision.
+     - ``cfg_regs`` holds the line's replica in use while a block is
+       ready, in the cycle between the end of the line and the start of
+       the block's load, so a write to it is refused at every edge up to
+       the block's last coded word (specification, section 6.2).
+     - Bench run ``config``: a one-block line on replica 1 with
+       REPLICA_SELECT moved to replica 0, and a replica 1 word taken at
+       the load-start edge of the block, which is refused with WORD
+       unchanged and the block coded with the replica as it was (run
+       032). Closed.
 
 
 4. Review of the two-butterfly part
@@ -581,10 +582,9 @@ placement (run 022) and of the rebuild of the releases (run 023).
        20 cycles into the load of block 0. The same check fails on
        ``skiff_baq`` with a soft reset forced into a load.
      - minor
-     - The check now clears its load record on the soft reset, as the
+     - The check clears its load record on the soft reset, as the
        sequencer does, and the ring's logic is unchanged (specification,
-       section 10.3). The sources of release 1.1 keep the old check until
-       the joint base-layer revision, so the release builds are unchanged.
+       section 10.3). Both parts' layouts carry the corrected check.
      - ``resets`` with seed 1 passes on ``skiff_baq2`` with assertions on,
        and the part's coverage is judged: 99.4% of lines and 98.7% of
        branches. ``make ring-check-bad`` starts the load two words late in
@@ -613,9 +613,9 @@ The minor points of the same reading are answered as follows.
        6,662,000 um2, and ``signoff run --only lock`` passes on both
        parts.
    * - The host rules for CR-8 and DR-25 hold on a part that fixes them.
-     - ``skiff_baq2`` ships the verified 1.1 function, so both items and
-       their host rules hold on it (specification, section 10.3). The
-       fixes wait for a joint base-layer revision.
+     - Both are mended in the RTL of both parts, laid out as release 1.2
+       of ``skiff_baq`` and release 1.1 of ``skiff_baq2``, and the host
+       rules are withdrawn (specification, sections 6.2 and 8.2).
    * - CI needs a time budget with both parts.
      - ``make test`` runs both parts side by side and then the name and
        pinout checks. A clean checkout passed ``.ci/run`` in 19 min 13 s on
@@ -683,7 +683,11 @@ a report of those runs.
        global to detailed routing. Those hooks were not taken. Run 029
        keeps run 027's chains: replica 0 0.276 ns, replica 1 0.363 ns, the
        other nine 0.451 to 0.535 ns, with 727 hold buffers against 783.
-       Open, as a plan figure.
+       Run 032, release 1.1 of the part, with the same hook on the revised
+       netlist: bank 3 0.308 ns, replica 1 0.357 ns, replica 0 0.368 ns,
+       bank 2 0.378 ns, the twiddle table 0.412 ns and the other six
+       0.446 to 0.523 ns on the routed tree at the slow corner, and a
+       register clock slew of 105.8 ps there. Open, as a plan figure.
    * - DR-33
      - The west mouth of the 40 um twiddle channel kept 4 overflows of
        global routing after 30 extra iterations in run 027's first
@@ -786,7 +790,8 @@ below. Each was found by a check, a report or a script of those runs.
        target tests that its output exists and is not empty, and the part's
        fill step prints its message and exits with status 1.
      - Found by the fill step's trials (run 029). The base's GDS target
-       has no such test. Open for the base.
+       tests its output in the same way from release 1.2 on (run 032).
+       Closed.
    * - DR-40
      - The kit's rule files give the metal filler width and space
        (MFil.a1, MFil.b) as 2.0 and 0.6 um, while its full deck checks 1.0
@@ -799,3 +804,58 @@ below. Each was found by a check, a report or a script of those runs.
        step on run 027's GDS. MFil.a1, MFil.b and MFil.d of the full deck
        were not run, and an own flat check of 1.0 um width and 0.42 um
        space on the new fill stands in. Open.
+
+7. Findings of the base-layer revision
+======================================
+
+Release 1.2 of ``skiff_baq`` and release 1.1 of ``skiff_baq2`` take one
+revision of the RTL of both parts, which mends CR-8 and DR-25 above and
+the two findings below. Each has a check that fails on the RTL before the
+revision and passes on it (run 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-41
+     - With LINE_BLOCKS 1, a line of 768 samples, then lines of 1 and 100
+       samples that start while its block is in flight, then a line of
+       768 samples: the last line's header reads P = 12 and its scale
+       words add the sums of the first line, because the count of the
+       first line's parity, cleared by the third line, equals the base of
+       block 0 when that block is summed.
+     - serious
+     - ``baq_stats`` marks the block in flight when a line of its parity
+       starts, and a marked block does not grow the count, so a block
+       counts for its own line only (specification, section 4.1). The
+       model keeps the owner of each parity's count in the same way.
+     - Bench run ``lines`` plays the case and checks the last line's
+       header for P = 0 (run 032). The model check ``count_owner`` sums a
+       block after two later line starts, and fails on a model that adds
+       it to any line. Closed.
+   * - DR-42
+     - A run with a stuck bit in macro ``n``, MBIST_STATUS scanned back to
+       back: ``mbist_ctrl`` set DONE and loaded FAIL at the same edge, and
+       each status bit crosses into TCK through its own synchronizer, so
+       a TCK rise near that edge could capture DONE with FAIL[n] still
+       clear and read 0x0800 for a failing macro.
+     - serious
+     - FAIL is loaded from the wrappers' flags at the first exit edge, two
+       ``clk`` edges before DONE rises, with DONE kept on the 10,253rd
+       edge (specification, section 8.2). The crossing entries of the
+       sign-off configuration state the order.
+     - The RTL assertions ``fail_before_done`` (FAIL does not change in
+       the two cycles before DONE rises) and ``fail_flags_final`` (the
+       wrappers' flags have not changed since FAIL was loaded) hold in
+       every bench run and in the fault-injection run. ``make
+       mbist-order-check-bad`` loads FAIL with DONE and stops on the
+       first, and ``make mbist-flags-check-bad`` loads it at the start
+       and stops on the second. The netlist MBIST simulation reads each
+       stuck bit on the final netlists (run 032). Simulation models
+       neither skew nor metastability, so the assertion checks the order
+       and not the crossing itself. Closed.

@@ -25,15 +25,15 @@ Item                ``skiff_baq``            ``skiff_baq2``
 Butterflies         1                        2
 Working banks       two 512x32 macros        four 256x32 macros
 SRAM macros         9                        11
-Block budget        14,720 cycles            7,200 cycles
+Block budget        14,400 cycles            7,200 cycles
 Rated ADC rate      6 Msample/s              12 Msample/s
 Die                 2,411 x 2,411 um         2,581 x 2,581 um
-Status              release 1.1              release 1.0, signed off
-                                             (run 031)
+Status              release 1.2, signed off  release 1.1, signed off
+                    (run 032)                (run 032)
 =================== ======================== ==========================
 
-Both parts have the function of release 1.1, so the host rules of this
-document hold for both unless a section names one part. Pad coordinates
+Both parts have the same function, so the host rules of this document hold
+for both unless a section names one part. Pad coordinates
 differ with the die, so each part has its own pinout (section 9). Section
 10 gives the figures of ``skiff_baq2`` where they differ from those of
 ``skiff_baq``.
@@ -105,15 +105,15 @@ fast      1.32 V  3.6 V   -40 C
 ========= ======= ======= ===========
 
 The power and IR drop below were measured by the whole sign-off run on the
-final layout of run 020. The power is read over the butterfly passes of a
+final layout of release 1.2 (run 032). The power is read over the butterfly passes of a
 steady-state block of the testbench's workload run (block 2 of the first
 line, 100.3 us), with the ADC at the rated 6 Msample/s.
 
 ================== ============== ========== =====
 Figure             Value          Limit      Run
 ================== ============== ========== =====
-Workload power     104.68 mW      none       020
-IR drop            0.45% (5.4 mV) 1.6%       020
+Workload power     104.27 mW      none       032
+IR drop            0.49% (5.9 mV) 1.6%       032
 ================== ============== ========== =====
 
 The figures of ``skiff_baq2`` are given in section 10.2.
@@ -226,6 +226,8 @@ SCLK high time                                  at least 4 ``clk`` periods (34.8
 SCLK low time                                   at least 4 ``clk`` periods (34.8 ns)
 SCLK frequency                                  up to 14.3 MHz
 ``spi_cs_n`` high between frames                at least 4 ``clk`` periods
+``spi_cs_n`` fall to the first SCLK rise        at least 4 ``clk`` periods
+Last SCLK fall to the ``spi_cs_n`` rise         at least 0
 ``spi_miso`` change                             at the 4th to 6th rising ``clk`` edge after
                                                 a rising edge at the ``spi_sclk`` pin
 First data bit of a read                        after the 8th rising SCLK edge of the frame
@@ -239,7 +241,7 @@ reaches its pin within seven periods of the rising edge that moved it. It
 is therefore settled one ``clk`` period before the next rising edge, less
 the input pad delay of ``spi_sclk``, and it holds for more than three
 periods after that edge. ``spi_miso`` is zero outside the data words of a
-read.
+read, and zero from the third rising ``clk`` edge after ``spi_cs_n`` rises.
 
 3.5 Status outputs
 ------------------
@@ -297,7 +299,8 @@ operation. The tester changes them with ``clk`` stopped or a shift period
 ----------
 
 Three resets are defined. ``rst_n`` and ``jtag_trst_n`` assert
-asynchronously and release synchronously in their own domain. The soft
+asynchronously. ``rst_n`` is released synchronously in the ``clk`` and ADC
+domains, and the TAP leaves reset at once when either rises. The soft
 reset is a synchronous clear in ``clk``, started by a register write. Their
 minimum lengths and releases are these.
 
@@ -319,15 +322,18 @@ registers. The TAP stays in Test-Logic-Reset while either reset is low, so
 a board that holds ``jtag_trst_n`` high still gets a known TAP from
 ``rst_n``. The soft reset clears the datapath, the sequencer, the line
 state, the statistics counts, the output buffer and the link. It keeps the
-configuration, the tables, the ADC FIFO pointers, the TAP and the MBIST
+configuration, STATUS, OVERRUN_COUNT, the phase registers (BLOCK_CYCLES to
+PASS_LATENCY), the tables, the ADC FIFO pointers, the TAP and the MBIST
 engine.
 
 The resets are sequenced as follows.
 
 - ``adc_clk`` may be stopped through ``rst_n`` and start after it.
-- An SPI frame whose ``spi_cs_n`` falls before the ``clk`` domain has left
-  reset is ignored up to the next falling edge of ``spi_cs_n``. A frame
-  that starts in the first cycle after the release is taken.
+- A frame whose ``spi_cs_n`` falls before the first rising ``clk`` edge
+  after ``rst_n`` rises is ignored up to the next falling edge of
+  ``spi_cs_n``, and a frame whose ``spi_cs_n`` falls after that edge is
+  taken. The SPI input synchronizers run through reset, so such a frame is
+  received whole after the ``clk`` domain has left reset.
 - ADC samples are discarded until the ADC domain has left reset and
   ``adc_valid`` has been seen low and then high, so a line is never entered
   in its middle.
@@ -366,11 +372,9 @@ At SCLK of 14.3 MHz, loading the twiddle table and one replica takes about
 A second replica can be loaded while lines run, into the replica that
 neither the running line, the block in flight nor REPLICA_SELECT names.
 Setting REPLICA_SELECT afterwards takes it into use from the next line.
-The replica of the running line must not be written until the line's last
-block has been coded, even after REPLICA_SELECT has moved away from it,
-because one write landing on the load-start edge of that block is accepted
-(specification, section 6.2).
-Every other table write while the chip is busy is refused with REFUSED
+A write to the replica of the running line is refused until the line's
+last block has been coded, even after REPLICA_SELECT has moved away from
+it (specification, section 6.2). Every other table write while the chip is busy is refused with REFUSED
 set. To avoid refusals, the host clears ENABLE and waits for
 ``status_busy`` to fall before it writes a table. The chip is busy while
 ENABLE is set, while a block is in flight and while the link has bytes to
@@ -391,9 +395,10 @@ specification (Skiff-BAQ range compressor and coder, section 4.3).
 means that a block became ready while the previous one was still being
 processed, which happens when the ADC runs faster than the rated rate,
 6 Msample/s on ``skiff_baq`` and 12 Msample/s on ``skiff_baq2``. At that
-rate a block brings its 768 samples in 14,720 and 7,360 core cycles. The
-worst block of the workload run took 12,260 cycles on ``skiff_baq``
-(run 020), and section 10.1 gives the figures of ``skiff_baq2``. A
+rate a block brings its 768 samples in 14,720 and 7,360 core cycles, and
+the block budgets are 14,400 and 7,200 cycles. The worst block of the
+workload run took 12,260 cycles on ``skiff_baq`` (run 020), and section
+10.1 gives the figures of both parts. A
 dropped block sends no frame. OVERRUN_COUNT gives the number of dropped
 blocks, and each frame header carries its line number and block index, so
 the receiver sees the gap.
@@ -467,23 +472,23 @@ applied to a scan input appears on its scan output after ScanLength pulses.
 ``make sim-scan`` reads the description and checks the final netlist
 against it, cell by cell.
 
-The chains of the final layout (run 020) are listed below from the scan
-description.
+The chains of the final layout of release 1.2 (run 032) are listed below
+from the scan description. They hold 4,749 scan registers.
 
 ======== ==================== =================== ======
 Chain    Scan-in              Scan-out            Length
 ======== ==================== =================== ======
-chain0   ``adc_data[0]``      ``link_data[0]``       592
-chain1   ``adc_data[1]``      ``link_data[1]``       593
-chain2   ``adc_data[2]``      ``link_data[2]``       592
-chain3   ``adc_data[3]``      ``link_data[3]``       593
-chain4   ``adc_data[4]``      ``link_data[4]``       593
-chain5   ``adc_data[5]``      ``link_data[5]``       592
-chain6   ``adc_data[6]``      ``link_data[6]``       593
-chain7   ``adc_data[7]``      ``link_data[7]``       593
+chain0   ``adc_data[0]``      ``link_data[0]``       593
+chain1   ``adc_data[1]``      ``link_data[1]``       594
+chain2   ``adc_data[2]``      ``link_data[2]``       593
+chain3   ``adc_data[3]``      ``link_data[3]``       594
+chain4   ``adc_data[4]``      ``link_data[4]``       594
+chain5   ``adc_data[5]``      ``link_data[5]``       593
+chain6   ``adc_data[6]``      ``link_data[6]``       594
+chain7   ``adc_data[7]``      ``link_data[7]``       594
 ======== ==================== =================== ======
 
-On the final netlist of run 020 the eight chains shifted a 0011 pattern and
+On the final netlist of run 032 the eight chains shifted a 0011 pattern and
 a walking one through every described cell at 25 MHz. The chains of
 ``skiff_baq2`` are given in section 10.5.
 
@@ -527,7 +532,8 @@ MBIST_STATUS   [10:0]  FAIL, one bit a macro, valid once DONE is set
 BYPASS         [0]     captures 0
 ============== ======= ============================================================
 
-MBIST_CTRL is loaded at Update-DR and cleared by either reset and in
+MBIST_CTRL is loaded at the rising TCK edge that leaves Update-DR, and the
+run is counted from that edge. It is cleared by either reset and in
 Test-Logic-Reset. MBIST_STATUS is captured at Capture-DR and ignores what
 is shifted in. Its bits cross from ``clk`` into the TCK domain through two
 register stages, so a capture shows the engine as it stood a few TCK
@@ -570,23 +576,22 @@ at 115 MHz. A run goes as follows.
    chip is busy is refused.
 2. Shift the instruction MBIST_CTRL (0x8). Shift MBIST_CTRL with the wanted
    SELECT and START at 0, through Update-DR.
-3. Shift MBIST_CTRL again with the same SELECT and START at 1. The TCK
-   rise in Update-DR of this scan starts the run.
+3. Shift MBIST_CTRL again with the same SELECT and START at 1. The rising
+   TCK edge that leaves Update-DR in this scan loads MBIST_CTRL and starts
+   the run.
 4. Wait for the run. Its length is fixed and does not depend on the
    selected macros.
 5. Shift the instruction MBIST_STATUS (0x9) and scan its 16 bits. Repeat
-   the scan until DONE is set, then read RUNNING, REFUSED and FAIL.
-6. Shift MBIST_CTRL once more with the same SELECT and START at 0, and
-   check that the SELECT captured at Capture-DR equals the mask written in
-   step 3. A TAP reset during the start clears SELECT, and a run taken
-   after such a reset may have tested no macro at all while reporting DONE
-   with every FAIL bit clear (specification, section 8.2). If SELECT
-   differs, the result is discarded and the run is repeated.
+   the scan until DONE is set, then read RUNNING, REFUSED and FAIL. The
+   first capture that shows DONE shows the final FAIL bits.
 
 The engine starts only on a rising edge of START that it sees after its
-own reset, which is why START is written low first. The run length is made
-up of the parts below, counted in rising ``clk`` edges from the TCK rise
-in Update-DR.
+own reset, which is why START is written low first. Writing SELECT in step
+2 lets the engine take the mask with the start: a run that is taken tests
+the macros that SELECT named with START, even when a TAP reset follows the
+start (specification, section 8.2). The run length is made up of the parts
+below, counted in rising ``clk`` edges from the TCK edge that leaves
+Update-DR.
 
 =========== ====== ============================================================
 Part        Edges  Content
@@ -596,16 +601,14 @@ Start       4      two synchronizer stages, the start request, and the edge
 Lead-in     2      fail flags cleared, macro ports handed to BIST
 Accesses    10,240 2 passes x 10 operations x 512 addresses
 Tail        4      the last read passes to the compare
-Exit        2      macro ports handed back
-Done        1      DONE set with the FAIL bits, RUNNING cleared
+Exit        2      macro ports handed back; FAIL loaded at the first edge
+Done        1      DONE set, RUNNING cleared
 =========== ====== ============================================================
 
 A run lasts exactly 10,249 ``clk`` cycles from the edge that takes the
 start to the edge that sets DONE. DONE rises on the 10,253rd rising ``clk``
-edge after the Update-DR rise, which is 89.15 us at 115 MHz. On the frozen
-RTL of run 017 the testbench read MBIST_STATUS as 0x1000 (RUNNING)
-10,252 cycles after the Update-DR rise and as 0x0800 (DONE) 10,253 cycles
-after it.
+edge after the TCK edge that leaves Update-DR, which is 89.15 us at
+115 MHz.
 
 While the BIST runs, BUSY and ``status_busy`` stay low and BIST_RUNNING in
 STATUS is set. A table or replica write, or a CONTROL write that sets
@@ -633,11 +636,9 @@ REFUSED (bit 13) set    the last start was refused because the chip was busy.
 ======================= ========================================================
 
 DONE, REFUSED and the FAIL bits are cleared by the next start that is
-taken. On the final netlist of release 1.0 a run with all 11 select bits
+taken. On the final netlist of release 1.2 a run with all 11 select bits
 set passed, and a stuck bit planted in each of the 9 macros in turn set
-that macro's FAIL bit alone (``make sim-mbist``, the netlist of run 019,
-which equals run 020's). The figures for release 1.1 are in its run
-record.
+that macro's FAIL bit alone (``make sim-mbist``, run 032).
 
 8.5 After a run
 ---------------
@@ -646,11 +647,12 @@ A BIST run leaves the contents of every macro undefined. The twiddle table
 and each replica in use must be loaded again (section 4.2, steps 4 and 5)
 before ENABLE is set.
 
-On release 1.1 a run that selects the statistics macro (bit 9) clears the
+From release 1.1 of ``skiff_baq`` on, and on every release of
+``skiff_baq2``, a run that selects the statistics macro (bit 9) clears the
 statistics counts and the previous-line count, so the first line after the
 run is coded from its own sums only, as after ``rst_n``. A run without bit
 9 keeps the counts, and the next line is coded against the sums of the
-line before the run. ``skiff_baq2`` behaves as release 1.1.
+line before the run.
 
 On release 1.0 of ``skiff_baq`` the counts survive every run, while the
 sums they point to in the statistics macro do not. A run after lines have
@@ -673,8 +675,15 @@ Part and release   IDCODE         SPI ID      Soft reset after a BIST run
 ================== ============== =========== ==================================
 skiff_baq 1.0      0x15B4_0001    0x5B40_0001 needed
 skiff_baq 1.1      0x25B4_0001    0x5B40_0001 not needed
-skiff_baq2, first  0x15B4_2001    0x5B42_0001 not needed
+skiff_baq 1.2      0x25B4_0001    0x5B40_0001 not needed
+skiff_baq2 1.0     0x15B4_2001    0x5B42_0001 not needed
+skiff_baq2 1.1     0x15B4_2001    0x5B42_0001 not needed
 ================== ============== =========== ==================================
+
+Release 1.2 of ``skiff_baq`` and release 1.1 of ``skiff_baq2`` are
+base-layer revisions of the same function. They keep the IDCODE and SPI
+ID of the releases before them, so software cannot tell a revision from
+the release before it by either register.
 
 An IDCODE with an unlisted part number or version belongs to a later part
 or release, whose notes give its rules.
@@ -685,7 +694,7 @@ or release, whose notes give its rules.
 9.1 skiff_baq
 -------------
 
-The views of the final database of release 1.1 are listed below, each with
+The views of the final database of release 1.2 are listed below, each with
 its file. ``make views`` writes them.
 
 .. list-table::
@@ -764,7 +773,7 @@ way as ``make views-check``. ``make views-check-2-bad`` must see it fail on
 a copy of the LEF without its first pin and on a copy of the typical
 Liberty file with its first input turned into an output.
 
-The views written from the final database of run 027 passed the check.
+The views written from the final databases of runs 027 and 032 passed the check.
 The session that writes each timing model reports the worst slack of the
 functional mode on the views' own parasitics, which agrees with the
 sign-off of run 027 as listed below (ns).
@@ -783,9 +792,10 @@ by less than 1 ps. The model sessions read the views' own extraction of the
 final database and the sign-off reads its own parasitics, and the two were
 not compared.
 
-The release of the part will carry a digest file,
-``release/skiff_baq2-1.0.sha256``, which ``make views-digest-2`` writes
-from the signed-off build once the views pass their check. It holds the
+Each release of the part carries a digest file,
+``release/skiff_baq2-1.1.sha256`` for release 1.1, which ``make
+views-digest-2`` writes from the signed-off build once the views pass their
+check. It holds the
 SHA-256 of every view above, of the scan description and pinout and of the
 final database as ODB and DEF, and the versions of OpenROAD, Yosys, KLayout
 and ``signoff`` as each prints them. ``make views-digest-check-2`` compares
@@ -793,8 +803,11 @@ a build with the digest and fails on any file or tool that differs, is
 missing or is not listed. ``make views-digest-check-2-bad`` must see it
 fail on a copy of the LEF with one pin direction changed, and on that file
 alone. Note that each SPEF carries the time at which it was written, so
-views written again give new SPEF digests. The digest of release 1.0 was
-written from the build of run 031.
+views written again give new SPEF digests. The digest of release 1.1 was
+written from the build of run 032, and that of release 1.0,
+``release/skiff_baq2-1.0.sha256``, from the build of run 031. ``make
+views-digest`` and ``make views-digest-check`` do the same for
+``skiff_baq`` with ``release/skiff_baq-1.2.sha256``.
 
 
 10. skiff_baq2
@@ -803,16 +816,16 @@ written from the build of run 031.
 ``skiff_baq2`` carries two butterflies and four 256x32 working banks, and
 it processes a block in about half the cycles of ``skiff_baq`` at the same
 115 MHz core clock. Its pads, ports, registers, modes and host rules are
-those of ``skiff_baq`` release 1.1, so the sections above hold for it
-except where this section gives its own values. Release 1.0 of the part
-is signed off by run 031. Its power and IR figures come from that run, and
-its board timing, scan and BIST figures from its first full pass (run 027),
-whose synthesis and placement databases are byte for byte those of run
-031. Run 031's own scan, MBIST and reset simulations passed as well.
+those of ``skiff_baq``, so the sections above hold for it except where
+this section gives its own values. Release 1.1 of the part is signed off
+by run 032. Its power, IR, scan and BIST figures come from that run. Its
+board timing figures (section 10.4) and the model session figures of
+section 9.2 are those of its first full pass (run 027), on the layout of
+release 1.0, and were not read again on the layout of release 1.1.
 
 The part is told apart from ``skiff_baq`` by its part number 0x5B42. It
-reads IDCODE 0x15B4_2001 and SPI ID 0x5B42_0001, and its first release,
-version 1, needs no soft reset after a BIST run (section 8.6).
+reads IDCODE 0x15B4_2001 and SPI ID 0x5B42_0001 in every release, version
+1, and needs no soft reset after a BIST run (section 8.6).
 
 10.1 Throughput
 ---------------
@@ -821,7 +834,7 @@ The second butterfly halves the stage and the multiply, so the rated ADC
 rate doubles. The figures of both parts are listed below. The worst block
 is the largest BLOCK_CYCLES of the testbench's workload run on the RTL,
 with the ADC at the part's rated rate (Skiff-BAQ verification, section 4,
-run 024).
+run 032).
 
 =================================== ==================== ====================
 Figure                              ``skiff_baq``        ``skiff_baq2``
@@ -829,10 +842,10 @@ Figure                              ``skiff_baq``        ``skiff_baq2``
 Rated ADC rate                      6 Msample/s          12 Msample/s
 ``adc_clk``                         up to 6 MHz          up to 12 MHz
 768 samples at the rated rate       14,720 cycles        7,360 cycles
-Block budget                        14,720 cycles        7,200 cycles
-Worst block (run 024)               12,260 cycles        6,628 cycles
+Block budget                        14,400 cycles        7,200 cycles
+Worst block (run 032)               12,260 cycles        6,628 cycles
                                     (106.6 us)           (57.6 us)
-Margin to the budget                2,460 cycles         572 cycles
+Margin to the budget                2,140 cycles         572 cycles
 =================================== ==================== ====================
 
 The budget of ``skiff_baq2`` lies 160 cycles under the time in which a
@@ -849,7 +862,7 @@ VDD, five VSS, seven IOVDD and seven IOVSS pads with the names, cells and
 sides of section 2. The core ring and mesh are drawn by the same script
 over the larger core.
 
-The whole sign-off of run 031 read the power and static IR drop below
+The whole sign-off of run 032 read the power and static IR drop below
 on the part's final layout, at the typical corner in the functional mode,
 over the butterfly passes of block 2 of the first line of the workload run
 (51.3 us) with the ADC at 12 Msample/s.
@@ -857,9 +870,9 @@ over the butterfly passes of block 2 of the first line of the workload run
 ================== =================== ========== =====
 Figure             Value               Limit      Run
 ================== =================== ========== =====
-Workload power     139.7 mW            none       031
-IR drop, VDD       0.72% (8.7 mV)      1.6%       031
-IR drop, VSS       0.45% (5.4 mV)      1.6%       031
+Workload power     139.7 mW            none       032
+IR drop, VDD       0.69% (8.3 mV)      1.6%       032
+IR drop, VSS       0.47% (5.6 mV)      1.6%       032
 ================== =================== ========== =====
 
 10.3 Pinout
@@ -872,7 +885,7 @@ side, name, instance, cell, direction, drive or supply differs from the
 pinout of ``skiff_baq``, or where a bond-pad centre does not stand 105 um
 inside the 2,581 um die. Every bond-pad centre differs from that of
 ``skiff_baq``, because the die is 170 um larger. The final database of run
-027 gives the same pinout as the floorplan.
+032 gives the same pinout as the floorplan.
 
 10.4 Board timing
 -----------------
@@ -918,27 +931,27 @@ corner and the scan outputs on ``link_data`` meet their 20.0 ns budget by
 The scan description is ``build/skiff_baq2/views/skiff_baq2_scan.stil``,
 which ``make scan-description-2`` writes from the final database. Its
 form, test setup, pins and waveform table are those of section 7. The
-chains of the final layout of run 027 are listed below from the
-description. They hold 6,090 scan registers, against 4,741 on
+chains of the final layout of release 1.1 (run 032) are listed below from
+the description. They hold 6,102 scan registers, against 4,749 on
 ``skiff_baq``.
 
 ======== ==================== =================== ======
 Chain    Scan-in              Scan-out            Length
 ======== ==================== =================== ======
-chain0   ``adc_data[0]``      ``link_data[0]``       761
-chain1   ``adc_data[1]``      ``link_data[1]``       761
-chain2   ``adc_data[2]``      ``link_data[2]``       761
-chain3   ``adc_data[3]``      ``link_data[3]``       762
-chain4   ``adc_data[4]``      ``link_data[4]``       761
-chain5   ``adc_data[5]``      ``link_data[5]``       761
-chain6   ``adc_data[6]``      ``link_data[6]``       761
-chain7   ``adc_data[7]``      ``link_data[7]``       762
+chain0   ``adc_data[0]``      ``link_data[0]``       762
+chain1   ``adc_data[1]``      ``link_data[1]``       763
+chain2   ``adc_data[2]``      ``link_data[2]``       763
+chain3   ``adc_data[3]``      ``link_data[3]``       763
+chain4   ``adc_data[4]``      ``link_data[4]``       762
+chain5   ``adc_data[5]``      ``link_data[5]``       763
+chain6   ``adc_data[6]``      ``link_data[6]``       763
+chain7   ``adc_data[7]``      ``link_data[7]``       763
 ======== ==================== =================== ======
 
-On the final netlist of run 027 the eight chains shifted a 0011 pattern and
+On the final netlist of run 032 the eight chains shifted a 0011 pattern and
 a walking one through every described cell at 25 MHz (``make
-sim-scan-2``). A scan load of the longest chain takes 762 ``clk`` cycles,
-30.48 us at 25 MHz, against 593 cycles (23.72 us) on ``skiff_baq``.
+sim-scan-2``). A scan load of the longest chain takes 763 ``clk`` cycles,
+30.52 us at 25 MHz, against 594 cycles (23.76 us) on ``skiff_baq``.
 
 10.6 Memory BIST
 ----------------
@@ -968,9 +981,9 @@ The engine sweeps 512 addresses in every March element. A 256-word macro
 takes part at addresses 0 to 255 only and is idle above them, so the
 stuck bits of the four banks lie at words 0 to 255, and the run length is
 that of ``skiff_baq``. DONE rises on the 10,253rd rising ``clk`` edge
-after the Update-DR rise on both parts, a limit that the testbench checks
-and that held on both in run 024 (Skiff-BAQ verification, sections 3 and
-4). That is 89.15 us at 115 MHz, and 410.1 us if the tester runs
-``clk`` at the 25 MHz of scan shift. On the final netlist of run 027 a run
+after the TCK edge that leaves Update-DR on both parts, a limit that the
+testbench checks and that held on both in run 032 (Skiff-BAQ verification,
+sections 3 and 4). That is 89.15 us at 115 MHz, and 410.1 us if the tester runs
+``clk`` at the 25 MHz of scan shift. On the final netlist of run 032 a run
 with every select bit set passed, and a stuck bit in each of the 11 macros
 set that macro's FAIL bit alone (``make sim-mbist-2``, at 115 MHz only).

@@ -89,9 +89,10 @@ Address Name             Access Reset          Fields
 ======= ================ ====== ============== =========================================
 
 CONTROL
-    Setting ENABLE starts processing at the next line start. Clearing it
-    lets the block in flight finish and its frame leave, and no new block
-    is taken. Writing SOFT_RESET with 1 starts the soft reset
+    Setting ENABLE starts processing at the next line start. Only a change
+    of ENABLE from 0 to 1 sets it, and a write of 1 while it is set changes
+    REPLICA_SELECT alone. Clearing it lets the block in flight finish and
+    its frame leave, and no new block is taken. Writing SOFT_RESET with 1 starts the soft reset
     (specification, section 7.2). A CONTROL write that sets ENABLE while
     BIST runs, or in the cycle in which an MBIST start is taken, is refused
     as a whole (specification, section 6.2).
@@ -119,16 +120,23 @@ STATUS
     BUSY, and so ``status_busy``, stays low during a BIST run, which
     BIST_RUNNING reports.
 
+OVERRUN_COUNT
+    Any write clears the count. An overrun in the cycle of a clearing write
+    leaves the count at 1.
+
 TABLE_ADDR and TABLE_DATA
     TARGET selects the twiddle table (0), replica 0 (1) or replica 1 (2).
     A write of TABLE_ADDR also sets the next TABLE_DATA write to be the low
     half. The first TABLE_DATA write gives bits 31:0 of the 64-bit word,
     and the second gives bits 63:32 and writes the word to WORD of TARGET.
-    WORD then increments, modulo 256 for the twiddle table and 512 for a
-    replica. A refused word (specification, section 6.2) is not written,
-    WORD stays and REFUSED is set. A word for TARGET 3 is ignored without
-    setting REFUSED. Words can be streamed as a
-    burst of TABLE_DATA writes in one SPI frame.
+    WORD is taken modulo the table size, and then increments, modulo 256
+    for the twiddle table and 512 for a replica. A word is taken or refused
+    at its second write, and every TABLE_DATA write moves to the other
+    half, a refused one too. A refused word (specification, section 6.2) is
+    not written, WORD stays and REFUSED is set. A word for TARGET 3 is
+    ignored without setting REFUSED. Words can be streamed as a burst of
+    TABLE_DATA writes in one SPI frame. TABLE_DATA reads as zero, and a
+    read does not change which half the next write gives.
 
 IRQ_ENABLE
     ``status_irq`` is high while ERROR is set and REFUSED or OVERRUN is
@@ -145,7 +153,8 @@ Phase counters
     of the next phase, so its turnaround is counted in it, and the coding
     phase ends with the last coded word. PASS_LATENCY holds, for the first
     stage of each pass of the last block, the cycles from the first read
-    request to the first write request of the butterfly pipeline.
+    request to the first write request of the butterfly pipeline. Each
+    field of PASS_LATENCY reads 12.
 
 3. Test access registers
 ========================
@@ -190,12 +199,17 @@ Part and release   Part number  Version IDCODE         ID register
 ================== ============ ======= ============== ==============
 skiff_baq 1.0      0x5B40       1       0x15B4_0001    0x5B40_0001
 skiff_baq 1.1      0x5B40       2       0x25B4_0001    0x5B40_0001
-skiff_baq2, first  0x5B42       1       0x15B4_2001    0x5B42_0001
+skiff_baq 1.2      0x5B40       2       0x25B4_0001    0x5B40_0001
+skiff_baq2 1.0     0x5B42       1       0x15B4_2001    0x5B42_0001
+skiff_baq2 1.1     0x5B42       1       0x15B4_2001    0x5B42_0001
 ================== ============ ======= ============== ==============
 
 The version is not unique across parts. Release 1.0 of ``skiff_baq`` needs
-a soft reset after a BIST run that selects the statistics macro, and the
-first release of ``skiff_baq2`` does not, although both are version 1.
+a soft reset after a BIST run that selects the statistics macro, and
+``skiff_baq2`` does not, although both are version 1. Release 1.2 of
+``skiff_baq`` and release 1.1 of ``skiff_baq2`` are base-layer revisions
+that keep the identity of the releases before them, so neither register
+tells a revision from the release before it.
 
 
 4. Parts
@@ -215,7 +229,7 @@ Item                            ``BUTTERFLIES`` = 1     ``BUTTERFLIES`` = 2     
                                 (``skiff_baq``)         (``skiff_baq2``)
 =============================== ======================= ======================= ===============================
 IDCODE                          0x25B4_0001             0x15B4_2001             ``IDCODE`` of the top
-                                (release 1.1)
+                                (releases 1.1 and 1.2)  (releases 1.0 and 1.1)
 ID register                     0x5B40_0001             0x5B42_0001             ``CHIP_ID`` of the top
 Working banks                   two 512x32 macros       four 256x32 macros      ``bank_array``, two banks a
                                                                                 butterfly
@@ -227,7 +241,7 @@ FORWARD_CYCLES and              5,120 to 5,280          2,560 to 2,720          
 INVERSE_CYCLES                                                                  their turnarounds
 MULTIPLY_CYCLES                 1,024 to 1,040, one     512 to 528, two bins    ``fft_ctrl``
                                 bin a cycle             a cycle
-BLOCK_CYCLES at the rated rate  at most 14,720          at most 7,200           block budget (specification,
+BLOCK_CYCLES at the rated rate  at most 14,400          at most 7,200           block budget (specification,
                                                                                 section 10)
 Rated ADC rate                  6 Msample/s             12 Msample/s            specification, section 10
                                 (``adc_clk`` up to      (``adc_clk`` up to

@@ -449,58 +449,59 @@ the lowest window of the die to 26.0% (run 017).
 10. Results
 ===========
 
-The figures below follow the RTL of run 020 (the frozen RTL with the two
-changes after freeze) from placement to the final database. Setup is read
-at the slow corner and hold at the fast corner, at 8.695 ns with the flow
-constraints from the clock tree on. Placement used ideal clocks, and the
-tree and global route the parasitics estimated from placement and from
-the global routes. From detailed routing on, the flow's extraction is read
-with the capacitance at 1.12 times nominal at the slow corner and 0.88
-times at the fast corner, which are the corners that sign-off extracts.
+The figures below follow release 1.2, the RTL of the base-layer revision,
+from placement to the final database (run 032). Setup is read at the slow
+corner and hold at the fast corner, at 8.695 ns with the flow constraints
+from the clock tree on. Placement used ideal clocks, and the tree and
+global route the parasitics estimated from placement and from the global
+routes. From detailed routing on, the flow's extraction is read with the
+capacitance at 1.12 times nominal at the slow corner and 0.88 times at the
+fast corner, which are the corners that sign-off extracts.
 
 ================================ ========== ========== ========== ========== ========== ========== ==========
 Figure                           Placed     Clock tree Global     Routed     ECO 1      ECO 3      ECO 5
                                                        route
 ================================ ========== ========== ========== ========== ========== ========== ==========
-Setup WNS (ns)                   -0.009     +0.183     -0.149     -0.630     +0.104     +0.134     +0.134
-Setup TNS (ns)                   -0.038     0.000                 -5.120     0.000      0.000      0.000
-Hold WNS (ns)                    -0.643     +0.013     +0.051     -0.036     +0.021     +0.021     +0.021
+Setup WNS (ns)                   +0.058     +0.093     +0.050     -1.274     +0.210     +0.174     +0.175
+Setup TNS (ns)                   0.000      0.000      0.000      -1.421     0.000      0.000      0.000
+Hold WNS (ns)                    -0.641     +0.019                +0.021     +0.024     +0.024     +0.024
 Router violations                                                 0          0          0          0
-Cell area (um2)                                                                                    630,225
-Utilization                                                                                        53.0%
+Cell area (um2)                                                                                    632,048
+Utilization                                                                                        53.2%
 ================================ ========== ========== ========== ========== ========== ========== ==========
 
-The estimate of global routing gives long nets about half the capacitance
-that the extraction finds, so the routed database missed setup by 0.630 ns.
-The first ECO round gave a buffer to each of the 29 drivers over a slew,
-capacitance or fanout limit, split two crowded clock drivers and repaired
-timing on the extraction. The third to fifth rounds repair setup to a margin
-of 0.15 ns and moved the worst slack from +0.104 to +0.134 ns. A round whose
-only misses are the output pad pins, which sign-off holds to their tables,
-leaves the database as it is.
+The global route repaired hold with 145 buffers and left no overflow. The
+estimate of global routing gives long nets about half the capacitance that
+the extraction finds, so the routed database missed setup, on two
+endpoints, by 1.274 ns. The first ECO round gave a buffer to each of the
+65 weak drivers over a slew, capacitance or fanout limit, split a crowded
+clock driver and repaired timing on the extraction. The third to fifth
+rounds repair setup to a margin of 0.15 ns, and the fifth found nothing to
+repair. A round whose only misses are the output pad pins, which sign-off
+holds to their tables, leaves the database as it is.
 
-The whole sign-off run of run 020 read the figures below on the final
+The whole sign-off of run 032 read the figures below on the final
 database. The DRC check, densities included, LVS, the IR drop, the clock
 checks and every timing check passed.
 
 ==================================== ==================
-Figure                               Sign-off, run 020
+Figure                               Sign-off, run 032
 ==================================== ==================
-Setup WNS, slow (ns)                 +0.134
-Hold WNS, fast (ns)                  +0.021
-Clock slew, typical (ps)             84.3
-Clock latency, mean (ns)             2.532
-Workload power (mW)                  104.68
-IR drop                              0.45% (5.4 mV)
-Wire length (m)                      2.54
+Setup WNS, slow (ns)                 +0.175
+Hold WNS, fast (ns)                  +0.024
+Clock slew, typical (ps)             111.1
+Clock latency, slow (ns)             2.530
+Workload power (mW)                  104.27
+IR drop                              0.49% (5.9 mV)
+Wire length (m)                      2.49
 Slew and capacitance misses          0
 ==================================== ==================
 
-The frozen RTL gave +0.223 ns of setup and 104.90 mW on its final database
-(run 017). The builds before the freeze (runs 007 to 015) missed setup at
-sign-off by 0.60 to 0.69 ns, because their ECO repaired on the nominal
-extraction and sign-off reads the slow corner at 1.12 times that
-capacitance.
+Release 1.1 read +0.134 ns of setup and 104.68 mW on the release 1.0
+layout (run 021). The builds before the RTL freeze (runs 007 to 015)
+missed setup at sign-off by 0.60 to 0.69 ns, because their ECO repaired
+on the nominal extraction and sign-off reads the slow corner at 1.12 times
+that capacitance.
 
 11. Checks
 ==========
@@ -540,18 +541,11 @@ Target                 Script                               Limit
                                                             unused spare input tied
 ``check-pads``         ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
 ``check-tm2``          ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
-``check-xor``          ``scripts/check_xor.py``             every layer outside Metal1 to Metal5 and
-                                                            their vias equal to release 1.0
-``base-check``         ``scripts/check_base.py``            the rebuilt base equal to the release 1.0
-                                                            digests
 ====================== ==================================== ==========================================
 
-Each of the last three is seen to fail once: ``make check-spares-bad``
-empties group 07, ``make check-xor-bad`` moves one Activ fill square by
-5 nm, and ``make base-check-bad`` moves one cell by one site in the DEF.
-
-The layout checks, ``check-xor`` and the netlist simulations read the
-release 1.1 database of section 12.
+``make check-spares-bad`` empties group 07 of the final database and is
+seen to fail. The layout checks and the netlist simulations read the
+flow's final database, which is release 1.2.
 
 The SDC sets no slew limit on clock paths, so no clock slew script is run.
 Clock-pin slew is judged by sign-off. ``make signoff`` builds the GDS, runs
@@ -559,56 +553,17 @@ the sign-off command and these scripts, and then the simulations on the
 final netlist (``sim-scan``, ``sim-mbist``, ``sim-reset``). It fails if any
 of them fails or is missing.
 
-12. Release 1.1 change
-======================
+12. Earlier releases
+====================
 
-Release 1.1 is drawn in metal on the release 1.0 layout. The layout is
-first rebuilt from the 1.0 sources, which ``eco/release-1.1.patch`` gives
-back from ``rtl/`` in a copy, and ``make base-check`` compares its final DEF,
-its netlist and its GDS layers outside Metal1 to Metal5 with the digests of
-the build of record in ``eco/base-1.0.sha256``. The flow runs at a fixed 8
-threads, which neither the environment nor the command line can change,
-because a run repeats exactly only at one thread count.
-
-``eco/patch.py`` then reconnects ten spare gates. No cell is added, removed,
-moved or resized, no spare flop is used, and dont_touch is released on the
-ten gates alone.
-
-===== ==================================== =======================================
-Group Gates used                           Function
-===== ==================================== =======================================
-55    ``buf_4``                            drives the statistics macro's BIST
-                                           enable to the count logic
-47    ``nor2_2``, ``inv_4``, ``mux2_1``    count clear and its inverse, even-line
-                                           select of the previous-line count
-38    ``nor2_2``, ``inv_4``                previous-line count load
-20    ``nand2_2``, ``mux2_1``, ``inv_4``   Capture-DR without Shift-DR, IDCODE
-                                           bits 29 and 28
-92    ``nand2_2``                          IDCODE bit 28
-===== ==================================== =======================================
-
-Two registers of release 1.0 always hold 0, the previous-line count bit
-behind ``u_core.prev_count[0]`` and the coder's ``prev_used[0]``, because
-counts and block bases are multiples of 4. The synthesis of the 1.1 RTL
-drops both, so their three functional loads are tied to a tie cell of the
-design, and the registers stay in their scan chains. The logic is
-unchanged by this, and the patched netlist can then be proved equal to that
-synthesis.
-
-``eco/route.py`` routes the 33 nets whose connections changed, and no other.
-It reads the patched DEF in a scratch session, holds every other net as
-special wiring with the router's patches, routes, and copies the new wires
-into the patched database. The router reads a special box as a path that
-it extends by half its width, so each held box is handed over shortened by
-that much. No repair, diode, filler or legalization step runs, and the
-script fails on any router or antenna violation.
-
-The GDS is streamed and filled by the flow's own steps, and ``eco/gds.py``
-then copies every layer outside Metal1 to Metal5 and their vias from the
-1.0 GDS. The front-end fill keeps clear of every instance of the top cell,
-vias included, so it would otherwise follow the new wiring. Metal fill is
-taken from the new fill within 3 um of the changed wires, old and new, and
-from release 1.0 elsewhere.
+Release 1.2 is laid out from synthesis on the sources in ``rtl/``.
+Release 1.0 was laid out from its own sources, and release 1.1 is a
+metal-only change of ten spare gates and 33 nets on the release 1.0
+layout. Their steps stay in the tree outside the build (``mk/eco.mk``,
+``eco/``, ``scripts/release_sources.sh``, ``scripts/check_base.py``,
+``scripts/check_xor.py`` and ``signoff/skiff_baq_1_1.toml``) and run with
+the Makefile of commit 6b0e85e, whose physical description gives the
+change in full.
 
 
 13. Two-butterfly part skiff_baq2

@@ -68,6 +68,15 @@ first sample of a run is marked in the FIFO, so the line start crosses into
 ``clk`` with the sample itself. After ``rst_n``, after a soft reset and
 after ENABLE is set, samples are discarded until ``adc_valid`` has been
 seen low and then high. A line is therefore never entered in its middle.
+A run is entered if ENABLE is set and no soft reset is under way at the
+``clk`` edge at which its first sample leaves the ADC FIFO, and a soft
+reset under way at the edge before it, which reads the FIFO, discards the
+sample as well. That edge is the fourth rising ``clk`` edge after the
+``adc_clk`` rise that follows the one capturing the sample's Q: two edges
+of the write pointer's synchronizer, the read into the FIFO's output
+register, and the edge at which the ring takes the sample. The count holds
+for an ``adc_clk`` rise at least a setup time ahead of a ``clk`` edge, and
+a rise closer to the edge may add one edge.
 
 The line length is LINE_BLOCKS blocks (1 to 10), latched at the first
 sample of the line together with REPLICA_SELECT. Samples of the run beyond
@@ -140,7 +149,8 @@ then lie in four different banks.
 Twiddles and replica coefficients are 16-bit two's complement numbers with
 14 fraction bits (1.0 is 16,384). Twiddle ``e`` is
 ``W(e) = round(16384 * exp(-j * 2 * pi * e / 1024))`` as loaded by the host,
-and the inverse transform uses its conjugate. Every result is rounded and
+and the inverse transform uses its conjugate. The host may load any 16-bit
+values, and the arithmetic below holds for them. Every result is rounded and
 saturated in the same way. For a wide integer ``x`` and a shift ``h``:
 
     r(x, h) = saturate16(floor((x + 2^(h-1)) / 2^h))   for h > 0
@@ -162,7 +172,8 @@ Inverse      ``r(a * 2^14 + b * conj(W(e)), 14 + f)``     ``r(a * 2^14 - b * con
 
 In the multiply pass, position ``n`` is multiplied by the replica
 coefficient ``H`` stored for it. Replica word ``w`` holds the coefficient for
-position ``2w`` in bits 31:0 and for position ``2w + 1`` in bits 63:32.
+position ``2w`` in bits 31:0 and for position ``2w + 1`` in bits 63:32, each
+as ``{re[15:0], im[15:0]}``.
 Because the forward transform leaves position ``n`` holding frequency bin
 ``bitreverse10(n)``, the host stores the coefficient of bin
 ``bitreverse10(n)`` for position ``n``. Twiddle word ``w`` holds ``W(2w)`` in
@@ -213,7 +224,9 @@ when a line of that parity starts, by ``rst_n``, by the soft reset and,
 from release 1.1, while a BIST run owns the statistics macro. It grows by
 12 when a block of the line has been summed, as long as no earlier block of
 the line was dropped, so it always counts a run of valid entries from the
-line start. Each block uses the count of the other parity as it
+line start. A block belongs to the line whose samples it holds. A line of
+the same parity that starts while the block is in flight takes the count
+over, and the block does not count for it. Each block uses the count of the other parity as it
 stood when its load started, so a line that starts while the previous
 line's last block is still in flight does not change that block's coding.
 That copy, the previous-line count, is cleared with the counts.
@@ -324,7 +337,7 @@ safeguard that normal operation does not reach.
 
 The link sends bytes on ``link_data[7:0]`` with ``link_valid`` and the
 forwarded clock ``link_clk``, which runs at a quarter of ``clk`` whenever the
-chip is out of reset. ``link_clk`` is high for two core cycles and low for
+chip is out of reset. ``link_clk`` runs on through the soft reset. ``link_clk`` is high for two core cycles and low for
 two. Data and ``link_valid`` change only at the core edge one cycle after
 ``link_clk`` rises, so the receiver samples them on the rising edge of
 ``link_clk`` with 26.1 ns of setup and 8.7 ns of hold before pad and board
@@ -346,13 +359,20 @@ two-stage synchronizers on ``clk``. It uses mode 0 (SCLK low at rest, MOSI
 sampled on the rising edge), most significant bit first. The SCLK high and
 low times must each be at least four ``clk`` periods (SCLK up to
 14.3 MHz), and ``spi_cs_n`` must be high for at least four ``clk`` periods
-between frames.
+between frames. ``spi_cs_n`` falls at least four ``clk`` periods before the
+first SCLK rise, and rises no earlier than the last SCLK fall. A rise of
+SCLK in the cycle in which the frame start is seen is lost.
 
 A frame starts when ``spi_cs_n`` falls. The first byte is the command
 ``{write, address[6:0]}``, where write is 1 for a write. Each following
 32-bit word is a write of that register, or a read of it, so a frame can
 carry a burst to one address. A partial word at the end of a frame is
-discarded. ``spi_miso`` is zero outside the data words of a read. It changes
+discarded. MOSI is ignored during the data words of a read. A read returns
+the register as it stands before the fourth rising ``clk`` edge after the
+SCLK rise of the command's last bit (in a burst, of the previous word's
+last bit), the edge at which a write would be taken. ``spi_miso`` is zero
+outside the data words of a read, and zero from the third rising ``clk``
+edge after ``spi_cs_n`` rises. It changes
 at the fourth to sixth rising ``clk`` edge after each rising edge at the
 ``spi_sclk`` pin (pad delays not counted) and holds until the next, so the
 host samples it on the rising edge. The first data bit is
@@ -395,14 +415,10 @@ Configuration write during a block                      FFT_SCALE and THRESHOLD 
 The chip is busy while ENABLE is set, while a block is in flight (from the
 load to its last coded word) and while the link has bytes to send.
 
-One replica write escapes these rules. After REPLICA_SELECT has been
-changed to the other replica, a write to the replica of the running line
-that is taken exactly at the load-start edge of the line's last block is
-accepted, because in the cycle before that edge the line has ended and the
-block has not begun to load, and the block is then coded with the new
-word. The host must not write the replica of the running line until its
-last block has been coded. This holds for releases 1.0 and 1.1 and is
-listed for a base-layer revision.
+A line's replica stays in use until its last block has been coded. A
+write to it is refused at every edge from the line's start up to that
+block's last coded word, including the edge that starts the load of the
+block, whatever REPLICA_SELECT names by then.
 
 An MBIST start is decided in one ``clk`` cycle, the decision cycle ``D``,
 which is the cycle after the start request has passed its synchronizer
@@ -476,7 +492,8 @@ that every scanned register shifts on the rising edge of ``clk``.
 ----------
 
 Three resets are defined. ``rst_n`` and ``jtag_trst_n`` are asynchronous in
-assertion and synchronous in release in their own domain. The soft reset is
+assertion. ``rst_n`` is released synchronously in the ``clk`` and ADC
+domains, and the TAP leaves reset at once when either rises. The soft reset is
 a synchronous clear in ``clk``, timed as ordinary logic, so it can never
 disturb a macro access in flight.
 
@@ -488,9 +505,10 @@ Reset           Clears                                                Release
                                                                       ``adc_clk`` edge; TAP at once
 ``jtag_trst_n`` the TAP and its data registers only                   TAP at once
 soft reset      datapath, sequencer, line state, statistics counts,   4 ``clk`` cycles after the
-                output buffer and link; not the configuration, the    write of SOFT_RESET
-                tables, the ADC FIFO pointers, the TAP or the MBIST
-                engine
+                output buffer and link; not the configuration,        write of SOFT_RESET
+                STATUS, OVERRUN_COUNT, the phase registers
+                (BLOCK_CYCLES to PASS_LATENCY), the tables, the ADC
+                FIFO pointers, the TAP or the MBIST engine
 =============== ===================================================== ==============================
 
 The minimum lengths are these. ``rst_n`` must be low for at least four
@@ -499,10 +517,12 @@ neither ``adc_clk`` nor ``jtag_tck`` needs to run, and ``adc_clk`` may be
 stopped through the reset and start after it. ``jtag_trst_n`` must be low
 for at least 50 ns. The soft reset lasts exactly four ``clk`` cycles.
 
-No port accepts a transfer while the logic behind it is in reset. SPI
-frames that start before the ``clk`` domain leaves reset are ignored up to
-the next falling edge of ``spi_cs_n``, and a frame that starts in the first
-cycle after it is taken. The ADC domain leaves reset on its second rising
+No port accepts a transfer while the logic behind it is in reset. The SPI
+input synchronizers run through reset. A frame whose ``spi_cs_n`` falls
+before the first rising ``clk`` edge after ``rst_n`` rises is ignored up to
+the next falling edge of ``spi_cs_n``, and a frame whose ``spi_cs_n`` falls
+after that edge is taken. Such a frame is received whole after the
+``clk`` domain has left reset. The ADC domain leaves reset on its second rising
 ``adc_clk`` edge after ``rst_n`` rises. ADC samples are discarded until the
 ADC domain has left reset and a line start has been seen. The TAP stays in
 Test-Logic-Reset while either reset is low.
@@ -562,16 +582,20 @@ not be taken, and a TAP reset after the start has been taken does not stop
 the run. A soft reset neither stops nor disturbs a run, because the engine
 and the macro ports in BIST mode are reset only by ``rst_n``. A start
 decided during a soft reset is decided on the busy state of section 6.2.
+A block that the soft reset ends still counts as in flight in a ``D`` that
+ends with the first edge of the soft reset, the edge after the one that
+takes the write of SOFT_RESET, at which the sequencer clears. In a ``D``
+that ends with a later edge it no longer counts.
 
-``jtag_trst_n`` also clears SELECT. A TAP reset whose TRST falls between the
-first and second edge of the start part clears SELECT after the start bit
-has entered the synchronizer but before the run takes its macro mask, so
-the run is taken with no macro selected, lasts its full length and ends
-with DONE and every FAIL bit clear. A TRST falling later leaves the run its
-mask. The host must therefore read MBIST_CTRL back after DONE and accept
-the FAIL bits only if SELECT still holds the mask that it wrote. This
-cannot be mended in metal, because the start would need an 11-input test of
-the mask, and it is listed for a base-layer revision.
+MBIST_CTRL is loaded at the rising TCK edge that leaves Update-DR, and the
+run is counted from that edge.
+
+``jtag_trst_n`` also clears SELECT. The host writes SELECT before it sets
+START, and each select bit has its own synchronizer beside that of START.
+The run's macro mask is the SELECT that those synchronizers took at the
+same edge as the start, held at the third edge of the start part together
+with the start request. A run that is taken therefore tests the macros
+that SELECT named with START, whenever a TAP reset comes.
 
 A run that selects the statistics macro also clears the statistics counts
 (section 4.1, release 1.1). On ``skiff_baq`` select bits 4 and 5 have no
@@ -580,7 +604,7 @@ macro. On ``skiff_baq2`` they select the working banks ``bank2`` and
 
 The length of a run is fixed and does not depend on the selected macros. It
 is made up of the parts below, counted in rising ``clk`` edges from the TCK
-rise in Update-DR that sets START.
+rise that leaves Update-DR and sets START.
 
 =========== ====== ============================================================
 Part        Edges  Content
@@ -591,13 +615,18 @@ Lead-in     2      fail flags cleared, macro ports handed to BIST
 Accesses    10,240 2 passes x 10 operations x 512 addresses
 Tail        4      the last read passes the port's request register, the
                    macro, the read register and the compare
-Exit        2      macro ports handed back
-Done        1      DONE set with the FAIL bits, RUNNING cleared
+Exit        2      macro ports handed back; FAIL loaded from the wrappers'
+                   flags at the first of the two edges
+Done        1      DONE set, RUNNING cleared
 =========== ====== ============================================================
 
 A run therefore lasts exactly 10,249 ``clk`` cycles from the edge that takes
 the start to the edge that sets DONE (2 + 10,240 + 4 + 2 + 1), and DONE is set
-on the 10,253rd rising ``clk`` edge after the Update-DR rise.
+on the 10,253rd rising ``clk`` edge after the TCK rise that leaves
+Update-DR. FAIL stands from two edges before DONE rises and while DONE is
+set, and each status bit crosses into TCK through its own two register
+stages, so a capture of MBIST_STATUS that shows DONE shows the final FAIL
+bits.
 
 8.3 Scan
 --------
@@ -622,9 +651,10 @@ BUTTERFLIES   Standard cells  Macros   Block cycles (about)
 2             42,728          11       6,660
 ============= =============== ======== ====================
 
-With one butterfly the rated ADC sample rate is 6 Msample/s (``adc_clk`` up
-to 6 MHz), because a block brings 768 samples in 14,720 core cycles at that
-rate.
+With one butterfly the block time doubles, so the block budget of
+``skiff_baq`` is 14,400 cycles, twice the 7,200 cycles of two butterflies.
+The rated ADC sample rate is 6 Msample/s (``adc_clk`` up to 6 MHz), at which
+a block brings 768 samples in 14,720 core cycles.
 
 9.1 RTL freeze
 --------------
@@ -681,9 +711,8 @@ Two parts are built from the one RTL. ``skiff_baq`` builds the core with
 one butterfly and ``skiff_baq2`` with two. They are pin-compatible: the same
 68 pads and pad cells carry the same names on the same sides in the same
 order, and the register map, clocks, modes, scan pins and TAP are the same.
-``skiff_baq2`` has the function of release 1.1 of ``skiff_baq``, including
-the statistics clear after a BIST run, and differs only in block time and
-identity. The parts compare as follows.
+``skiff_baq2`` has the function of ``skiff_baq``, including the statistics
+clear after a BIST run, and differs only in block time and identity. The parts compare as follows.
 
 =================== ======================== ===============================
 Item                ``skiff_baq``            ``skiff_baq2``
@@ -693,11 +722,11 @@ Top module          ``skiff_baq``            ``skiff_baq2``
 Working banks       two 512x32 macros        four 256x32 macros
 SRAM macros         9                        11
 Stage               512 cycles               256 cycles
-Block budget        14,720 cycles            7,200 cycles
+Block budget        14,400 cycles            7,200 cycles
 Rated ADC rate      6 Msample/s (6 MHz)      12 Msample/s (12 MHz)
-IDCODE              0x25B4_0001 (1.1)        0x15B4_2001
+IDCODE              0x25B4_0001 (1.1, 1.2)   0x15B4_2001
 SPI ID register     0x5B40_0001              0x5B42_0001
-Cells at synthesis  30,307 (release 1.1)     42,890 (run 024)
+Cells at synthesis  30,569 (run 032)         43,363 (run 032)
 Die                 2,411 x 2,411 um         2,581 x 2,581 um (run 027)
 =================== ======================== ===============================
 
@@ -733,7 +762,9 @@ With one butterfly the decode is wired as before.
 IDCODE carries the version in bits 31:28 and the part number in bits
 27:12, and the SPI ID register carries the part number in bits 31:16. The
 part number of ``skiff_baq`` is 0x5B40 and that of ``skiff_baq2`` is
-0x5B42. The first release of ``skiff_baq2`` is version 1. The values are
+0x5B42. Every release of ``skiff_baq2`` is version 1, and releases 1.1
+and 1.2 of ``skiff_baq`` are version 2: the base-layer revision keeps the
+identity of the releases before it. The values are
 the parameters ``IDCODE`` and ``CHIP_ID`` of ``skiff_core``, which pass to
 ``jtag_tap`` and ``cfg_regs`` and default to the values of ``skiff_baq``.
 Version 1 of ``skiff_baq`` (release 1.0) needs a soft reset after a BIST
@@ -741,21 +772,11 @@ run that selects the statistics macro, and version 1 of ``skiff_baq2`` does
 not, so software names a part and release by the part number and the
 version together.
 
-10.3 Open items shared with release 1.1
----------------------------------------
+10.3 Ring check
+---------------
 
-``skiff_baq2`` is built from the signed-off function of release 1.1
-unchanged. A TAP reset in the start part of a BIST run (section 8.2) and a
-replica write on the load-start edge of a line's last block (section 6.2)
-behave on it as on ``skiff_baq``, and the same host rules apply. Both wait
-for a base-layer revision of both parts.
-
-The RTL check ``ring_read_first`` of ``input_ring`` asserts that every
-word of a block is read before a new sample overwrites it. In release 1.1
-it kept its record of the load in flight through a soft reset, so a soft
-reset during a block load left it expecting the cut load, and it failed on
-the first sample of the next line. The check now clears that record on the
-soft reset, as the sequencer does. The ring's logic is unchanged. The
-sources of release 1.1 keep the old check until the joint base-layer
-revision (design review, DR-30).
+The RTL check ``ring_read_first`` of ``input_ring`` asserts in both parts
+that every word of a block is read before a new sample overwrites it. It
+clears its record of the load in flight on the soft reset, as the sequencer
+does.
 

@@ -30,8 +30,8 @@ and coder) directly. Every failed check prints a line that starts with
 value. A run passes when its last line is ``BENCH PASS``.
 
 The values that follow the butterfly count are listed below. Both parts
-have the function of release 1.1, so every other expected value, and every
-case of section 1.3, serves both.
+have the same function, so every other expected value, and every case of
+section 1.3, serves both.
 
 ==================== ========================= =========================
 Value                ``skiff_baq``             ``skiff_baq2``
@@ -41,7 +41,8 @@ IDCODE               0x25B4_0001               0x15B4_2001
 ID register          0x5B40_0001               0x5B42_0001
 ADC period           166.68 ns (6 Msample/s)   83.33 ns (12 Msample/s)
 Stage                512 cycles                256 cycles
-Block budget         14,720 cycles             7,200 cycles
+Block budget         14,400 cycles             7,200 cycles
+Line spacing         14,720 cycles             7,200 cycles
 Macros under MBIST   9                         11
 ==================== ========================= =========================
 
@@ -186,13 +187,17 @@ Run                      Content                                               F
                          BIST runs with and without the statistics macro
                          and no soft reset, and ``jtag_trst_n`` at four
                          places in the start part of a start on an idle
-                         chip, each followed by a line that shows whether
-                         the statistics macro was in the run.
-``+test=lines``          Case ``lines`` (lines of 3, 10, 1 cut, 0 and 2        DR-5, DR-16
-                         blocks), then case ``stats`` after a soft reset
+                         chip, each followed by a line that shows that a
+                         run taken had the statistics macro in it.
+``+test=lines``          Case ``lines`` (lines of 3, 10, 1 cut, 0 and 2        DR-5, DR-16,
+                         blocks), then case ``stats`` after a soft reset       DR-41
                          with stale entries of both parities. ENABLE set in
                          a run, and a soft reset and ``rst_n`` in a run, each
-                         followed by a line.
+                         followed by a line. Last, with LINE_BLOCKS 1, a
+                         line of 768 samples, lines of 1 and 100 samples
+                         that start while its block is in flight, and a
+                         line of 768 samples whose header must show no
+                         previous sums.
 ``+test=refusals``       Case ``stall`` with requests in block 0 (twiddle,     DR-3
                          running and selected replica refused, other replica
                          accepted), LINE_BLOCKS and REPLICA_SELECT written in
@@ -246,13 +251,17 @@ Run                      Content                                               F
 ``+test=scale``          Case ``scale``: two lines at 1x and the same lines    DR-19
                          at 2x. Every byte, and from block 1 on equal code
                          words and exactly doubled scale words.
-``+test=config``         Case ``config``: FFT_SCALE and THRESHOLD new for      DR-19, CR-10
-                         every block, written early in the block before or
+``+test=config``         Case ``config``: FFT_SCALE and THRESHOLD new for      DR-19, CR-10,
+                         every block, written early in the block before or     DR-25
                          just before the load, and ``rst_n`` between frames.
                          Every byte, and each configuration word against the
                          values standing at its block's load. Then the same
                          frames with writes taken at the load-start edge
-                         and one edge before it.
+                         and one edge before it. Last, a one-block line on
+                         replica 1 with REPLICA_SELECT moved to replica 0
+                         during the line, and a replica 1 word taken at the
+                         load-start edge of the block, which must be
+                         refused with WORD unchanged.
 ======================== ===================================================== ==================
 
 The three runs at the end are described in section 2.2, and the cases that
@@ -459,9 +468,10 @@ and DONE with no FAIL bit and REFUSED clear after it, and otherwise it must
 read zero. ENABLE is set and block 0 of line 1 is played. Its frame must
 equal the model's frame of line 1 (12 previous sums, counts kept) or of
 line 2 (none, the statistics macro was in the run), and a frame with no
-previous sums after no run fails. The bench prints which it saw. No outcome
-for SELECT is stated, so a run taken with the statistics macro left out is
-reported and does not fail the run.
+previous sums after no run fails. A run that is taken tests the macros
+that SELECT named with START (specification, section 8.2), so a frame with
+previous sums after a run that was taken fails as well. The bench prints
+which it saw.
 
 3. Checked limits
 =================
@@ -473,8 +483,8 @@ workload, passes, stats and saturation cases.
 ==================== ================= ================= =========================================
 Quantity             ``skiff_baq``     ``skiff_baq2``    Source
 ==================== ================= ================= =========================================
-BLOCK_CYCLES         11,968 to 14,720  6,336 to 7,200    768 samples at the rated rate, above the
-                                                         sum of the phase minimums
+BLOCK_CYCLES         11,968 to 14,400  6,336 to 7,200    block budget (specification, section
+                                                         9), above the sum of the phase minimums
 LOAD_CYCLES          512 to 528        512 to 528        1,024 words at two a cycle, plus one
                                                          turnaround
 FORWARD_CYCLES       5,120 to 5,280    2,560 to 2,720    10 stages of 512 or 256 cycles, plus ten
@@ -529,20 +539,19 @@ forward pass and closes before the inverse pass ends.
 4. Results
 ==========
 
-The bench of both parts was run on the RTL of commit 440bbc4, which holds
-the corrected ring check and the pass register of ``skiff_baq2`` (run 024),
-with the bench, model and cases of this section, by the two commands below
-(signoff 1.6d, Verilator 5.046, the tool's models of the kit cells, pads
-and macros), one after the other, on a machine shared with layout runs.
+The bench of both parts was run on the RTL of the base-layer revision
+(commit c261530, run 032), with the bench, model and cases of this
+section, by the two commands below (signoff 1.6d, Verilator 5.046, the
+tool's models of the kit cells, pads and macros), side by side, on a
+machine shared with placement runs.
 
     signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants
 
     signoff run signoff/skiff_baq2.toml --only lock,design,bench,coverage,mutants
 
-The RTL of ``skiff_baq2`` is frozen at commit 440bbc4, the RTL of these
-runs, which run 027 took through layout to its first whole sign-off. Any
-later change to ``rtl/`` that reaches the part needs a reason from a report,
-a review or a failing test, as for ``skiff_baq`` after its freeze.
+The same commands on the RTL before the revision (commit 6b0e85e) with
+the present bench failed the runs ``lines``, ``config`` and ``stats`` on
+both parts and passed every other run (section 4.2).
 
 The runs gave the results below. The wall time is the one that each run
 reports, with the twelve runs of a part started together.
@@ -551,38 +560,38 @@ reports, with the twelve runs of a part started together.
 Run                      ``skiff_baq``                 ``skiff_baq2``
                          result, core cycles, wall (s) result, core cycles, wall (s)
 ======================== ============================= =================================
-``+test=workload``       pass      541,134     1.8     pass      474,390     1.8
-``+test=passes``         pass      567,240     2.9     pass      489,428     2.2
-``+test=stats``          pass      969,265     3.7     pass      743,453     5.0
-``+test=lines``          pass    1,170,304     4.6     pass      795,486     4.9
-``+test=refusals``       pass      912,208     3.2     pass      799,028     4.9
-``+test=overrun``        pass      603,348     2.9     pass      510,380     3.9
-``+test=resets +seed=1`` pass    1,342,334     5.6     pass      925,799     9.8
-``+test=resets +seed=2`` pass    1,330,967     8.1     pass      943,297     7.6
-``+test=tap``            pass       52,411     0.1     pass       52,411     0.4
-``+test=bist_meet``      pass      374,293     2.1     pass      330,057     1.3
-``+test=scale``          pass      658,206     2.0     pass      529,822     4.9
-``+test=config``         pass      754,672     5.7     pass      590,212     4.6
+``+test=workload``       pass      541,134     4.7     pass      474,390     5.6
+``+test=passes``         pass      567,240     2.9     pass      489,428     4.3
+``+test=stats``          pass      969,265     8.4     pass      743,453     5.8
+``+test=lines``          pass    1,232,560     7.1     pass      828,674     6.7
+``+test=refusals``       pass      912,208     6.3     pass      799,028     6.1
+``+test=overrun``        pass      603,348     4.2     pass      510,380     5.4
+``+test=resets +seed=1`` pass    1,330,966    10.7     pass      936,359     8.3
+``+test=resets +seed=2`` pass    1,337,099     9.2     pass      925,605     7.6
+``+test=tap``            pass       52,411     0.6     pass       52,411     0.4
+``+test=bist_meet``      pass      374,293     2.8     pass      330,057     3.5
+``+test=scale``          pass      658,206     4.5     pass      529,822     3.8
+``+test=config``         pass      784,729     6.5     pass      607,253     7.0
 ======================== ============================= =================================
 
 Both commands gave SIGNOFF PARTIAL with every check that they ran passed
-and ``signoff/pending`` empty. ``skiff_baq`` gave the core cycles of release
-1.1 in every run, so the shared edits leave its function as it was. The
-core cycles of ``skiff_baq2`` are those of run 022 in the eleven runs that
-passed then, so the pass register moves no cycle. The runs of
-``skiff_baq2`` take 21% fewer core cycles, because its blocks and sample
-periods are half as long while every run loads the same tables over SPI.
+and ``signoff/pending`` empty. The lines and config runs are longer than
+before by their new cases, and the resets runs by the shorter window of
+their random soft resets. The other runs took the core cycles of the RTL
+before the revision. The runs of ``skiff_baq2`` take fewer core cycles,
+because its blocks and sample periods are half as long while every run
+loads the same tables over SPI.
 
 ============================ ============================== ==============================
 Check or figure              ``skiff_baq``                  ``skiff_baq2``
 ============================ ============================== ==============================
 bench                        pass, 12 of 12 runs            pass, 12 of 12 runs
-``rtl_simulation_s``         32.1                           33.8
-coverage, lines              99.4% (1,399 of 1,408)         99.4% (1,418 of 1,427)
-coverage, branches           98.7% (608 of 616)             98.7% (614 of 622)
+``rtl_simulation_s``         28.8                           26.4
+coverage, lines              99.4% (1,414 of 1,423)         99.4% (1,433 of 1,442)
+coverage, branches           98.7% (617 of 625)             98.7% (623 of 631)
 mutants, all                 29 of 30 (bar 26)              28 of 30 (bar 26)
-mutants, control             18 of 20 (bar 14)              17 of 20 (bar 14)
-``block_cycles``             12,260 (limit 14,720)          6,628 (limit 7,200)
+mutants, control             17 of 20 (bar 14)              17 of 20 (bar 14)
+``block_cycles``             12,260 (limit 14,400)          6,628 (limit 7,200)
 phases                       517, 5,240, 1,036, 5,270, 197  517, 2,680, 524, 2,710, 197
 ``pass_latency``             12                             12
 ``power_from_ns``            3,864,611                      3,672,410
@@ -590,12 +599,13 @@ phases                       517, 5,240, 1,036, 5,270, 197  517, 2,680, 524, 2,7
 ``mbist_cycles``             10,299                         10,299
 ============================ ============================== ==============================
 
-The mutants are drawn afresh from the RTL as it stands, so the survivors
-differ from run 022's. ``skiff_baq`` kept three survivors of release 1.1
-(the ``outbuf`` fail flag, the ``baq_coder`` total sum and the
-``sram_port`` read enable). ``skiff_baq2`` drew the last two, the two of
-its own that run 022 found, and one more in control logic, listed below
-with the reasons. The bench is locked, so no run was added for them.
+The mutants are drawn afresh from the RTL as it stands. ``skiff_baq``
+kept four survivors: the ``outbuf`` fail flag, the ``baq_coder`` total
+sum, the ``sram_port`` read enable and the ``fft_ctrl`` coding flag, each
+argued below and in section 4.1. ``skiff_baq2`` drew the last three and
+the two of its own listed below with the reasons. None of the mutants
+drawn lies on a line of the revision. The bench is locked, so no run was added for the
+survivors.
 
 ============================================ =================================
 Survivor of ``skiff_baq2``                   Reason
@@ -631,11 +641,11 @@ The soft-reset value of ``fft_ctrl``'s       Equivalent. ``coding`` then
                                              its start as before.
 ============================================ =================================
 
-``make bench-faults`` passed on both parts, built and run as its recipe
-gives into a folder of its own, two builds side by side. ``skiff_baq``
-passed in 113,543 core cycles and 2.5 s, ``skiff_baq2`` with all 11 macros
-in 135,607 core cycles and 4.0 s, each after a build of about 4.5 minutes.
-``make model-test`` and ``make cases-check`` passed for both parts.
+``make bench-faults`` passed on both parts on the revised RTL (run 032),
+two builds side by side, with the assertions ``fail_before_done`` and
+``fail_flags_final`` on, including the case in which only the last compare
+of the run fails. ``make model-test``, ``make cases-check`` and ``make
+formal`` passed for both parts.
 
 The runs below were made on the release 1.1 RTL (commit c41a81a) with one
 butterfly by the release 1.1 bench check, ``signoff run
@@ -776,7 +786,7 @@ runs, gave the same phase counts.
 =================== ============ ==========================================
 Figure              Value        Note
 =================== ============ ==========================================
-``block_cycles``    12,260       worst block, limit 14,720
+``block_cycles``    12,260       worst block, limit 14,400
 ``load_cycles``     517
 ``forward_cycles``  5,240        12 cycles a turnaround
 ``multiply_cycles`` 1,036
@@ -858,32 +868,21 @@ of case ``bist`` line 2 carried 12 previous sums where the model has none,
 and the first of them showed the run's background (run record "Bench on the
 release 1.0 RTL").
 
-Two findings stand open, because the specification states no outcome for
-them or the bench does not reach them.
+The present bench fails three runs on the RTL before the base-layer
+revision (commit 6b0e85e), on both parts (run 032). Each is mended in the
+revision, and each run passes on it.
 
-* ``jtag_trst_n`` falling between the first and second ``clk`` edges after
-  the Update-DR rise of START lets the start be taken after SELECT has been
-  cleared. The run leaves out the statistics macro that SELECT named and
-  ends with DONE and no FAIL bit. A build of the bench with a probe of the
-  engine's registers, kept outside the repository, saw the run mask 000 for
-  that place and 60F, the value written, for the later places, so such a
-  run tests no macro at all. Section 8.2 of the specification now states
-  this outcome and the host's read-back of SELECT after DONE, and the
-  defect is listed for a base-layer revision (CR-8).
-* A replica word for the replica of the last block of a line, written after
-  REPLICA_SELECT was changed to the other replica, is taken when it is
-  taken by the load-start edge of that block, and the block is coded with
-  it. A copy of the bench with one more case, kept outside the repository
-  and not among the sign-off runs, wrote replica 0 word 5 while a 1-block
-  line ran on replica 0. Taken at the edge before the load-start edge or at
-  the edge after it, the word was refused (REFUSED set, WORD 5). Taken at
-  the load-start edge, it was accepted (WORD 6, REFUSED clear), and 454
-  bytes of the block's frame differed from the frame with the word refused.
-  In the cycle before that edge the line has taken its last sample and the
-  block has not yet started to load, so neither the running line nor the
-  block in flight of section 6.2 keeps the replica in use. Section 6.2 of
-  the specification now states it with the host's rule, and it is listed
-  for a base-layer revision (DR-25).
+======================== ========================================================
+Run                      Failure on the RTL before the revision
+======================== ========================================================
+``+test=lines``          header byte 3 of the last line of the in-flight case
+                         reads 0x0C where 0x00 is expected (DR-41)
+``+test=config``         the replica 1 word at the load-start edge leaves
+                         REFUSED clear and WORD incremented (DR-25)
+``+test=stats``          ``jtag_trst_n`` between edges 1 and 2: run taken
+                         without the statistics macro that SELECT named with
+                         START (CR-8)
+======================== ========================================================
 
 4.3 Checks seen to fail
 -----------------------
@@ -912,6 +911,14 @@ two words late (``ready_base`` +3)       run of ``skiff_baq2`` stops on
 ``skiff_core`` copy whose pass register  ``make pass-check-bad``: the passes
 holds while reads are issued             run of ``skiff_baq2`` stops on
                                          ``pass_register_current`` (run 024)
+``mbist_ctrl`` copy that loads FAIL at   ``make mbist-order-check-bad``: the
+the edge that sets DONE                  stats run stops on ``fail_before_done``
+                                         (run 032)
+``mbist_ctrl`` copy that loads FAIL      ``make mbist-flags-check-bad``: the
+when the run is taken                    fault-injection run stops on
+                                         ``fail_flags_final`` (run 032)
+Model that adds a block to its parity's  ``make model-test``: ``count_owner``
+count whichever line owns it             fails (run 032)
 ======================================== ========================================
 
 Each check below was shown to fail on a faulty copy of one unit, built only
