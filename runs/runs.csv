@@ -54,3 +54,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 030,skiff_baq2 replica lead trial B global route after repair,0.105,0.000,0.050,0,,
 031,make signoff: skiff_baq release 1.1 (digests equal),0.134,0.000,0.021,,0,630225
 031,make signoff: skiff_baq2 release 1.0 (final database of run 029),0.191,0.000,0.040,,0,859521
+032,skiff_baq release 1.2 global route,0.050,0.000,,0,,
+032,skiff_baq release 1.2 detailed route,-1.274,-1.421,0.021,,0,
+032,make signoff: skiff_baq release 1.2,0.175,0.000,0.024,,0,632048
+032,skiff_baq2 release 1.1 global route,0.041,0.000,,0,,
+032,skiff_baq2 release 1.1 detailed route,-0.293,-1.027,-0.077,,0,
+032,make signoff: skiff_baq2 release 1.1,0.166,0.000,0.042,,0,862353
