@@ -203,3 +203,15 @@ floorplan and early checks, the name check and its failing demonstration,
 and the part's pinout). Commit 252356e changes only the rule of the part's
 views, which ``make test`` does not run.
 
+Release bars
+============
+
+``make release`` then ran on the same build in 35 min 59 s and passed both
+parts, each with its ``record`` check against the renewed rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS skiff_baq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS skiff_baq2: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+

@@ -138,7 +138,9 @@ for each with `signoff/pending` empty, wrote their rows of
 view step failed in the run, because the rule `FORCE` had left the
 Makefile with the release source step (commit 7cd55f6). It passed on the
 same build once commit 252356e declared the rule, and `make signoff`
-itself ended with status 2 for that step (`runs/032.rst`).
+itself ended with status 2 for that step (`runs/032.rst`). `make
+release` then passed the release bars of both parts on the same build
+(SIGNOFF PASS, 29 checks each, with their records).
 
 `make signoff` runs both parts side by side, each flow at its pinned 8
 threads: `signoff-1` builds `skiff_baq` from synthesis through its views,
