@@ -35,8 +35,20 @@ place: $(PLACE_ODB)
 # files that the design description names.
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# The SRAM LEFs that the flow reads are copies of the kit's, in which each
+# input's gate area carries the macro's own wire (scripts/sram_lef.py), so
+# that the antenna check and repair count it. Both parts read them.
+SRAM_KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SRAM_LEF_DIR := build/sram_lef
+SRAM_LEFS    := $(addprefix $(SRAM_LEF_DIR)/,$(addsuffix .lef,$(shell sed -n '/^MACROS *=/,/[^\\]$$/p' \
+                  flow/config.mk | grep -o 'RM_IHPSG13[A-Za-z0-9_]*')))
+
+$(SRAM_LEF_DIR)/%.lef: $(SRAM_KIT_LEF)/%.lef scripts/sram_lef.py
+	mkdir -p $(SRAM_LEF_DIR)
+	python3 scripts/sram_lef.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $@
+
 $(SYNTH_ODB): design.json $(SOURCES) $(wildcard rtl/*.svh) constraints/func.sdc flow/config.mk \
-              flow/synth.tcl flow/abc.script
+              flow/synth.tcl flow/abc.script $(SRAM_LEFS)
 	$(ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(SOURCES))" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
@@ -44,7 +56,7 @@ $(SYNTH_ODB): design.json $(SOURCES) $(wildcard rtl/*.svh) constraints/func.sdc 
 # step is replaced by a copy of the floorplan.
 $(FLOOR_ODB): $(SYNTH_ODB) flow/pad_ring.tcl flow/floorplan.tcl flow/floorplan_start.tcl \
               flow/floorplan_finish.tcl flow/scan_replace.tcl flow/rows.tcl \
-              flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+              flow/pdn.tcl flow/pdn_post.tcl flow/tracks.tcl flow/fastroute.tcl
 	$(ORFS) do-2_1_floorplan
 	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc

@@ -38,7 +38,9 @@ export FAST_LIB_FILES = $(STD_LIB)_fast_1p32V_m40C.lib \
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# The LEFs are the run-time copies that the Makefile writes with
+# scripts/sram_lef.py, whose gate areas carry each macro's own wire.
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PROJECT)/build/sram_lef/$(macro).lef)
 export ADDITIONAL_GDS  = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # ----------------------------------------------------------------------------
@@ -74,6 +76,7 @@ export FOOTPRINT_TCL      = $(PROJECT)/flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT)/flow/rows.tcl
 export PDN_TCL            = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL       = $(PROJECT)/flow/pdn_post.tcl
 export MAKE_TRACKS        = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL      = $(PROJECT)/flow/fastroute.tcl
 

@@ -7,12 +7,13 @@
 # Macro pin diodes
 # ----------------------------------------------------------------------------
 
-# The SRAM abstracts carry no antenna values, so check_antennas and the
-# repair cannot see the gates behind their inputs. Every macro input that
-# logic drives gets a diode beside it. Inputs on tie cells are left out,
-# and so are the read registers that the macro outputs drive, because they
-# stand next to the macro. With those too (3,290 diodes) global routing
-# kept 2 overflows (run 009).
+# The gate behind an SRAM input shares its charge with the macro's own wire,
+# which the antenna check and repair do not count (the SRAM LEFs that the
+# flow reads scale each input's gate area for it, scripts/sram_lef.py).
+# Every macro input that logic drives also gets a diode beside it. Inputs
+# on tie cells are left out, and so are the read registers that the macro
+# outputs drive, because they stand next to the macro. With those too
+# (3,290 diodes) global routing kept 2 overflows (run 009).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0

@@ -33,13 +33,13 @@ grt-2: $(GRT_ODB_2)
 # The part's own configuration sets the outline, the hooks and the thread
 # count, none of which reaches synthesis, so it is no prerequisite here.
 $(SYNTH_ODB_2): designs/skiff_baq2.json $(SOURCES_2) $(wildcard rtl/*.svh) constraints/func.sdc \
-                flow/config.mk flow/synth.tcl flow/abc.script
+                flow/config.mk flow/synth.tcl flow/abc.script $(SRAM_LEFS)
 	$(ORFS_2) VERILOG_FILES="$(addprefix $(CURDIR)/,$(SOURCES_2))" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
 $(FLOOR_ODB_2): $(SYNTH_ODB_2) $(FLOW_CONFIG_2) flow/skiff_baq2/floorplan.tcl flow/pad_ring.tcl \
                 flow/floorplan_start.tcl flow/floorplan_finish.tcl flow/scan_replace.tcl flow/rows.tcl \
-                flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+                flow/pdn.tcl flow/pdn_post.tcl flow/tracks.tcl flow/fastroute.tcl
 	$(ORFS_2) do-2_1_floorplan
 	cp $(RESULTS_2)/2_1_floorplan.odb $(RESULTS_2)/2_2_floorplan_macro.odb
 	$(ORFS_2) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
