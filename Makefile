@@ -21,7 +21,7 @@ PLACE_ODB   := $(RESULTS)/3_place.odb
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
 .PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
 .PHONY: check-pads check-tm2 layout-checks signoff release signoff-1 release-1 layout-png
-.PHONY: check-spares-bad
+.PHONY: check-spares-bad check-kit-drc check-antenna-strict check-kit-drc-bad check-antenna-strict-bad
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -181,6 +181,57 @@ check-pads: $(SIGNED_ODB)
 check-tm2: $(SIGNED_GDS)
 	$(PYTHON_EXE) scripts/check_tm2.py $(SIGNED_GDS)
 
+# The kit's full decks on windows around the pads and corner cells, which
+# sign-off leaves out (scripts/kit_drc_clips.py), and the kit's antenna deck
+# with a diode counted only from the metal that joins it, on the whole GDS
+# (scripts/antenna_strict.py).
+KIT_DRC        := build/kit-drc
+ANTENNA_STRICT := build/antenna-strict
+
+# kit_drc(gds, top cell, folder)
+define kit_drc
+	rm -rf $(3) && mkdir -p $(3)
+	$(PYTHON_EXE) scripts/kit_drc_clips.py $(1) $(2) $(3) 4 | tee $(3).log
+endef
+
+# antenna_strict(gds, top cell, folder)
+define antenna_strict
+	rm -rf $(3) && mkdir -p $(3)
+	python3 scripts/antenna_strict.py $(1) $(2) $(3) 4 | tee $(3).log
+endef
+
+check-kit-drc: $(SIGNED_GDS)
+	$(call kit_drc,$(SIGNED_GDS),skiff_baq,$(KIT_DRC))
+
+check-antenna-strict: $(SIGNED_GDS)
+	$(call antenna_strict,$(SIGNED_GDS),skiff_baq,$(ANTENNA_STRICT))
+
+# The window check must fail on a copy of the final GDS with one TopVia2
+# 0.5 um beside a bond pad via of the first core supply pad, and the antenna
+# check on a gate with a long Metal2 wire and no diode, while it passes the
+# same gate with a diode (tests/cases). The layout is read but is no
+# prerequisite, so that make does not rebuild it for a test.
+check-kit-drc-bad:
+	rm -rf $(KIT_DRC)-bad && mkdir -p $(KIT_DRC)-bad
+	$(PYTHON_EXE) tests/cases/topvia2_bad.py $(FINAL_GDS) $(KIT_DRC)-bad/topvia2_bad.gds
+	! $(PYTHON_EXE) scripts/kit_drc_clips.py $(KIT_DRC)-bad/topvia2_bad.gds skiff_baq $(KIT_DRC)-bad/run 4 \
+	  '^sg13g2_IOPadVdd' > $(KIT_DRC)-bad/check.log
+	cat $(KIT_DRC)-bad/check.log
+	grep -E '^FAIL sg13g2_IOPadVdd_[0-9]+ main: [0-9]+ markers \([^)]*TV2\.b' $(KIT_DRC)-bad/check.log
+	@echo "KIT DRC CLIPS FAIL ON THE ADDED TOPVIA2"
+
+check-antenna-strict-bad:
+	rm -rf $(ANTENNA_STRICT)-bad && mkdir -p $(ANTENNA_STRICT)-bad
+	$(PYTHON_EXE) tests/cases/antenna_strict_case.py $(ANTENNA_STRICT)-bad
+	! python3 scripts/antenna_strict.py $(ANTENNA_STRICT)-bad/antenna_bad.gds TOP \
+	  $(ANTENNA_STRICT)-bad/bad 2 > $(ANTENNA_STRICT)-bad/bad.log
+	cat $(ANTENNA_STRICT)-bad/bad.log
+	grep -E '^FAULT Ant\.b_Metal2 at .* ratio [0-9.]+ against 200$$' $(ANTENNA_STRICT)-bad/bad.log
+	python3 scripts/antenna_strict.py $(ANTENNA_STRICT)-bad/antenna_good.gds TOP \
+	  $(ANTENNA_STRICT)-bad/good 2 | tee $(ANTENNA_STRICT)-bad/good.log
+	grep -E '^ANTENNA STRICT PASS: 0 markers' $(ANTENNA_STRICT)-bad/good.log
+	@echo "ANTENNA STRICT CHECK FAILS ON THE GATE WITHOUT A DIODE AND PASSES IT WITH ONE"
+
 # The spare check must fail on a copy of the final database in which every
 # gate of group 07 drives a net. The layout is read but is no prerequisite,
 # so that make does not rebuild it for a test.
@@ -206,7 +257,8 @@ check-spares-bad:
 
 # The simulations on the final netlist are targets of their own, named here.
 # A missing one fails the run like a failing one.
-LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2
+LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2 \
+                  check-kit-drc check-antenna-strict
 NETLIST_CHECKS := sim-scan sim-mbist sim-reset
 
 layout-checks: $(SIGNED_GDS)
