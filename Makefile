@@ -209,11 +209,11 @@ check-antenna-strict: $(SIGNED_GDS)
 # The window check must fail on a copy of the final GDS with one TopVia2
 # 0.5 um beside a bond pad via of the first core supply pad, and the antenna
 # check on a gate with a long Metal2 wire and no diode, while it passes the
-# same gate with a diode (tests/cases). The layout is read but is no
+# same gate with a diode (tests/cases/layout). The layout is read but is no
 # prerequisite, so that make does not rebuild it for a test.
 check-kit-drc-bad:
 	rm -rf $(KIT_DRC)-bad && mkdir -p $(KIT_DRC)-bad
-	$(PYTHON_EXE) tests/cases/topvia2_bad.py $(FINAL_GDS) $(KIT_DRC)-bad/topvia2_bad.gds
+	$(PYTHON_EXE) tests/cases/layout/topvia2_bad.py $(FINAL_GDS) $(KIT_DRC)-bad/topvia2_bad.gds
 	! $(PYTHON_EXE) scripts/kit_drc_clips.py $(KIT_DRC)-bad/topvia2_bad.gds skiff_baq $(KIT_DRC)-bad/run 4 \
 	  '^sg13g2_IOPadVdd' > $(KIT_DRC)-bad/check.log
 	cat $(KIT_DRC)-bad/check.log
@@ -222,7 +222,7 @@ check-kit-drc-bad:
 
 check-antenna-strict-bad:
 	rm -rf $(ANTENNA_STRICT)-bad && mkdir -p $(ANTENNA_STRICT)-bad
-	$(PYTHON_EXE) tests/cases/antenna_strict_case.py $(ANTENNA_STRICT)-bad
+	$(PYTHON_EXE) tests/cases/layout/antenna_strict_case.py $(ANTENNA_STRICT)-bad
 	! python3 scripts/antenna_strict.py $(ANTENNA_STRICT)-bad/antenna_bad.gds TOP \
 	  $(ANTENNA_STRICT)-bad/bad 2 > $(ANTENNA_STRICT)-bad/bad.log
 	cat $(ANTENNA_STRICT)-bad/bad.log
@@ -330,13 +330,14 @@ cases:
 	python3 model/gen_cases.py tests/cases
 
 # The committed cases must equal what the generator writes from the model
-# for each part.
+# for each part. tests/cases/layout holds the generators of the layout
+# checks' test inputs, which the model does not write.
 CASES_DIR   := build/cases-check
 cases-check: $(CASE_CHECKS)
 $(CASE_CHECKS): cases-check-%:
 	rm -rf $(CASES_DIR)/$*
 	python3 model/gen_cases.py --design $(call part_design,$*) $(CASES_DIR)/$*
-	diff -r tests/cases $(CASES_DIR)/$*
+	diff -r -x layout tests/cases $(CASES_DIR)/$*
 
 bench: $(BENCH_RUNS)
 $(BENCH_RUNS): bench-%:
