@@ -185,26 +185,33 @@ check-tm2: $(SIGNED_GDS)
 # sign-off leaves out (scripts/kit_drc_clips.py), and the kit's antenna deck
 # with a diode counted only from the metal that joins it, on the whole GDS
 # (scripts/antenna_strict.py).
-KIT_DRC        := build/kit-drc
-ANTENNA_STRICT := build/antenna-strict
+# Each folder that a recipe here empties must lie in build/: the name
+# KIT_DRC of mk/skiff_baq2.mk is the kit's own deck folder.
+CLIP_DRC_DIR       := build/kit-drc
+STRICT_ANTENNA_DIR := build/antenna-strict
+
+# in_build(folder): stop unless the folder lies in build/
+in_build = case "$(1)" in build/?*) ;; *) echo "not a folder in build/: $(1)"; exit 1;; esac
 
 # kit_drc(gds, top cell, folder)
 define kit_drc
+	$(call in_build,$(3))
 	rm -rf $(3) && mkdir -p $(3)
 	$(PYTHON_EXE) scripts/kit_drc_clips.py $(1) $(2) $(3) 4 | tee $(3).log
 endef
 
 # antenna_strict(gds, top cell, folder)
 define antenna_strict
+	$(call in_build,$(3))
 	rm -rf $(3) && mkdir -p $(3)
 	python3 scripts/antenna_strict.py $(1) $(2) $(3) 4 | tee $(3).log
 endef
 
 check-kit-drc: $(SIGNED_GDS)
-	$(call kit_drc,$(SIGNED_GDS),skiff_baq,$(KIT_DRC))
+	$(call kit_drc,$(SIGNED_GDS),skiff_baq,$(CLIP_DRC_DIR))
 
 check-antenna-strict: $(SIGNED_GDS)
-	$(call antenna_strict,$(SIGNED_GDS),skiff_baq,$(ANTENNA_STRICT))
+	$(call antenna_strict,$(SIGNED_GDS),skiff_baq,$(STRICT_ANTENNA_DIR))
 
 # The window check must fail on a copy of the final GDS with one TopVia2
 # 0.5 um beside a bond pad via of the first core supply pad, and the antenna
@@ -212,24 +219,26 @@ check-antenna-strict: $(SIGNED_GDS)
 # same gate with a diode (tests/cases/layout). The layout is read but is no
 # prerequisite, so that make does not rebuild it for a test.
 check-kit-drc-bad:
-	rm -rf $(KIT_DRC)-bad && mkdir -p $(KIT_DRC)-bad
-	$(PYTHON_EXE) tests/cases/layout/topvia2_bad.py $(FINAL_GDS) $(KIT_DRC)-bad/topvia2_bad.gds
-	! $(PYTHON_EXE) scripts/kit_drc_clips.py $(KIT_DRC)-bad/topvia2_bad.gds skiff_baq $(KIT_DRC)-bad/run 4 \
-	  '^sg13g2_IOPadVdd' > $(KIT_DRC)-bad/check.log
-	cat $(KIT_DRC)-bad/check.log
-	grep -E '^FAIL sg13g2_IOPadVdd_[0-9]+ main: [0-9]+ markers \([^)]*TV2\.b' $(KIT_DRC)-bad/check.log
+	$(call in_build,$(CLIP_DRC_DIR)-bad)
+	rm -rf $(CLIP_DRC_DIR)-bad && mkdir -p $(CLIP_DRC_DIR)-bad
+	$(PYTHON_EXE) tests/cases/layout/topvia2_bad.py $(FINAL_GDS) $(CLIP_DRC_DIR)-bad/topvia2_bad.gds
+	! $(PYTHON_EXE) scripts/kit_drc_clips.py $(CLIP_DRC_DIR)-bad/topvia2_bad.gds skiff_baq $(CLIP_DRC_DIR)-bad/run 4 \
+	  '^sg13g2_IOPadVdd' > $(CLIP_DRC_DIR)-bad/check.log
+	cat $(CLIP_DRC_DIR)-bad/check.log
+	grep -E '^FAIL sg13g2_IOPadVdd_[0-9]+ main: [0-9]+ markers \([^)]*TV2\.b' $(CLIP_DRC_DIR)-bad/check.log
 	@echo "KIT DRC CLIPS FAIL ON THE ADDED TOPVIA2"
 
 check-antenna-strict-bad:
-	rm -rf $(ANTENNA_STRICT)-bad && mkdir -p $(ANTENNA_STRICT)-bad
-	$(PYTHON_EXE) tests/cases/layout/antenna_strict_case.py $(ANTENNA_STRICT)-bad
-	! python3 scripts/antenna_strict.py $(ANTENNA_STRICT)-bad/antenna_bad.gds TOP \
-	  $(ANTENNA_STRICT)-bad/bad 2 > $(ANTENNA_STRICT)-bad/bad.log
-	cat $(ANTENNA_STRICT)-bad/bad.log
-	grep -E '^FAULT Ant\.b_Metal2 at .* ratio [0-9.]+ against 200$$' $(ANTENNA_STRICT)-bad/bad.log
-	python3 scripts/antenna_strict.py $(ANTENNA_STRICT)-bad/antenna_good.gds TOP \
-	  $(ANTENNA_STRICT)-bad/good 2 | tee $(ANTENNA_STRICT)-bad/good.log
-	grep -E '^ANTENNA STRICT PASS: 0 markers' $(ANTENNA_STRICT)-bad/good.log
+	$(call in_build,$(STRICT_ANTENNA_DIR)-bad)
+	rm -rf $(STRICT_ANTENNA_DIR)-bad && mkdir -p $(STRICT_ANTENNA_DIR)-bad
+	$(PYTHON_EXE) tests/cases/layout/antenna_strict_case.py $(STRICT_ANTENNA_DIR)-bad
+	! python3 scripts/antenna_strict.py $(STRICT_ANTENNA_DIR)-bad/antenna_bad.gds TOP \
+	  $(STRICT_ANTENNA_DIR)-bad/bad 2 > $(STRICT_ANTENNA_DIR)-bad/bad.log
+	cat $(STRICT_ANTENNA_DIR)-bad/bad.log
+	grep -E '^FAULT Ant\.b_Metal2 at .* ratio [0-9.]+ against 200$$' $(STRICT_ANTENNA_DIR)-bad/bad.log
+	python3 scripts/antenna_strict.py $(STRICT_ANTENNA_DIR)-bad/antenna_good.gds TOP \
+	  $(STRICT_ANTENNA_DIR)-bad/good 2 | tee $(STRICT_ANTENNA_DIR)-bad/good.log
+	grep -E '^ANTENNA STRICT PASS: 0 markers' $(STRICT_ANTENNA_DIR)-bad/good.log
 	@echo "ANTENNA STRICT CHECK FAILS ON THE GATE WITHOUT A DIODE AND PASSES IT WITH ONE"
 
 # The spare check must fail on a copy of the final database in which every
