@@ -859,3 +859,70 @@ revision and passes on it (run 032).
        stuck bit on the final netlists (run 032). Simulation models
        neither skew nor metastability, so the assertion checks the order
        and not the crossing itself. Closed.
+
+8. Findings on the layout of release 1.2
+========================================
+
+Two faults of the kit's rules stood in the GDS of both parts of run 032,
+where sign-off does not judge them: it reads the kit's pad cells as black
+boxes, leaves the extra rules out of a release of this size, and its
+antenna check does not see the metal and the gates inside the macros.
+The flow now mends both, and each has an own check of the final GDS in
+``make signoff``. Run 033 laid out ``skiff_baq`` with the mends to a final
+GDS; it did not reach sign-off, and ``skiff_baq2`` did not reach a GDS,
+because a fault of the new window target emptied the kit's DRC deck
+folder on that machine (run 033). Both stay open until a layout with the
+mends is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - DR-43
+     - The kit's ``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc`` on the
+       core supply pads of either part: TV2.a (TopVia2 width 0.9 um) and
+       TV2.b (TopVia2 space 1.06 um) in every ``sg13g2_IOPadVdd`` and
+       ``sg13g2_IOPadVss`` and its bond pad. The flow's grid generator
+       had put a TopMetal1 to TopMetal2 via array wherever the two top
+       metals of the pad's own pins overlap, off the pitch of the cell's
+       own TopVia2 array.
+     - serious
+     - ``flow/pdn_post.tcl`` removes every grid via that lies within a
+       TopMetal1 pin and a TopMetal2 pin of one pad or bond pad cell, 25
+       in each part (physical description, section 5).
+     - ``make check-kit-drc`` and ``check-kit-drc-2`` run both decks on
+       windows around each core supply pad, the first pad of each other
+       master and each corner cell (physical description, section 11).
+       ``make check-kit-drc-bad`` adds one TopVia2 beside a bond pad via
+       and fails on TV2.b (run 033). On the floorplans of both parts of run
+       033, streamed, no TopVia2 is other than a 0.9 um square or closer
+       than 1.06 um (2,320 and 8,580 such places before the fix), and the
+       window check passes all 19 windows of ``skiff_baq``'s floorplan. It
+       has not run on a final GDS. Open.
+   * - DR-44
+     - The kit's antenna deck, with a diode or driver counted only from
+       the metal that joins it, on the GDS of ``skiff_baq2``: the gate
+       behind ``B_ADDR[4]`` of bank 2 read a cumulative ratio of 267 on
+       Metal4 against 200. The flow's antenna check counted the routed
+       metal over the macro's gate area but not the macro's own wire,
+       whose share reaches 81.5 (41% of the limit) on the address
+       inputs.
+     - serious
+     - The flow reads run-time copies of the SRAM LEFs
+       (``scripts/sram_lef.py``) in which each input's gate area is
+       scaled by (200 - the macro's internal cumulative ratio) / 200, so
+       that the repair after global routing, the ECO's rounds and
+       sign-off's antenna check count the macro's share (physical
+       description, section 9.1). The diodes beside the macro inputs stay.
+     - ``make check-antenna-strict`` and ``check-antenna-strict-2`` run
+       the strict copy of the kit's deck on the final GDS and fail on a
+       ratio over 220. ``make check-antenna-strict-bad`` fails on a gate
+       with a long Metal2 wire and no diode and passes it with one. On the
+       merged GDS of ``skiff_baq`` of run 033 the strict check finds no
+       marker. ``skiff_baq2``, where the fault stood, was not carried to
+       a GDS in run 033, so its case was not read again. Open.

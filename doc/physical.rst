@@ -228,7 +228,16 @@ Macro grid          Metal5      3 um     40 um     over each macro, to VDD!,
 The ring is built by the flow around the core's bounding box and then cut
 back to the L. Straps and ring lines that entered the notch end on two new
 ring lines along its edges, and the TopMetal1 to TopMetal2 vias are added
-again where shapes of one net cross. TopMetal2 lines wider than 5 um keep
+again where shapes of one net cross. The flow's grid generator also puts a
+TopMetal1 to TopMetal2 via array wherever the two top metals of a core
+supply pad's own pins overlap, in the pad cell and in its bond pad. Each
+of those cells joins the two layers with its own TopVia2 array, and the
+added arrays lie off its pitch, which broke the kit's rules TV2.a and TV2.b
+in the core supply pads and their bond pads of release 1.2 (DR-43). ``flow/pdn_post.tcl``,
+which runs after the flow's last grid pass, removes every grid via that
+lies within a TopMetal1 pin and a TopMetal2 pin of one pad or bond pad
+cell (25 in each part), and keeps the vias on which the ring's straps end
+on the pads' pins. TopMetal2 lines wider than 5 um keep
 5 um from any line that runs beside them for over 50 um (the kit's rule
 TM2.bR). The project's check measures this on the database: 116 TopMetal2
 shapes in run 015, none closer. Static IR drop from the supply pads was
@@ -446,6 +455,35 @@ against the minimum of 25%, because the macros fill much of it. Metal3 then
 took the denser pattern of Metal2, which raises that window to 27.0% and
 the lowest window of the die to 26.0% (run 017).
 
+9.1 Antennas
+------------
+
+The flow repairs antennas after global routing with the kit's diode
+``sg13g2_antennanp`` (``flow/grt_post.tcl``, a margin of 30%), and the
+routed database is checked by the flow and by sign-off. That check reads
+each SRAM input's gate area from the macro's LEF but not the macro's own
+wire behind it: on the global routes of run 033 it read 52.96 on Metal2
+for ``A_ADDR[4]`` of bank 0, the routed metal alone, where the kit's LEF
+gives that input an internal cumulative ratio (ANTENNAMAXAREACAR) of 74.3.
+The macros' own share reaches 81.5 on the address inputs, 41% of the limit
+of 200. The flow therefore reads a run-time copy of each SRAM LEF, written
+into ``build/sram_lef`` by ``scripts/sram_lef.py``, in which each input has
+one gate area, that of its smallest entry, scaled by (200 - internal
+ratio) / 200 and kept at 0.05 times or more. The routed metal over the
+scaled area then reaches 200 where the routed metal and the macro's own
+wire together do, and the repair and every later check count the macro's
+share. Every macro input that logic drives also gets a diode beside it
+before global routing (``flow/grt_pre.tcl``, 1,319 in the base).
+
+The kit's antenna deck counts a diode or a driver anywhere on a net as
+protection at every metal layer. ``make check-antenna-strict`` runs a copy
+of it, written at run time, that counts a layer's metal as protected only
+where a diode of more than 0.16 um2 joins the gate through that layer and
+those below it, with the metal and gates inside the macros and pad cells
+(``scripts/antenna_strict.py``). A cumulative ratio up to 220 stands, as
+the sign-off tool's notes on this kit allow for that copy (``signoff help
+closing``, section ihp-sg13g2), and any higher one fails the check.
+
 10. Results
 ===========
 
@@ -528,23 +566,43 @@ The final layout is held to the remaining targets by the scripts below, each
 run by its own make target. Each fails when its limit is missed and when its
 input cannot be read, and ``make layout-checks`` runs them all.
 
-====================== ==================================== ==========================================
-Target                 Script                               Limit
-====================== ==================================== ==========================================
-``check-utilization``  ``scripts/check_utilization.tcl``    cells over rows within 51% to 55%
-``check-decap``        ``scripts/check_decap.tcl``          decap in at least 80% of the free row
-                                                            space
-``check-spares``       ``scripts/check_spares.tcl``         used spare gates named and left out, no
-                                                            group emptied, unused spares at least 2%
-                                                            of the cell area, every cell within
-                                                            150 um of a group's unused cells, every
-                                                            unused spare input tied
-``check-pads``         ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
-``check-tm2``          ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
-====================== ==================================== ==========================================
+======================== ==================================== ==========================================
+Target                   Script                               Limit
+======================== ==================================== ==========================================
+``check-utilization``    ``scripts/check_utilization.tcl``    cells over rows within 51% to 55%
+``check-decap``          ``scripts/check_decap.tcl``          decap in at least 80% of the free row
+                                                              space
+``check-spares``         ``scripts/check_spares.tcl``         used spare gates named and left out, no
+                                                              group emptied, unused spares at least 2%
+                                                              of the cell area, every cell within
+                                                              150 um of a group's unused cells, every
+                                                              unused spare input tied
+``check-pads``           ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
+``check-tm2``            ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
+``check-kit-drc``        ``scripts/kit_drc_clips.py``         no marker of the kit's ``ihp-sg13g2.drc``
+                                                              or ``sg13g2_maximal.drc`` from the
+                                                              flow's shapes, on a window around each
+                                                              core supply pad, the first pad of each
+                                                              other master and each corner cell
+``check-antenna-strict`` ``scripts/antenna_strict.py``        no cumulative antenna ratio over 220 in
+                                                              the strict copy of the kit's antenna deck
+======================== ==================================== ==========================================
+
+Sign-off reads the kit's pad cells as black boxes and leaves the extra rules
+out of a release of this size, so ``check-kit-drc`` runs both of the kit's
+decks on windows of the final GDS. Each window is cut 10 um larger than the
+part that is judged, and a marker within 1 um of the cut's edge is the
+cut's own. Each window is also cut with the kit's pad, bond pad, filler and
+corner cells alone, and a marker that this copy gives with the same rule at
+the same place belongs to those cells (Pad.fR, Pad.d1R and Pad.kR, between
+the kit's bond pad and its I/O cells); it is printed and not counted.
 
 ``make check-spares-bad`` empties group 07 of the final database and is
-seen to fail. The layout checks and the netlist simulations read the
+seen to fail. ``make check-kit-drc-bad`` adds one TopVia2 0.5 um beside a
+bond pad via of the first core supply pad and fails on TV2.b, and ``make
+check-antenna-strict-bad`` fails on a gate with a long Metal2 wire and no
+diode and passes the same gate with a diode joined on Metal1 (the
+generators are in ``tests/cases/layout``). The layout checks and the netlist simulations read the
 flow's final database, which is release 1.2.
 
 The SDC sets no slew limit on clock paths, so no clock slew script is run.

@@ -1244,7 +1244,10 @@ routing and antennas, gate-level simulation, equivalence, the RTL check,
 crossings, the goals, bench, coverage and mutants, and gave SIGNOFF PASS.
 The project's views check, layout checks and netlist simulations of scan,
 MBIST and reset also passed on that layout. The kit's antenna deck in its
-stricter form, which counts only diodes, is not part of sign-off for this
-flat chip. It ran on the GDS of run 019, whose layout equals that of run
-020, and found no marker. Not run on the final netlist were the mutant
+strict form, which counts a diode or a driver only from the metal that
+joins it and reads the metal and gates inside the macros, and the kit's
+full decks on windows around the pads, are not part of sign-off; since
+run 033 they are own checks of each part's final GDS in ``make signoff``
+(``check-antenna-strict``, ``check-kit-drc``; physical description,
+sections 9.1 and 11). Not run on the final netlist were the mutant
 copies of section 4.3, which ``make bench-faults`` builds from the RTL.

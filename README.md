@@ -64,7 +64,7 @@ clean-clone `make signoff SIGNOFF_ARGS=--record` of both parts.
 | Spare cells | 2%, every cell within 150 um | 2.12%, worst 128.5 um |
 | Routing, antennas | clean | 0 violations, 0 antenna nets |
 | LVS | clean | pass |
-| DRC and density | clean | pass |
+| DRC and density | clean | sign-off: pass; the kit's full decks: TV2.a and TV2.b in the core supply pads (DR-43, open) |
 | Electrical limits | Liberty's | pass |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, 99.4% lines, 98.7% branches, 29 of 30 and 17 of 20 |
 | Scan, MBIST, reset on the final netlist | pass | 8 chains of 593 and 594, a stuck bit in each of the 9 macros sets its own FAIL bit, four-state reset pass |
@@ -95,8 +95,8 @@ as follows.
 | Core clock, every mode and corner | setup and hold met | setup +0.166 ns (slow), hold +0.042 ns (fast) | 032 |
 | Clock slew | 150 ps | 105.8 ps slow, 67.8 ps typical, 45.1 ps fast, every mode | 032 |
 | Utilization | 53% on the routed database | 53.57% | 032 |
-| Routing, antennas, LVS | clean | 0 violations, pass, pass | 032 |
-| DRC and density | clean | no marker; every density window 1.5 points inside its rule | 032 |
+| Routing, antennas, LVS | clean | 0 violations, pass, pass; the strict antenna deck: one gate at 267 against 200 (DR-44, open) | 032 |
+| DRC and density | clean | sign-off: no marker, every density window 1.5 points inside its rule; the kit's full decks: TV2.a and TV2.b in the core supply pads (DR-43, open) | 032 |
 | IR drop, power | 1.6%, plan about 150 mW | 0.69%, 139.72 mW | 032 |
 | Decap, spares | 80%, 2% within 150 um | 90.2%; 2.35%, within 122.4 um | 032 |
 | Scan, MBIST, reset on the final netlist | pass | 8 chains of 762 and 763 at 25 MHz, a stuck bit in each of the 11 macros sets its own FAIL bit, four-state reset pass | 032 |
@@ -142,6 +142,28 @@ itself ended with status 2 for that step (`runs/032.rst`). `make
 release` then passed the release bars of both parts on the same build
 (SIGNOFF PASS, 29 checks each, with their records).
 
+The kit's full decks find TV2.a and TV2.b in the core supply pads and
+bond pads of both releases, and the kit's antenna deck with a diode
+counted only from the metal that joins it finds the gate behind
+`B_ADDR[4]` of bank 2 of `skiff_baq2` at 267 against 200. Sign-off judges
+neither: it reads the kit's pad cells as black boxes, leaves the extra
+rules out of a release of this size, and its antenna check does not see
+the wire inside a macro. The flow now mends both (DR-43, DR-44): no grid
+via inside a pad cell (`flow/pdn_post.tcl`), and SRAM LEF copies whose
+gate areas carry the macro's own wire (`scripts/sram_lef.py`). Two own
+checks of each part's final GDS join `make signoff`: `check-kit-drc`
+runs the kit's `ihp-sg13g2.drc` and `sg13g2_maximal.drc` on windows
+around the pads and corner cells, and `check-antenna-strict` runs the
+strict antenna deck on the whole GDS (`doc/physical.rst`, sections 9.1
+and 11). Run 033 (`runs/033.rst`) laid `skiff_baq` out with the mends,
+where the strict antenna deck finds no marker and every other own layout
+check passes, but it did not reach sign-off and `skiff_baq2` did not
+reach a GDS: the first run of the new window target emptied the kit's DRC
+deck folder on that machine, through a clash of make variable names that
+commit a43fac0 mends. Releases 1.2 and 1.1 therefore stay the releases of
+record, with both faults open, until a layout with the mends is signed
+off.
+
 `make signoff` runs both parts side by side, each flow at its pinned 8
 threads: `signoff-1` builds `skiff_baq` from synthesis through its views,
 `signoff run signoff/skiff_baq.toml` and its own checks, and `signoff-2`
@@ -149,6 +171,9 @@ does the same for `skiff_baq2`. `make release` runs the release bars of
 both. Each fails at the end if one of its steps failed.
 
 Open, and listed in the documents:
+- the TopVia2 faults of both releases and the antenna fault of
+  `skiff_baq2` (DR-43, DR-44), mended in the flow and not yet in a
+  signed-off layout;
 - release 1.2 and release 1.1 keep the IDCODE of the releases before them,
   so software cannot tell a revision from its predecessor;
 - the `outbuf` fail-flag mutant survives the sign-off mutation check, which
@@ -233,9 +258,10 @@ The name patterns of the flow and scripts are then counted on both parts'
 netlists (`make check-names-2`, with its failing demonstration), and the
 pinout of `skiff_baq2` is checked against `skiff_baq`'s. The part's
 floorplan check and its failing demonstration run on its placement. A
-clean clone of commit ce0b286, the last commit of run 032 that changes a
-build input but for the views rule of 252356e, passed `.ci/run` with an
-empty HOME in 17 min 38 s on a machine shared with run 032.
+clean clone of commit d5f1c4a passed `.ci/run` with an empty HOME in
+73 min, run at low priority on a machine that ran both flows of run 033
+at the same time (17 min 38 s for commit ce0b286 in run 032). Later
+commits of run 033 change recipes of layout checks and documents only.
 `make signoff` builds both parts to GDS side by side from synthesis,
 writes and checks their hand-off views, and runs the whole sign-off of
 both with the project's layout checks and netlist simulations. `make
