@@ -60,3 +60,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032,skiff_baq2 release 1.1 global route,0.041,0.000,,0,,
 032,skiff_baq2 release 1.1 detailed route,-0.293,-1.027,-0.077,,0,
 032,make signoff: skiff_baq2 release 1.1,0.166,0.000,0.042,,0,862353
+033,skiff_baq detailed route,-1.274,-1.421,0.021,,0,
+033,skiff_baq ECO 5,0.175,0.000,0.024,,0,
+033,signoff (drc could not run): skiff_baq,0.175,0.000,0.024,,,632048
+033,skiff_baq2 detailed route,-0.245,-1.278,-0.083,,0,
+033,skiff_baq2 ECO 3 (no GDS),0.154,0.000,0.041,,0,
