@@ -155,7 +155,17 @@ Antenna nets                43, 2, 0        2, 0     0
 
 The third ECO round ended at 06:13. The part's GDS step reads the kit's
 density rules, which were gone by then, so the part has no GDS from this
-run, and none of its sign-off or GDS checks ran.
+run, and none of its GDS checks ran.
+
+``signoff run signoff/skiff_baq2.toml --out build/signoff-part-033``
+(without ``--record``) began at 06:28 on the final database and took
+23 min: 28 checks passed, ``drc`` could not run for the missing deck, and
+``record`` failed on one figure, 3,020 excepted endpoints against the
+recorded 3,012 of release 1.1, so SIGNOFF FAIL. It read setup +0.154 ns,
+hold +0.041 ns, clock slew 67.9 ps (typical), 139.74 mW and IR drop 0.75%,
+and the antenna check, with the scaled gate areas, found no net over its
+limit. Its ``lvs`` passed 28 of 28 items on a GDS that the part's GDS step
+was writing again at the same time, so it is no reading of a final GDS.
 
 CI
 ==
