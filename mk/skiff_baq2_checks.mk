@@ -5,7 +5,7 @@
 
 .PHONY: check-floorplan-2 check-floorplan-2-bad
 .PHONY: check-utilization-2 check-decap-2 check-spares-2 check-spares-2-bad check-pads-2 check-tm2-2
-.PHONY: check-kit-drc-2 check-antenna-strict-2
+.PHONY: check-kit-drc-2 check-antenna-strict-2 check-antenna-cumulative-2 check-platform-drc-2
 .PHONY: scan-description-2 sim-scan-2 sim-scan-2-bad sim-mbist-2 sim-mbist-2-bad sim-reset-2
 
 # The checks read these databases but do not depend on them, so that make
@@ -22,7 +22,7 @@ CHECKS_2 := build/skiff_baq2/checks
 
 # Own checks that the part's sign-off runs after the sign-off command
 LAYOUT_CHECKS_2  := check-floorplan-2 check-utilization-2 check-decap-2 check-spares-2 check-pads-2 check-tm2-2 \
-                    check-kit-drc-2 check-antenna-strict-2 clock-report-2
+                    check-kit-drc-2 check-antenna-strict-2 check-antenna-cumulative-2 clock-report-2
 NETLIST_CHECKS_2 := sim-scan-2 sim-mbist-2 sim-reset-2
 
 # ----------------------------------------------------------------------------
@@ -80,8 +80,14 @@ check-tm2-2:
 check-kit-drc-2:
 	$(call kit_drc,$(FINAL_GDS_2),skiff_baq2,$(CHECKS_2)/kit-drc)
 
+check-platform-drc-2:
+	$(call kit_drc,$(FINAL_GDS_2),skiff_baq2,$(CHECKS_2)/platform-drc,platform)
+
 check-antenna-strict-2:
 	$(call antenna_strict,$(FINAL_GDS_2),skiff_baq2,$(CHECKS_2)/antenna-strict)
+
+check-antenna-cumulative-2:
+	$(call antenna_cumulative,$(FINAL_GDS_2),skiff_baq2,$(FINAL_ODB_2),$(CHECKS_2)/antenna-cumulative)
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -29,6 +29,8 @@ leaves no report, and on a GDS in which no window is found.
 
 Usage: kit_drc_clips.py GDS TOPCELL OUTDIR [JOBS [PATTERN]]
 PATTERN, a regular expression, keeps the windows whose names match it.
+CLIP_DECKS=platform runs the flow platform's copy of the kit's maximal deck
+in place of the kit's decks (see PLATFORM_DECK below).
 Run with the KLayout Python module ($PYTHON_EXE).
 """
 
@@ -48,10 +50,22 @@ TIMEOUT = 3600     # s for one deck on one window
 
 DECK_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                         "ihp-sg13g2/libs.tech/klayout/tech/drc")
-DECKS = {
-    "main": os.path.join(DECK_DIR, "ihp-sg13g2.drc"),
-    "maximal": os.path.join(DECK_DIR, "rule_decks/sg13g2_maximal.drc"),
-}
+PLATFORM_DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                             "platforms/ihp-sg13g2/drc/sg13g2_maximal.lydrc")
+# CLIP_DECKS=platform runs, in place of the kit's two decks, the copy of the
+# kit's maximal deck that the flow's platform holds, with its density rules
+# off (a window is smaller than a density window). It stands in where the
+# kit's decks cannot be read, and the check's verdict then names it.
+DECK_SET = os.environ.get("CLIP_DECKS", "kit")
+if DECK_SET == "kit":
+    DECKS = {
+        "main": os.path.join(DECK_DIR, "ihp-sg13g2.drc"),
+        "maximal": os.path.join(DECK_DIR, "rule_decks/sg13g2_maximal.drc"),
+    }
+elif DECK_SET == "platform":
+    DECKS = {"platform_maximal": PLATFORM_DECK}
+else:
+    sys.exit(f"kit_drc_clips: FAIL: CLIP_DECKS={DECK_SET} is neither kit nor platform")
 
 
 def windows(layout, top):
@@ -135,9 +149,14 @@ def run_deck(deck, gds, name, folder):
     stem = os.path.basename(gds)[:-len(".gds")]
     report = os.path.join(folder, f"{stem}.{deck}.lyrdb")
     log = os.path.join(folder, f"{stem}.{deck}.log")
-    command = ["klayout", "-b", "-r", DECKS[deck], "-rd", f"input={gds}", "-rd", f"topcell={name}",
-               "-rd", f"report={report}", "-rd", "run_mode=flat", "-rd", "threads=1",
-               "-rd", f"log={log}"]
+    if deck == "platform_maximal":
+        command = ["klayout", "-b", "-r", DECKS[deck], "-rd", f"in_gds={gds}", "-rd", f"cell={name}",
+                   "-rd", f"report_file={report}", "-rd", "threads=1", "-rd", "densityRules=false",
+                   "-rd", f"log_file={log}"]
+    else:
+        command = ["klayout", "-b", "-r", DECKS[deck], "-rd", f"input={gds}", "-rd", f"topcell={name}",
+                   "-rd", f"report={report}", "-rd", "run_mode=flat", "-rd", "threads=1",
+                   "-rd", f"log={log}"]
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 timeout=TIMEOUT, text=True)
@@ -258,7 +277,8 @@ def main():
                       f"{window.right:.1f}, {window.top:.1f}) um, no added marker; "
                       f"{len(own)} of the kit cells alone ({own_rules}); {edge} at the cut's edge")
     verdict = "FAIL" if failures else "PASS"
-    print(f"KIT DRC CLIPS {verdict}: {len(clips)} windows, 2 decks, {counted} markers, "
+    deck_names = ", ".join(os.path.basename(path) for path in DECKS.values())
+    print(f"KIT DRC CLIPS {verdict}: {len(clips)} windows, {len(DECKS)} decks ({deck_names}), {counted} markers, "
           f"{failures} failed runs or windows")
     sys.exit(1 if failures else 0)
 
