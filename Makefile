@@ -19,9 +19,10 @@ FLOOR_ODB   := $(RESULTS)/2_floorplan.odb
 PLACE_ODB   := $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place check-floorplan early path-report layout-picture
-.PHONY: cts grt route eco eco-signoff final gds check-utilization check-decap check-spares
+.PHONY: cts grt route eco eco-signoff antenna-eco final gds check-utilization check-decap check-spares
 .PHONY: check-pads check-tm2 layout-checks signoff release signoff-1 release-1 layout-png
 .PHONY: check-spares-bad check-kit-drc check-antenna-strict check-kit-drc-bad check-antenna-strict-bad
+.PHONY: check-antenna-cumulative check-antenna-cumulative-bad check-platform-drc check-platform-drc-bad
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -131,10 +132,18 @@ eco-signoff: $(ECO5_ODB)
 	  ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-# The ECO stage stands in for the flow's fill cell step, so its database
-# becomes the flow's routed result. ECO_STAGE=5_8_eco takes the round on
-# sign-off parasitics.
-ECO_STAGE ?= 5_7_eco
+# After the last round, each net with an input whose cumulative antenna
+# ratio lies within 10% of the limit gets a diode beside that input
+# (flow/antenna_eco.tcl), since the GDS also counts the cell's own pin.
+ANT_ODB    := $(RESULTS)/5_8_antenna.odb
+antenna-eco: $(ANT_ODB)
+$(ANT_ODB): $(ECO5_ODB) flow/antenna_eco.tcl flow/corner_spef.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_eco.tcl ANTENNA_INPUT=5_7_eco ANTENNA_OUTPUT=5_8_antenna
+
+# The antenna stage stands in for the flow's fill cell step, so its
+# database becomes the flow's routed result. ECO_STAGE=5_8_eco takes the
+# round on sign-off parasitics instead, without the antenna stage.
+ECO_STAGE ?= 5_8_antenna
 $(FINAL_ODB): $(RESULTS)/$(ECO_STAGE).odb flow/final_pre.tcl
 	cp $(RESULTS)/$(ECO_STAGE).odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/$(ECO_STAGE).sdc $(RESULTS)/5_route.sdc
@@ -189,15 +198,17 @@ check-tm2: $(SIGNED_GDS)
 # KIT_DRC of mk/skiff_baq2.mk is the kit's own deck folder.
 CLIP_DRC_DIR       := build/kit-drc
 STRICT_ANTENNA_DIR := build/antenna-strict
+CUMULATIVE_ANTENNA_DIR := build/antenna-cumulative
+PLATFORM_DRC_DIR   := build/platform-drc
 
 # in_build(folder): stop unless the folder lies in build/
 in_build = case "$(1)" in build/?*) ;; *) echo "not a folder in build/: $(1)"; exit 1;; esac
 
-# kit_drc(gds, top cell, folder)
+# kit_drc(gds, top cell, folder[, deck set])
 define kit_drc
 	$(call in_build,$(3))
 	rm -rf $(3) && mkdir -p $(3)
-	$(PYTHON_EXE) scripts/kit_drc_clips.py $(1) $(2) $(3) 4 | tee $(3).log
+	CLIP_DECKS=$(or $(4),kit) $(PYTHON_EXE) scripts/kit_drc_clips.py $(1) $(2) $(3) 4 | tee $(3).log
 endef
 
 # antenna_strict(gds, top cell, folder)
@@ -207,11 +218,31 @@ define antenna_strict
 	python3 scripts/antenna_strict.py $(1) $(2) $(3) 4 | tee $(3).log
 endef
 
+# antenna_cumulative(gds, top cell, database, folder): the cumulative
+# antenna ratios of every gate, read from the GDS with the macros' and pads'
+# own layout, and those of each SRAM input that the database names
+define antenna_cumulative
+	$(call in_build,$(4))
+	rm -rf $(4) && mkdir -p $(4)
+	CHECK_ODB=$(3) PROBES=$(4)/macro_inputs.txt openroad -no_splash -exit scripts/macro_pin_probes.tcl
+	status=0; $(PYTHON_EXE) scripts/antenna_cumulative.py $(1) $(2) 4 $(4)/macro_inputs.txt \
+	  > $(4)/check.log 2>&1 || status=$$$$?; \
+	grep -m 10 '^probe ' $(4)/check.log; grep -v '^probe ' $(4)/check.log; exit $$$$status
+endef
+
 check-kit-drc: $(SIGNED_GDS)
 	$(call kit_drc,$(SIGNED_GDS),skiff_baq,$(CLIP_DRC_DIR))
 
+# The flow platform's copy of the kit's maximal deck on the same windows,
+# where the kit's decks cannot be read. Not a part of make signoff.
+check-platform-drc: $(SIGNED_GDS)
+	$(call kit_drc,$(SIGNED_GDS),skiff_baq,$(PLATFORM_DRC_DIR),platform)
+
 check-antenna-strict: $(SIGNED_GDS)
 	$(call antenna_strict,$(SIGNED_GDS),skiff_baq,$(STRICT_ANTENNA_DIR))
+
+check-antenna-cumulative: $(SIGNED_GDS)
+	$(call antenna_cumulative,$(SIGNED_GDS),skiff_baq,$(FINAL_ODB),$(CUMULATIVE_ANTENNA_DIR))
 
 # The window check must fail on a copy of the final GDS with one TopVia2
 # 0.5 um beside a bond pad via of the first core supply pad, and the antenna
@@ -228,6 +259,16 @@ check-kit-drc-bad:
 	grep -E '^FAIL sg13g2_IOPadVdd_[0-9]+ main: [0-9]+ markers \([^)]*TV2\.b' $(CLIP_DRC_DIR)-bad/check.log
 	@echo "KIT DRC CLIPS FAIL ON THE ADDED TOPVIA2"
 
+check-platform-drc-bad:
+	$(call in_build,$(PLATFORM_DRC_DIR)-bad)
+	rm -rf $(PLATFORM_DRC_DIR)-bad && mkdir -p $(PLATFORM_DRC_DIR)-bad
+	$(PYTHON_EXE) tests/cases/layout/topvia2_bad.py $(FINAL_GDS) $(PLATFORM_DRC_DIR)-bad/topvia2_bad.gds
+	! CLIP_DECKS=platform $(PYTHON_EXE) scripts/kit_drc_clips.py $(PLATFORM_DRC_DIR)-bad/topvia2_bad.gds skiff_baq \
+	  $(PLATFORM_DRC_DIR)-bad/run 4 '^sg13g2_IOPadVdd' > $(PLATFORM_DRC_DIR)-bad/check.log
+	cat $(PLATFORM_DRC_DIR)-bad/check.log
+	grep -E '^FAIL sg13g2_IOPadVdd_[0-9]+ platform_maximal: [0-9]+ markers \([^)]*TV2\.b' $(PLATFORM_DRC_DIR)-bad/check.log
+	@echo "PLATFORM DRC CLIPS FAIL ON THE ADDED TOPVIA2"
+
 check-antenna-strict-bad:
 	$(call in_build,$(STRICT_ANTENNA_DIR)-bad)
 	rm -rf $(STRICT_ANTENNA_DIR)-bad && mkdir -p $(STRICT_ANTENNA_DIR)-bad
@@ -240,6 +281,21 @@ check-antenna-strict-bad:
 	  $(STRICT_ANTENNA_DIR)-bad/good 2 | tee $(STRICT_ANTENNA_DIR)-bad/good.log
 	grep -E '^ANTENNA STRICT PASS: 0 markers' $(STRICT_ANTENNA_DIR)-bad/good.log
 	@echo "ANTENNA STRICT CHECK FAILS ON THE GATE WITHOUT A DIODE AND PASSES IT WITH ONE"
+
+# The cumulative antenna check must fail on the same gate without a diode
+# and pass it with one.
+check-antenna-cumulative-bad:
+	$(call in_build,$(CUMULATIVE_ANTENNA_DIR)-bad)
+	rm -rf $(CUMULATIVE_ANTENNA_DIR)-bad && mkdir -p $(CUMULATIVE_ANTENNA_DIR)-bad
+	$(PYTHON_EXE) tests/cases/layout/antenna_strict_case.py $(CUMULATIVE_ANTENNA_DIR)-bad
+	! $(PYTHON_EXE) scripts/antenna_cumulative.py $(CUMULATIVE_ANTENNA_DIR)-bad/antenna_bad.gds TOP 2 \
+	  > $(CUMULATIVE_ANTENNA_DIR)-bad/bad.log
+	cat $(CUMULATIVE_ANTENNA_DIR)-bad/bad.log
+	grep -E '^FAULT Ant\.b gate at .*: 621\.6 against 200$$' $(CUMULATIVE_ANTENNA_DIR)-bad/bad.log
+	$(PYTHON_EXE) scripts/antenna_cumulative.py $(CUMULATIVE_ANTENNA_DIR)-bad/antenna_good.gds TOP 2 \
+	  | tee $(CUMULATIVE_ANTENNA_DIR)-bad/good.log
+	grep -E '^ANTENNA CUMULATIVE PASS: 1 gates, 0 over a limit' $(CUMULATIVE_ANTENNA_DIR)-bad/good.log
+	@echo "ANTENNA CUMULATIVE CHECK FAILS ON THE GATE WITHOUT A DIODE AND PASSES IT WITH ONE"
 
 # The spare check must fail on a copy of the final database in which every
 # gate of group 07 drives a net. The layout is read but is no prerequisite,
@@ -267,7 +323,7 @@ check-spares-bad:
 # The simulations on the final netlist are targets of their own, named here.
 # A missing one fails the run like a failing one.
 LAYOUT_CHECKS  := check-utilization check-decap check-spares check-pads check-tm2 \
-                  check-kit-drc check-antenna-strict
+                  check-kit-drc check-antenna-strict check-antenna-cumulative
 NETLIST_CHECKS := sim-scan sim-mbist sim-reset
 
 layout-checks: $(SIGNED_GDS)
@@ -393,7 +449,7 @@ $(FAULT_RUNS): bench-faults-%:
 
 test: formal
 	$(MAKE) --no-print-directory -j2 --output-sync=target test-skiff_baq test-skiff_baq2
-	$(MAKE) --no-print-directory check-names-2 check-names-2-bad pinout-2
+	$(MAKE) --no-print-directory check-names-2 check-names-2-bad pinout-2 check-antenna-cumulative-bad
 
 test-skiff_baq: model-test-skiff_baq cases-check-skiff_baq bench-faults-skiff_baq
 	signoff run signoff/skiff_baq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/skiff_baq

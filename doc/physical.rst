@@ -475,6 +475,25 @@ wire together do, and the repair and every later check count the macro's
 share. Every macro input that logic drives also gets a diode beside it
 before global routing (``flow/grt_pre.tcl``, 1,319 in the base).
 
+The flow's check also divides by the gate area of a cell input's LEF
+entry and counts the routed metal from Via1 up, while the GDS holds the
+Metal1 of the cell's own pin too. That pin adds its area over the gate
+area to the ratio: up to 5.3 on an input of the kit's cells (``SET_B`` of
+``sg13g2_sdfbbp_1``), 7.5 on ``SH`` of the bus holder ``sg13g2_sighold``
+and 3.9 on ``A`` of ``sg13g2_dlygate4sd3_1``. On the
+last ECO round of run 033 of ``skiff_baq2`` the flow's check read 196.72
+for ``A`` of a ``sg13g2_dlygate4sd3_1``, and its GDS read 200.6 for that
+gate (196.72 + 3.86). The flow's repair takes no margin once the nets are
+routed in detail: ``repair_antennas -ratio_margin`` finds no net under the
+limit there. An antenna stage therefore follows the last ECO round
+(``flow/antenna_eco.tcl``, ``make antenna-eco`` and ``antenna-eco-2``). It
+reads each input's cumulative ratios without a diode from the flow's
+check, adds the share of the cell's own pin, which it reads from the cell
+LEF, and gives each net with an input over 196 (the limit less 2%) a
+diode beside that input. The net is routed again, and the stage repeats
+until no input is over, three rounds at most, or fails. Its result is the
+flow's routed result.
+
 The kit's antenna deck counts a diode or a driver anywhere on a net as
 protection at every metal layer. ``make check-antenna-strict`` runs a copy
 of it, written at run time, that counts a layer's metal as protected only
@@ -483,6 +502,22 @@ those below it, with the metal and gates inside the macros and pad cells
 (``scripts/antenna_strict.py``). A cumulative ratio up to 220 stands, as
 the sign-off tool's notes on this kit allow for that copy (``signoff help
 closing``, section ihp-sg13g2), and any higher one fails the check.
+
+``make check-antenna-cumulative`` computes the ratios of the kit's layout
+rules, section 7.1 (SG13G2 Layout Rules), on the whole final GDS by its own
+means, without the kit's deck (``scripts/antenna_cumulative.py``). For each
+layer in the order of manufacture it forms the nets that the layers up to
+it make, with the metal and gates inside the macros and pad cells, and it
+sums for each gate the ratios of its nets layer by layer, as in the rules'
+Figure 7.1. A layer's ratio does not count against the limits without a
+diode (Ant.b 200, Ant.d 20) where a diffusion of more than 0.16 um2 joins
+the net by that layer and those below; every layer counts against the
+limits with a diode (Ant.e, Ant.f), and Ant.a and Ant.c are judged on the
+poly and contact nets. The limit is the rule's 200, with no allowance. The
+check also prints the ratios behind every SRAM input that the final
+database names (``scripts/macro_pin_probes.tcl``). On the kit's GDS of
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` alone it reads 74.6 behind
+``A_ADDR[4]``, where the kit's LEF gives 74.26 (ANTENNAMAXAREACAR).
 
 10. Results
 ===========
@@ -566,27 +601,30 @@ The final layout is held to the remaining targets by the scripts below, each
 run by its own make target. Each fails when its limit is missed and when its
 input cannot be read, and ``make layout-checks`` runs them all.
 
-======================== ==================================== ==========================================
-Target                   Script                               Limit
-======================== ==================================== ==========================================
-``check-utilization``    ``scripts/check_utilization.tcl``    cells over rows within 51% to 55%
-``check-decap``          ``scripts/check_decap.tcl``          decap in at least 80% of the free row
-                                                              space
-``check-spares``         ``scripts/check_spares.tcl``         used spare gates named and left out, no
-                                                              group emptied, unused spares at least 2%
-                                                              of the cell area, every cell within
-                                                              150 um of a group's unused cells, every
-                                                              unused spare input tied
-``check-pads``           ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
-``check-tm2``            ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
-``check-kit-drc``        ``scripts/kit_drc_clips.py``         no marker of the kit's ``ihp-sg13g2.drc``
-                                                              or ``sg13g2_maximal.drc`` from the
-                                                              flow's shapes, on a window around each
-                                                              core supply pad, the first pad of each
-                                                              other master and each corner cell
-``check-antenna-strict`` ``scripts/antenna_strict.py``        no cumulative antenna ratio over 220 in
-                                                              the strict copy of the kit's antenna deck
-======================== ==================================== ==========================================
+============================== ==================================== ==========================================
+Target                         Script                               Limit
+============================== ==================================== ==========================================
+``check-utilization``          ``scripts/check_utilization.tcl``    cells over rows within 51% to 55%
+``check-decap``                ``scripts/check_decap.tcl``          decap in at least 80% of the free row
+                                                                    space
+``check-spares``               ``scripts/check_spares.tcl``         used spare gates named and left out, no
+                                                                    group emptied, unused spares at least 2%
+                                                                    of the cell area, every cell within
+                                                                    150 um of a group's unused cells, every
+                                                                    unused spare input tied
+``check-pads``                 ``scripts/check_pads.tcl``           68 pads, interface sides, order as listed
+``check-tm2``                  ``scripts/check_tm2.py``             TM2.bR on TopMetal2 of the final GDS
+``check-kit-drc``              ``scripts/kit_drc_clips.py``         no marker of the kit's ``ihp-sg13g2.drc``
+                                                                    or ``sg13g2_maximal.drc`` from the
+                                                                    flow's shapes, on a window around each
+                                                                    core supply pad, the first pad of each
+                                                                    other master and each corner cell
+``check-antenna-strict``       ``scripts/antenna_strict.py``        no cumulative antenna ratio over 220 in
+                                                                    the strict copy of the kit's antenna deck
+``check-antenna-cumulative``   ``scripts/antenna_cumulative.py``    no gate over a limit of the SG13G2 Layout
+                                                                    Rules, section 7.1, by the project's own
+                                                                    computation (section 9.1)
+============================== ==================================== ==========================================
 
 Sign-off reads the kit's pad cells as black boxes and leaves the extra rules
 out of a release of this size, so ``check-kit-drc`` runs both of the kit's
@@ -602,7 +640,17 @@ seen to fail. ``make check-kit-drc-bad`` adds one TopVia2 0.5 um beside a
 bond pad via of the first core supply pad and fails on TV2.b, and ``make
 check-antenna-strict-bad`` fails on a gate with a long Metal2 wire and no
 diode and passes the same gate with a diode joined on Metal1 (the
-generators are in ``tests/cases/layout``). The layout checks and the netlist simulations read the
+generators are in ``tests/cases/layout``). ``make
+check-antenna-cumulative-bad`` holds the cumulative check to the same two
+gates, 621.6 against 200 and a pass, and runs in ``make test``.
+
+``make check-platform-drc`` and ``check-platform-drc-2`` run the copy of
+the kit's maximal deck that the flow's platform holds
+(``$FLOW_HOME/platforms/ihp-sg13g2/drc/sg13g2_maximal.lydrc``) on the same
+windows, with its density rules off, since a window is smaller than a
+density window. They stand in for ``check-kit-drc`` where the kit's decks
+cannot be read, and are not a part of ``make signoff``. ``make
+check-platform-drc-bad`` fails on the added TopVia2 with TV2.b. The layout checks and the netlist simulations read the
 flow's final database, which is release 1.2.
 
 The SDC sets no slew limit on clock paths, so no clock slew script is run.

@@ -67,7 +67,7 @@ FINAL_ODB_2  := $(RESULTS_2)/6_final.odb
 MERGED_GDS_2 := $(RESULTS_2)/6_1_merged.gds
 FINAL_GDS_2  := $(RESULTS_2)/6_final.gds
 
-.PHONY: route-2 eco-2 final-2 gds-2
+.PHONY: route-2 eco-2 antenna-eco-2 final-2 gds-2
 
 route-2: $(ROUTE_ODB_2)
 eco-2: $(ECO3_ODB_2)
@@ -96,9 +96,15 @@ $(ECO3_ODB_2): $(ECO2_ODB_2)
 	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
 	  ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.04
 
-# The last ECO round becomes the flow's routed result. ECO_STAGE_2 may name
-# an earlier round.
-ECO_STAGE_2 ?= 5_5_eco
+# The antenna stage of the base (Makefile, antenna-eco) follows the last
+# round, and its result becomes the flow's routed result. ECO_STAGE_2 may
+# name an earlier stage.
+ANT_ODB_2    := $(RESULTS_2)/5_6_antenna.odb
+antenna-eco-2: $(ANT_ODB_2)
+$(ANT_ODB_2): $(ECO3_ODB_2) flow/antenna_eco.tcl flow/corner_spef.tcl
+	$(ORFS_2) run RUN_SCRIPT=$(CURDIR)/flow/antenna_eco.tcl ANTENNA_INPUT=5_5_eco ANTENNA_OUTPUT=5_6_antenna
+
+ECO_STAGE_2 ?= 5_6_antenna
 $(FINAL_ODB_2): $(RESULTS_2)/$(ECO_STAGE_2).odb flow/final_pre.tcl
 	cp $(RESULTS_2)/$(ECO_STAGE_2).odb $(RESULTS_2)/5_route.odb
 	cp $(RESULTS_2)/$(ECO_STAGE_2).sdc $(RESULTS_2)/5_route.sdc
