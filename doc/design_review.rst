@@ -872,7 +872,10 @@ The flow now mends both, and each has an own check of the final GDS in
 GDS; it did not reach sign-off, and ``skiff_baq2`` did not reach a GDS,
 because a fault of the new window target emptied the kit's DRC deck
 folder on that machine (run 033). Both stay open until a layout with the
-mends is signed off.
+mends is signed off. Run 034 carried run 033's ECO databases through a new
+antenna stage to a sealed GDS of both parts, on the same machine, where
+the kit's decks are still absent, so the kit's decks have not judged a
+layout with the mends.
 
 .. list-table::
    :header-rows: 1
@@ -903,7 +906,10 @@ mends is signed off.
        033, streamed, no TopVia2 is other than a 0.9 um square or closer
        than 1.06 um (2,320 and 8,580 such places before the fix), and the
        window check passes all 19 windows of ``skiff_baq``'s floorplan. It
-       has not run on a final GDS. Open.
+       has not run on a final GDS: the kit's decks were absent from the
+       machine of runs 033 and 034. ``make check-platform-drc`` runs the
+       flow platform's copy of the kit's maximal deck on the same windows
+       and fails on the added TopVia2 with TV2.b (run 034). Open.
    * - DR-44
      - The kit's antenna deck, with a diode or driver counted only from
        the metal that joins it, on the GDS of ``skiff_baq2``: the gate
@@ -925,4 +931,13 @@ mends is signed off.
        with a long Metal2 wire and no diode and passes it with one. On the
        merged GDS of ``skiff_baq`` of run 033 the strict check finds no
        marker. ``skiff_baq2``, where the fault stood, was not carried to
-       a GDS in run 033, so its case was not read again. Open.
+       a GDS in run 033, so its case was not read again. The project's own
+       computation of the rules' cumulative ratios from the whole GDS
+       (``make check-antenna-cumulative``, physical description, section
+       9.1) reads 110.8 behind that input on run 033's GDS of
+       ``skiff_baq2``, and two cell inputs there at 200.6 and 200.0,
+       where the flow's check leaves out the cell's own Metal1 pin. The
+       antenna stage after the last ECO round (``flow/antenna_eco.tcl``)
+       adds that pin's share and gives a diode to each input over 196:
+       1 in ``skiff_baq``, 7 in ``skiff_baq2`` (run 034). The strict deck
+       has not run on a GDS of either part with the mends. Open.

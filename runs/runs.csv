@@ -65,3 +65,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033,signoff (drc could not run): skiff_baq,0.175,0.000,0.024,,,632048
 033,skiff_baq2 detailed route,-0.245,-1.278,-0.083,,0,
 033,skiff_baq2 ECO 3 (no GDS),0.154,0.000,0.041,,0,
+034,skiff_baq antenna stage,0.175,0.000,0.024,,,
+034,skiff_baq2 antenna stage (no final GDS),0.141,0.000,0.041,,,

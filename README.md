@@ -160,9 +160,19 @@ where the strict antenna deck finds no marker and every other own layout
 check passes, but it did not reach sign-off and `skiff_baq2` did not
 reach a GDS: the first run of the new window target emptied the kit's DRC
 deck folder on that machine, through a clash of make variable names that
-commit a43fac0 mends. Releases 1.2 and 1.1 therefore stay the releases of
-record, with both faults open, until a layout with the mends is signed
-off.
+commit a43fac0 mends. The decks are still absent from that machine. Run
+034 (`runs/034.rst`) found with an own check of the whole GDS
+(`check-antenna-cumulative`, the rules' cumulative ratios with the macros'
+own metal) two cell inputs of `skiff_baq2` at 200.6 and 200.0, where the
+flow's check leaves out the cell's own Metal1 pin, and `B_ADDR[4]` of bank
+2 at 110.8. A new antenna stage after the last ECO round
+(`flow/antenna_eco.tcl`) gives a diode to each input within 2% of the
+limit with that pin counted. `check-platform-drc` runs the flow platform's
+copy of the kit's maximal deck on the pad windows where the kit's decks
+cannot be read; it is not part of `make signoff`. Releases 1.2 and 1.1
+therefore stay the releases of record, with both faults open, until a
+layout with the mends is signed off on a machine that has the kit's
+decks.
 
 `make signoff` runs both parts side by side, each flow at its pinned 8
 threads: `signoff-1` builds `skiff_baq` from synthesis through its views,
