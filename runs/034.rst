@@ -59,3 +59,14 @@ After the stage
 
 The results of the own checks on the new GDS are in the section below as
 they were read; a check not listed there was not run on it.
+
+``scripts/antenna_cumulative.py`` on the sealed final GDS of ``skiff_baq``
+after the stage (18 min at 4 threads): pass, 2,110,755 gates, none over a
+limit; worst Ant.b 191.2, Ant.d 1.4, Ant.e 9,641, Ant.f 224.7; the highest
+SRAM input 190.8 (``A_BIST_ADDR[7]`` of the statistics macro).
+
+Not read on the new GDS when this record was written: the same check on
+``skiff_baq2``'s sealed GDS, the platform deck's windows, the other own
+layout checks, the netlist simulations and the whole sign-off run
+(``signoff run signoff/skiff_baq.toml`` was running; its ``drc`` cannot
+run without the kit's decks).
