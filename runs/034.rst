@@ -65,8 +65,13 @@ after the stage (18 min at 4 threads): pass, 2,110,755 gates, none over a
 limit; worst Ant.b 191.2, Ant.d 1.4, Ant.e 9,641, Ant.f 224.7; the highest
 SRAM input 190.8 (``A_BIST_ADDR[7]`` of the statistics macro).
 
-Not read on the new GDS when this record was written: the same check on
-``skiff_baq2``'s sealed GDS, the platform deck's windows, the other own
+The same check on ``skiff_baq2``'s sealed GDS after the stage, before the
+part's density fill, which could not run (22 min): pass, 2,358,124 gates,
+none over a limit; worst Ant.b 194.4, Ant.d 2.3; the highest SRAM input
+193.1 (``A_ADDR[5]`` of bank 2); ``B_ADDR[4]`` of bank 2 110.8.
+
+Not read on the new GDS when this record was written: the platform deck's
+windows, the other own
 layout checks, the netlist simulations and the whole sign-off run
 (``signoff run signoff/skiff_baq.toml`` was running; its ``drc`` cannot
 run without the kit's decks).
